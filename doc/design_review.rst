@@ -1,0 +1,101 @@
+===============================================================================
+Cacique-SYNC design review
+===============================================================================
+
+1. Plan review
+==============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was fixed in the plan before
+the RTL was written. The covering test or run is named for each; a run of
+the testbench is given by its name (``+test=NAME``), a model check by its
+model, and a flow or sign-off run by its stage.
+
+1.1 Serious findings
+--------------------
+
+The serious findings are listed below.
+
+.. table:: Serious findings
+
+   ====  ===========================  ===========================  ===========================  ======================
+   Id    Failing case                 Fix                          Covering test or run         Status
+   ====  ===========================  ===========================  ===========================  ======================
+   R1    Final revision: a fire       Match and fire in one        bench ``rearm`` (final       open: final revision
+         while the emitter is busy    stage from the next pass     revision), strides 1 and     not built
+         judged later updates         bits; target advance and     4, ``pay_ready`` low for
+         against the old target, so   pass clear at the fire       40 cycles
+         fires were lost              edge; owed-fire count with
+                                      sticky overrun
+   R2    Final revision: an at-least  Sign of the 16-bit           bench ``rearm`` (final       open: final revision
+         barrier with stride 8 fires  difference for re-arming    revision), wrap case         not built
+         early when the target wraps  monitors; unsigned compare
+         to 0                         otherwise
+   R3    The kit's register-file      Own models of both macros    bench ``forwarding`` on RTL  RTL: see runs table;
+         model ORs writes and has     with the LEF pin names;      and netlists; Murphi bank    gatesim later
+         the wrong pins; a set from   masked overwrite; old data   pipeline model
+         5 to 2 reads back 7          on a same-edge read
+   R4    A synchronously reset        Handshake outputs ANDed      bench ``core_reset`` and     see runs table
+         ``ready`` completes a        with the asynchronously      ``ring_reset``
+         transfer at the reset edge   asserted synchronizer
+                                      output
+   R5    A ring reset while a write   Frames dropped without       Murphi ring crossing model;  see runs table
+         frame is held loses the      status; master times out,    bench ``ring_reset``
+         frame and its status         reads back and reissues
+   R6    A frame started right after  Start flag in the header;    bench ``ring_reset``         see runs table
+         ring reset is parsed from    node ignores ``ring_in``
+         its middle                   until it sees valid low
+   R7    Ungated SRAM clock pins      A clock gate on every SRAM   ``signoff run`` power and    open: needs routed
+         draw 113 mW; IR drop near    clock pin; grid sized for    ir on the routed base        layout
+         10%                          4.5 and 5.3 mW a macro
+   R8    Utilization counted with     Standard-cell area over the  floorplan check script on    base: placed run;
+         macros cannot give the       core area outside the        both revisions               final: not built
+         final revision 47%           macros; outline from the
+                                      final
+   ====  ===========================  ===========================  ===========================  ======================
+
+1.2 Minor findings
+------------------
+
+The minor findings are listed below.
+
+.. table:: Minor findings
+
+   ====  ====================================  ===============================  ==========================
+   Id    Case                                  Fix                              Covering test or run
+   ====  ====================================  ===============================  ==========================
+   m1    An object that already passes when    Kept: software reads the         bench ``monitors``
+         its monitor is armed never passes     masked objects after arming
+         until updated
+   m2    A two-entry payload buffer needs a    Three-entry buffer; a read       bench ``emitters`` and
+         path from ``pay_ready`` to the SRAM   only for a free slot             ``workload``
+   m3    Response queue depth open             Eight entries a port             bench ``random``
+   m4    A zero mask passes vacuously          A zero mask never fires          bench ``monitors``
+   m5    Scan shift writes the SRAMs           SRAM enables held off in         scan shift simulation
+                                               ``scan_mode``                    (later)
+   m6    Too few buffers budgeted after        Allowance 6,000 to 9,000         placed cell count
+         placement
+   m7    Responses from gated entries put      Ungated output register          ``signoff run`` clocks
+         port registers on gated branches                                       (later)
+   m8    SRAMs have a typical view only        10% derate, hold at SS too       SDC and ``signoff run``
+   ====  ====================================  ===============================  ==========================
+
+2. Second review of the plan
+============================
+
+A second reading of the plan and the requirements found the cases below.
+
+.. table:: Second review
+
+   ====  ====================================  ===============================  ==========================
+   Id    Case                                  Outcome                          Covering test or run
+   ====  ====================================  ===============================  ==========================
+   S1    Final revision: a re-armed monitor    Rule added: after each re-arm    bench ``rearm`` (final
+         misses objects that already meet      the masked objects are read      revision); not built yet
+         the new target, so a barrier whose    again through the banks and
+         engine runs one step ahead hangs      judged against the new target
+   S2    A fired monitor reprogrammed while    Busy flag from fire to the       bench ``monitors``
+         its list is owed sends the new list   last list entry read;
+         for the old fire, or loses the old    ``MON_CFG`` writes refused
+         one                                   while armed or busy
+   ====  ====================================  ===============================  ==========================

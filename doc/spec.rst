@@ -1,0 +1,337 @@
+===============================================================================
+Cacique-SYNC design specification
+===============================================================================
+
+1. Function
+===========
+
+Cacique-SYNC is the synchronization-object and monitor manager of a compute
+die. It holds 4,096 unsigned 16-bit objects in 16 SRAM banks and executes
+value-returning atomics (add, set, bounded add, read) from four engine ports
+and four die-to-die link ports. Every executed operation is broadcast on one
+of eight update lanes to ``MONITORS`` monitors (32 planned, 24 to 48 allowed).
+A monitor watches a group of eight consecutive objects and fires when every
+masked object meets its condition against a 16-bit target. A fired monitor
+hands its list of up to 16 payload writes to one of two emitters, which send
+them on 64-bit valid/ready channels. A byte-wide ring at 100 MHz programs the
+monitors and the payload lists.
+
+The pattern follows the atomic counters and programmable notifier of *An
+Efficient and Flexible Hardware Support for Accelerating Synchronization
+Operations on the STHORM Many-Core Architecture* (sections III.B and III.C):
+value-returning bounded counters with a condition check on every counter
+change.
+
+The block is one flat level, ``cacique_sync``, on ASAP7 at 800 MHz. It ships in
+two revisions with one outline and one pin placement: ``base``, and ``final``,
+which lets a fired monitor re-arm itself with its target advanced by a
+programmed stride. What is seen at the ports and registers is specified in the
+interface specification, which this document does not repeat.
+
+2. Pipeline
+===========
+
+The datapath is a non-stalling pipeline of fixed latency behind the ports.
+Flow control is at the ports by credits, so a bank pipeline never stalls and
+forwarding never meets a bubble that it does not expect. Edge k is the k-th
+rising edge of ``clk_core`` after the request handshake at edge 0. The work at
+each edge is listed below.
+
+.. table:: Pipeline edges
+
+   ====  ===========  ========================================================
+   Edge  Stage        Registers written at the edge
+   ====  ===========  ========================================================
+   0     accept       port input buffer; ``ready`` register for the next cycle
+   1     route        bank request register (round-robin winner through the
+                      request crossbar)
+   2     read         SRAM read of word ``index[11:6]``; read-stage register
+                      with the registered object-match select
+   3     execute      SRAM masked write of lane ``index[5:4]``; bank result
+                      register
+   4     return       port response register or response queue; port
+                      update-lane register
+   5     match        monitor pass bits, ``owed``, ``armed``; response
+                      handshake at the earliest
+   6     list read    emitter state; payload SRAM read of the first entry
+   7     buffer       emitter output buffer
+   8     payload      payload handshake at the earliest
+   ====  ===========  ========================================================
+
+The latency is 5 cycles to the response and 8 cycles to the first payload
+write, against limits of 7 and 10. The two spare cycles on each path may each
+buy one register stage in the crossbars or in the lane broadcast if the
+layout needs it.
+
+2.1 Forwarding
+--------------
+
+A bank executes one operation a cycle. The write of an operation at edge 3
+and the read of the next operation in the same bank at edge 3 meet on one
+word. The SRAM returns the old word on a read of a word written at the same
+edge, and its write is masked to the operation's lane. The next operation on
+the same object therefore takes the value from the bank result register
+through the forward mux. Operations two or more cycles apart read the SRAM,
+which then holds the earlier result. Operations on the other three objects of
+the word read their own lanes, which the masked write does not touch.
+
+The object-match select is computed at the read stage and registered, so in
+the execute stage it is a register output. The loop from the result register
+through the forward mux, the 16-bit adder, the bound check and the result
+select back to the result register is the block's one-cycle loop.
+
+2.2 Assumption on the bank macro
+--------------------------------
+
+The design relies on two properties of ``fakeregfile_64x64`` that its
+Liberty view does not state. A write overwrites exactly the bits selected by
+``wmask_in``, and a read of a word written at the same ``rclk``/``wclk``
+edge returns the word as it was before the write. The project's own
+simulation model of the macro has these properties and is used in RTL and
+netlist simulation. The kit's own model of the macro has single-port pins
+that do not match the LEF and ORs new data into the old word, so it is not
+used.
+
+3. Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other.
+
+.. table:: Clocks
+
+   ============  ===========  ============  =================================
+   Clock         Mode func    Mode shift    Domain
+   ============  ===========  ============  =================================
+   ``clk_core``  1.25 ns      10 ns         ports, banks, monitors, emitters,
+                                            SRAMs
+   ``clk_ring``  10 ns        10 ns         ring node and the ring side of
+                                            the crossing
+   ============  ===========  ============  =================================
+
+Setup uncertainty is 3% of the period and hold uncertainty 10 ps. Timing is
+signed off at SS (0.63 V, 100 C) for setup and at FF and SS for hold, with 5%
+on-chip variation on cells and nets and 10% on the SRAM macros, which have a
+typical view only.
+
+``clk_core`` enters on the west edge and is carried by a trunk to the centre
+of the core before it branches. The 34 SRAM clock pins hang on the register
+tree, each behind its own clock gate, and the port registers stay within
+30 ps of the mean arrival. ``clk_ring`` has its own small tree at the west
+edge.
+
+The only crossing between the clocks is the ring access: a four-phase
+request/acknowledge handshake through two-flop synchronizers. The request's
+command, address and data are held in registers while the request is high,
+and the read data and status are held while the acknowledge is high. Each side
+acts only on a request or acknowledge that it has seen low and then high.
+Crossing paths are bounded by a maximum delay of one ``clk_core`` period.
+
+4. Resets
+=========
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its own clock domain. Every other flip-flop uses the
+synchronizer output as a synchronous reset, because no ASAP7 scan flip-flop
+has an asynchronous reset. Every handshake output is the AND of its register
+and its domain's synchronizer output, which falls as soon as the reset pin
+falls, so no transfer completes at or after the edge where a reset is
+applied. That path is timed as an asynchronous one. What a reset of each
+domain alone does at the ports is given in the interface specification,
+section 9.
+
+The ring side sees the core reset through a reset synchronizer of its own in
+the ``clk_ring`` domain. In ``scan_mode`` every synchronizer is bypassed, so
+the reset pins control the logic directly.
+
+5. Modes and scan
+=================
+
+The block has two modes, listed below.
+
+.. table:: Modes
+
+   =========  ===========  =============  ====================================
+   Mode       ``scan_en``  ``scan_mode``  Use
+   =========  ===========  =============  ====================================
+   ``func``   0            0              operation
+   ``shift``  1            1              scan shift at 100 MHz
+   =========  ===========  =============  ====================================
+
+Every flip-flop is a muxed-D scan flip-flop, except the first stages of the
+reset synchronizers, which need an asynchronous clear. There are 16 chains,
+stitched by placement. Chain 15 holds the ``clk_ring`` flip-flops and chains 0
+to 14 the ``clk_core`` flip-flops, so no chain crosses a clock and no lockup
+latch is needed. No chain ends on the first stage of a synchronizer.
+
+Clock gates are ASAP7 integrated clock gate cells behind a wrapper, with
+their test enable on ``scan_en``. They gate the SRAM clock pins (read clock
+by read enable, write clock by write enable, payload clock by its chip
+enable), the monitor configuration registers and the response queue storage.
+In ``scan_mode`` every SRAM enable is held off, so shift never writes a macro.
+
+6. Memories
+===========
+
+The block uses 18 SRAM macros of the ASAP7 kit, listed below.
+
+.. table:: Macros
+
+   ======================  =====  ==================  =======================
+   Macro                   Count  Size (um)           Use
+   ======================  =====  ==================  =======================
+   ``fakeregfile_64x64``   16     8.36 x 28.0         one object bank each,
+                                                      two ports, bit mask
+   ``fakeram_256x64``      2      16.72 x 42.0        one payload list SRAM
+                                                      per emitter
+   ======================  =====  ==================  =======================
+
+Each bank word holds four objects. Every SRAM pin is on the macro's left edge
+on M4, and M1 to M4 are blocked over the macros, so macros are only placed R0
+or MY, never rotated. The macros have typical timing views only, with a
+clock-to-output of 218 ps, about 240 ps with the 10% derate.
+
+7. Floorplan
+============
+
+The core is a rectangle of about 1.7:1 with the long edge south, about
+185 x 109 um until base RTL freeze fixes it (section 9.4). The floorplan
+follows the data flow from the south pins north to the banks and back.
+
+* North half, about 58 um: the 16 banks in two rows of four mirrored pairs,
+  centred, about 107 um wide. The pins of each pair face a shared channel of
+  about 10 um that holds the two bank pipelines and the hold buffers at the
+  SRAM pins. The payload SRAMs stand at the west and east ends of the north
+  half, pins facing inward, with their emitters beside them.
+* Middle band: the request and response crossbars just south of the banks,
+  then the monitor array across the width, with the lane registers on its
+  centre line. The monitor region keeps the whitespace that the final
+  revision's 8% more logic needs.
+* South band: the eight port blocks, each above its own pins, with the payload
+  output buffers at the two ends.
+* West edge: clocks, resets, ring and scan pins, with the ring node, the
+  crossing and the reset synchronizers behind them.
+
+The south edge carries 628 pins, west to east: payload 0, engine ports 0 to
+3, link ports 4 to 7, payload 1. Within a port the request pins come before
+the response pins. The west edge carries 56 pins. Pins are placed from the
+committed pin-order table on M5 and M7 (south) and on M4 and M6 (west).
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+8. Power grid
+=============
+
+The grid runs M1/M2 rails, sparse M5 and M6 straps (M5 over the SRAMs, whose
+supply pins are M4 stripes) and an M8/M9 mesh whose M9 straps are the block's
+supply pins. Static IR drop is limited to 3% of the supply on each rail, with
+2 mW added for each bank and 3 mW for each payload SRAM. Sign-off adds these
+to the macros' own Liberty power, 1.345 pJ for each clock-pin transition,
+which is 2.15 mW for a pin clocked every cycle at 800 MHz. Each SRAM clock pin
+is gated by its enable, so the grid over the banks is sized for about 4.5 mW a
+bank and 5.3 mW a payload SRAM.
+
+9. Sizes and margins
+====================
+
+9.1 Period budget
+-----------------
+
+The budget of the two critical stages at SS is derived below, for a 1,250 ps
+period less 37.5 ps of setup uncertainty.
+
+.. table:: Period budget at SS
+
+   ================================  ==========  ==========  ===============
+   Item                              Execute     Loop        Match
+   ================================  ==========  ==========  ===============
+   launch (SRAM or flip-flop)        240 ps      60 ps       60 ps
+   setup at capture                  55 ps       30 ps       30 ps
+   uncertainty                       37.5 ps     37.5 ps     37.5 ps
+   clock skew allowance              30 ps       30 ps       30 ps
+   left for logic and wire           887 ps      1,092 ps    1,092 ps
+   ================================  ==========  ==========  ===============
+
+The execute stage starts at the SRAM's read data and ends at its write data
+and mask pins. The loop runs from the bank result register back to itself.
+The match stage runs from the lane registers across the monitor array, a
+wire of up to 90 um, to the pass and owed registers.
+
+9.2 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the registers. The time left
+inside the block is the period less the budget and the setup uncertainty.
+
+.. table:: Port budgets in func
+
+   ======================================  ========  ========  ==============
+   Ports                                   Input     Output    Left inside
+   ======================================  ========  ========  ==============
+   ``eng_*``                               560 ps    560 ps    652 ps
+   ``lnk_req_*``                           680 ps    680 ps    532 ps
+   ``lnk_rsp_ready`` / ``lnk_rsp_*`` out   680 ps    560 ps    532 / 652 ps
+   ``pay_*``                               625 ps    625 ps    587 ps
+   ``ring_*`` (``clk_ring``)               4 ns      4 ns      5.7 ns
+   ``scan_*``                              560 ps    560 ps    652 ps
+   ======================================  ========  ========  ==============
+
+Every port in ``shift`` has 4 ns. Each input is driven by
+``BUFx4_ASAP7_75t_L`` and each output drives 5 fF.
+
+9.3 Utilization
+---------------
+
+Utilization is the standard-cell area of the scan-inserted netlist over the
+core area outside the macros. The macros take 16 x 8.36 x 28.0 + 2 x 16.72 x
+42.0 = 5,150 um2. With the planned 6,500 um2 of standard cells (about 8,000
+scan flip-flops at 0.36 um2 and the logic around them) in a core of 185 x
+109 um (20,165 um2), the base revision is at 6,500 / 15,015 = 43% and the
+final revision, with 8% more logic, at 47%.
+
+9.4 Outline
+-----------
+
+The outline is fixed at base RTL freeze so that the final revision starts at
+47% utilization:
+
+    core area = 1.08 x (base scan-inserted standard-cell area) / 0.47
+                + macro area
+
+at an aspect ratio of about 1.7:1. With the plan's estimate this is about
+20,100 um2, or 185 x 109 um.
+
+9.5 IR drop
+-----------
+
+The limit is 3% of the 0.7 V typical supply, 21 mV, on each rail, at the
+workload's power at TT. The block is fed only through its M9 straps.
+
+10. Verification plan
+=====================
+
+The testbench is self-checking and runs at the top level. It is written from
+the interface specification, and its expectations are also checked by the
+reference model through the transaction trace. Its runs are listed below.
+
+.. table:: Testbench runs
+
+   ==============  ==========================================================
+   Run             Content
+   ==============  ==========================================================
+   workload        all eight ports on distinct banks every cycle, both
+                   emitters streaming; throughput figures and the activity
+                   for power
+   latency         uncontended response and payload latency
+   conflicts       bank conflicts, round-robin order and fairness
+   forwarding      back-to-back operations on one object and on the other
+                   objects of one word; bounded add at 0 and 65535
+   monitors        every condition, masks, groups, arming, read after arm,
+                   zero mask, several fires at one emitter, overrun, busy
+                   and refused configuration writes
+   emitters        list wrap at 256, length 16, ``pay_ready`` held low
+   ring            register access, forwarding, malformed frames, status
+   core_reset      core reset alone in mid-traffic, access right after
+   ring_reset      ring reset alone in mid-traffic, frame right after
+   random          constrained-random mix with back-pressure
+   rearm           final revision: re-arm with strides 1 and 4, wrap of a
+                   re-arming barrier; base revision: fields read zero
+   ==============  ==========================================================
