@@ -310,7 +310,9 @@ current value on a lane, so the monitor then judges it.
 When a monitor fires, at that same edge:
 
 * ``owed`` increments, saturating at 15; a fire that finds ``owed`` at 15 sets
-  the sticky ``overrun`` bit and is lost,
+  the sticky ``overrun`` bit and is lost, unless the emitter takes a fire of
+  the same monitor at that edge, in which case ``owed`` stays at 15 and
+  nothing is lost,
 * in the base revision, and for a monitor whose re-arm bit is clear, ``armed``
   clears,
 * the monitor becomes busy (section 6.5).
@@ -323,7 +325,9 @@ Several monitors can fire at the same edge, also on the same emitter.
 A ring write to ``MON_CTRL`` with bit 0 set arms the monitor and clears its
 eight pass bits. Lane updates matched at the edge of the arming write are
 discarded for that monitor. A write with bit 0 clear disarms it, and the pass
-bits then follow updates as before. Disarming does not cancel owed fires.
+bits then follow updates as before. Disarming does not cancel owed fires, and
+a fire at the edge of the disarming write still counts. A ``MON_CFG`` write
+leaves the pass bits unchanged.
 
 6.5 Busy and configuration writes
 ---------------------------------
@@ -358,7 +362,9 @@ After each re-arm the block reads every masked object of the group again
 through the banks, with no port's credit and no response, and judges the
 values against the new target as ordinary updates. An object that already met
 the new target before the re-arm therefore passes without a further update.
-These reads compete in bank arbitration after every port (section 5.2). In the
+These reads start at the edge after the fire and compete in each bank's
+round robin as a ninth requester after port 7, so each waits for at most
+eight grants. In the
 base revision this section does not apply.
 
 7. Emitters
@@ -385,9 +391,14 @@ monitor's ``owed``. A fire of the same monitor at the same edge leaves
 The emitter then reads the list's entries in order, one a cycle, into a
 three-entry output buffer, and issues a read only when a slot is free without
 counting the entry that leaves at the same edge. It takes the next owed fire
-in the cycle after it reads the last entry of a list, so lists follow each
-other without a gap. Each entry read is sent once on the emitter's payload
-channel, in the order read. With ``pay_ready`` held high an emitter sends one
+at the edge where it issues the first read of that list, which is the first
+edge where no list is active and a slot is free. While ``pay_ready`` is high
+a slot is always free, so lists follow each other without a gap. A fire that
+becomes owed while the emitter waits for a slot competes in the round robin
+at the edge of the take.
+
+Each entry read is sent once on the emitter's payload channel, in the order
+read. With ``pay_ready`` held high an emitter sends one
 write every cycle. While ``pay_ready`` is low, fires accumulate in ``owed``
 and the buffer holds three entries; nothing is lost unless ``owed``
 saturates.
@@ -450,7 +461,8 @@ an answer. Bytes after the thirteenth in one run are dropped.
    Code    Name         Meaning
    ======  ===========  ======================================================
    0x01    OK           the access was performed
-   0x02    CORE_RESET   the core is in reset; nothing was performed
+   0x02    CORE_RESET   the core is or was in reset; the access may or may
+                        not have been performed (section 9.1)
    0x03    REFUSED      a write that the register does not take now
                         (section 6.5) or a write to a read-only register
    0x04    NO_REGISTER  no register at this address; reads return zero
@@ -494,9 +506,9 @@ field reads as zero and is ignored on write.
    Bits      Field         Meaning
    ========  ============  ===================================================
    [8:0]     group         section 6.1
-   [15:8]    mask
-   [17:16]   condition
-   [18]      emitter
+   [16:9]    mask
+   [18:17]   condition
+   [19]      emitter
    [27:20]   list base
    [31:28]   list length   number of entries minus one
    [47:32]   target        reads the current target, which re-arm advances
@@ -531,7 +543,7 @@ The fields of ``MON_STATUS`` are listed below. A write is refused.
    ========  ============  ===================================================
 
 A register access takes effect at one ``clk_core`` edge. A ring read returns
-the register's value at that edge.
+the register's value as it was before that edge.
 
 9. Resets and modes
 ===================
@@ -557,8 +569,11 @@ edge where ``ready`` is high. The payload SRAMs keep their contents.
 The ring side sees the core reset through a synchronizer. While it sees the
 core in reset, the ring node answers every frame addressed to it with status
 ``CORE_RESET`` and performs nothing. An access that the ring node had handed
-to the core when the core reset arrived is answered with ``CORE_RESET`` as
-well, and may or may not have taken effect.
+to the core, and whose acknowledge it had not yet seen when the core reset
+arrived, is answered with ``CORE_RESET`` as well, and may or may not have
+taken effect. An access whose acknowledge it had already seen is answered
+``OK``. Ring accesses need ``clk_core`` to run at least four times as fast as
+``clk_ring``.
 
 9.2 Ring reset alone
 --------------------

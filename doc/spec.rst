@@ -83,14 +83,16 @@ select back to the result register is the block's one-cycle loop.
 2.2 Assumption on the bank macro
 --------------------------------
 
-The design relies on two properties of ``fakeregfile_64x64`` that its
-Liberty view does not state. A write overwrites exactly the bits selected by
-``wmask_in``, and a read of a word written at the same ``rclk``/``wclk``
-edge returns the word as it was before the write. The project's own
-simulation model of the macro has these properties and is used in RTL and
-netlist simulation. The kit's own model of the macro has single-port pins
-that do not match the LEF and ORs new data into the old word, so it is not
-used.
+The design relies on one property of ``fakeregfile_64x64`` that its Liberty
+view does not state: a write overwrites exactly the bits selected by
+``wmask_in``. A read of a word written at the same ``rclk``/``wclk`` edge is
+assumed to return the word as it was before the write. The bank pipeline
+model check (section 10) shows that the design is also correct if such a
+read returns the new word, because the forward mux covers the only operation
+that reads the written lane. The project's own simulation model of the macro
+has both properties and is used in RTL and netlist simulation. The kit's own
+model of the macro has single-port pins that do not match the LEF and ORs new
+data into the old word, so it is not used.
 
 3. Clocks
 =========
@@ -305,7 +307,77 @@ at an aspect ratio of about 1.7:1. With the plan's estimate this is about
 The limit is 3% of the 0.7 V typical supply, 21 mV, on each rail, at the
 workload's power at TT. The block is fed only through its M9 straps.
 
-10. Verification plan
+10. Model checks
+================
+
+Two Murphi models, run by ``make model`` with rumur, check the two places
+where the block's own protocol could lose or reorder an operation. Each runs
+in under five minutes. The figures below are from runs on this project's
+build machine with four threads.
+
+.. table:: Model checks
+
+   ==================  ==========  =======  ======================================
+   Model               States      Time     Result
+   ==================  ==========  =======  ======================================
+   bank pipeline       1,192,288   110 s    no error
+   ring crossing       352,352     4 s      no error (561,662 states at 8:1)
+   ==================  ==========  =======  ======================================
+
+10.1 Bank pipeline
+------------------
+
+The model has two ports, one bank, two objects in one SRAM word and values
+modulo 4, with the edges of section 2 exactly: round-robin winner into the
+request register, SRAM read, execute with the registered forward select,
+masked write and result register. Every response and every update-lane value
+is checked against a reference copy of the objects updated in execution
+order. The forward select is set when the operation one cycle ahead is valid
+and on the same object; after a bubble the SRAM already holds the value. The
+result register and the SRAM data are left undefined where they are not
+read, which keeps the state count below 1.2 million.
+
+Removing the forward mux gives a counterexample in three edges (add 1 then
+add 0 on one object, back to back, returns 0 for the second). An SRAM model
+that ORs data into the word fails with two back-to-back adds of 1 from 0
+(3 instead of 2). An SRAM that returns the new word on a same-edge read passes.
+The model leaves out the other 15 banks, ports 3 to 8, the input buffers,
+credits and response queues, the reset sweep, scan and the final revision's
+re-arm reads.
+
+10.2 Ring crossing
+------------------
+
+The model has the ring node's states, the four-phase handshake, two-flop
+synchronizers that may catch a change one edge late, and each reset asserted
+and released at any time, also as a pulse shorter than a ring cycle. At least
+four ``clk_core`` edges lie between two ``clk_ring`` edges, which includes
+every behaviour of the real 8:1 ratio. As in the RTL, neither synchronizer of
+the handshake is reset. It checks that an access answered
+``OK`` was performed exactly once, that no access is performed twice or
+without a request, that no acknowledge arrives unexpected, and that the
+crossing can always return to idle.
+
+The following rules came out of the model and are part of the design.
+
+* Core reset must not clear the core side's request synchronizer. If it did,
+  a short core reset pulse after the acknowledge makes the core perform the
+  same access twice.
+* The ring side's view of the core reset must be asserted at once, as a reset
+  synchronizer does. A plain two-flop copy misses short pulses, and the core
+  may then perform an access after it was answered ``CORE_RESET``.
+* An access can be performed and still be answered ``CORE_RESET``, when the
+  core reset arrives between the acknowledge and the ring side seeing it. The
+  status table says so.
+* With synchronizers that no reset touches, the crossing needs ``clk_core``
+  at least four times as fast as ``clk_ring``. At three times it fails after
+  a core reset pulse. Synchronizers set to 1 by their own domain's reset would
+  lower the need to twice, which the block does not need at 8:1.
+
+The model leaves out the frame bytes and their parsing, forwarding, the
+master's time-out, data values (one identity bit per access) and scan.
+
+11. Verification plan
 =====================
 
 The testbench is self-checking and runs at the top level. It is written from

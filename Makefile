@@ -1,0 +1,65 @@
+# =============================================================================
+# Makefile : cacique_sync build, tests and flow
+# =============================================================================
+
+SHELL    := /bin/bash
+PYTHON   ?= /usr/bin/python3
+VARIANT  ?= base
+CONFIG   := signoff/cacique_sync.toml
+
+.PHONY: all test test-function test-trace test-model test-scripts ci signoff clean
+
+all: test
+
+include model/model.mk
+include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Tests (the CI entry point)
+# -----------------------------------------------------------------------------
+
+test: test-function test-trace test-model test-scripts
+
+# lock, design, bench and mutants, judged by the sign-off tool
+test-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# every bench run again with the transaction trace, replayed by the model
+TRACE_DIR  := build/trace
+TRACE_RUNS := $(shell $(PYTHON) -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
+
+$(TRACE_DIR)/icg_model.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	@mkdir -p $(TRACE_DIR)
+	$(PYTHON) scripts/extract_cell_model.py $< ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L > $@
+
+$(TRACE_DIR)/obj/sim: $(TRACE_DIR)/icg_model.v design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh sim/*.sv)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -Itb -Irtl -Isim --top-module cacique_sync_tb \
+	  -Mdir $(TRACE_DIR)/obj -o sim \
+	  $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  sim/fakeregfile_64x64.sv sim/fakeram_256x64.sv $(TRACE_DIR)/icg_model.v tb/cacique_sync_tb.sv \
+	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
+
+test-trace: $(TRACE_DIR)/obj/sim
+	@status=0; for run in $(TRACE_RUNS); do \
+	  args="$${run//,/ }"; log=$(TRACE_DIR)/$${run//[+=,]/_}.log; \
+	  $(TRACE_DIR)/obj/sim $$args +trace +period_ns=1.25 > $$log 2>&1; \
+	  { grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; } || { echo "trace: $$args: bench failed, see $$log"; status=1; }; \
+	  echo -n "trace: $$args: "; \
+	  $(PYTHON) model/check_trace.py --revision $(VARIANT) $$log | tail -1 || status=1; \
+	done; exit $$status
+
+test-model:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/test_model.py
+
+test-scripts:
+	$(PYTHON) scripts/check_floorplan.py --self-test
+
+# -----------------------------------------------------------------------------
+# CI: tests, then the flow through global placement with its checks
+# -----------------------------------------------------------------------------
+
+ci: test ci-place
+
+clean:
+	rm -rf build/trace build/signoff build/flow build/model

@@ -1,0 +1,1489 @@
+// ============================================================================
+// cacique_sync_tb_tests.svh : test sequences of the top-level testbench
+// ============================================================================
+
+class Sequencer;
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+  task ring_call(input bit wr, input int addr, input bit [63:0] wdata, input int mode,
+                 output int status, output bit [63:0] rdata);
+    rm_wr    = wr;
+    rm_addr  = addr;
+    rm_wdata = wdata;
+    rm_mode  = mode;
+    rm_busy  = 1'b1;
+    rm_go    = 1'b1;
+    wait (!rm_busy);
+    status = rm_status;
+    rdata  = rm_rdata;
+  endtask
+
+  task ring_frame(input bit wr, input int addr, input bit [63:0] wdata, output int status,
+                  output bit [63:0] rdata);
+    ring_call(wr, addr, wdata, RM_RAW, status, rdata);
+  endtask
+
+  task ring_read(input int addr, output bit [63:0] data);
+    int st;
+    ring_call(1'b0, addr, 64'd0, RM_CHECKED, st, data);
+  endtask
+
+  task ring_write(input int addr, input bit [63:0] data, output int st);
+    bit [63:0] echo;
+    ring_call(1'b1, addr, data, RM_CHECKED, st, echo);
+  endtask
+
+  task ring_write_expect(input int addr, input bit [63:0] data, input int expect_st);
+    int        st;
+    bit [63:0] echo;
+    ring_call(1'b1, addr, data, RM_CHECKED, st, echo);
+    if (st != expect_st)
+      fail($sformatf("ring write of %04h: status %s, the test expects %s", addr, st_name(st), st_name(expect_st)));
+  endtask
+
+  task ring_read_expect(input int addr, input bit [63:0] expect_data);
+    int        st;
+    bit [63:0] d;
+    ring_call(1'b0, addr, 64'd0, RM_CHECKED, st, d);
+    if (d != expect_data)
+      fail($sformatf("ring read of %04h: %016h, the test expects %016h", addr, d, expect_data));
+  endtask
+
+  task tick(int n = 1);
+    repeat (n) @(posedge clk_core);
+    #0.01;
+  endtask
+
+  function void push_req(int p, int index, int op, int operand, longint not_before = 0);
+    stim_t s;
+    s.word       = req_word(index, op, operand, tag_next[p]);
+    s.not_before = not_before;
+    tag_next[p]  = (tag_next[p] + 1) % 64;
+    stim[p].push_back(s);
+  endfunction
+
+  task wait_ports_idle(int limit = 20000);
+    int n;
+    n = 0;
+    while (!ports_idle()) begin
+      tick();
+      n++;
+      if (n > limit) begin
+        fail("ports did not go idle");
+        return;
+      end
+    end
+  endtask
+
+  task wait_all_idle(int limit = 40000);
+    int n;
+    n = 0;
+    while (!ports_idle() || !emitter_idle(0) || !emitter_idle(1) || pay_valid != 2'b00) begin
+      tick();
+      n++;
+      if (n > limit) begin
+        fail("block did not go idle (requests, responses or payload writes outstanding)");
+        return;
+      end
+    end
+  endtask
+
+  task core_op(int p, int index, int op, int operand);
+    push_req(p, index, op, operand, 0);
+    wait_ports_idle();
+  endtask
+
+  // a time at a random phase, clear of every clock edge
+  function bit clear_of_ring_edges(real t);
+    real half;
+    real phase;
+    half  = ring_period / 2.0;
+    phase = (t - ring_offset) - half * $floor((t - ring_offset) / half);
+    return phase > 0.03 && phase < half - 0.03;
+  endfunction
+
+  task random_phase();
+    real d;
+    @(posedge clk_core);
+    for (int tries = 0; tries < 100; tries++) begin
+      d = 0.04 + 0.001 * $urandom_range(int'(core_period * 1000.0) - 80);
+      if (clear_of_ring_edges($realtime + d) && (d < core_period / 2.0 - 0.02 || d > core_period / 2.0 + 0.02))
+        break;
+    end
+    #(d);
+  endtask
+
+  task core_reset_assert();
+    rst_core_n = 1'b0;
+    #0.005;
+    if (obs_req_ready != 8'h00 || obs_rsp_valid != 8'h00 || pay_valid != 2'b00)
+      fail("handshake output still high after rst_core_n fell (specification 9)");
+    model_core_reset();
+    if (trace)
+      $display("TRACE RESET domain=core");
+  endtask
+
+  task core_reset_release();
+    rst_core_n  = 1'b1;
+    sweep_watch = 1'b1;
+    sweep_edges = 0;
+    sweep_seen  = 0;
+  endtask
+
+  task ring_reset_assert();
+    rst_ring_n = 1'b0;
+    #0.005;
+    if (ring_out_valid)
+      fail("ring_out_valid still high after rst_ring_n fell (specification 9)");
+    if (trace)
+      $display("TRACE RESET domain=ring");
+  endtask
+
+  task wait_ready(int limit = 200);
+    int n;
+    n = 0;
+    while (sweep_watch || obs_req_ready == 8'h00) begin
+      tick();
+      n++;
+      if (n > limit) begin
+        fail("req_ready never rose after the core reset (specification 9.1)");
+        return;
+      end
+    end
+  endtask
+
+  task read_block_id();
+    bit [63:0] d;
+    int        st;
+    ring_frame(1'b0, 0, 64'd0, st, d);
+    if (st != ST_OK) begin
+      fail($sformatf("BLOCK_ID read: status %s", st_name(st)));
+      return;
+    end
+    if (d[63:32] != BLOCK_MAGIC || d[31:9] != 23'd0 || d[8] != FINAL)
+      fail($sformatf("BLOCK_ID %016h, expected %08h in [63:32], revision %0d in [8] (specification 8.2)",
+                     d, BLOCK_MAGIC, FINAL));
+    monitors = d[7:0];
+    if (monitors < 1 || monitors > MON_MAX) begin
+      fail($sformatf("BLOCK_ID reports %0d monitors; the bench handles 1 to %0d", monitors, MON_MAX));
+      monitors = 1;
+    end
+    em_last[0] = monitors - 1;
+    em_last[1] = monitors - 1;
+    $display("NOTE block has %0d monitors, revision %0d", monitors, d[8]);
+  endtask
+
+  // both resets from time zero, released at random phases
+  task start_block();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    model_core_reset();
+    bench_live = 1'b1;
+    if (trace) begin
+      $display("TRACE RESET domain=core");
+      $display("TRACE RESET domain=ring");
+    end
+    tick(10);
+    random_phase();
+    rst_ring_n = 1'b1;
+    tick(3);
+    random_phase();
+    core_reset_release();
+    wait_ready();
+    ring_idle(4);
+    read_block_id();
+  endtask
+
+  task pay_write(int e, int i, bit [63:0] value);
+    ring_write_expect(a_pay(e, i), value, ST_OK);
+  endtask
+
+  function bit [63:0] pay_value(int e, int i);
+    return {4'h8, 4'(e), 8'(i), 16'($urandom), $urandom};
+  endfunction
+
+  task pay_fill(int e, int first, int count);
+    for (int i = 0; i < count; i++)
+      pay_write(e, (first + i) % ENTRIES, pay_value(e, (first + i) % ENTRIES));
+  endtask
+
+  task mon_config(int m, int group, int mask, int cond, int target, int emitter, int base, int lenf,
+                  int stride = 0);
+    ring_write_expect(a_cfg(m), cfg_word(group, mask, cond, target, emitter, base, lenf, stride), ST_OK);
+  endtask
+
+  task mon_arm(int m, bit rearm = 1'b0);
+    ring_write_expect(a_ctrl(m), {62'd0, rearm, 1'b1}, ST_OK);
+  endtask
+
+  task mon_disarm(int m);
+    ring_write_expect(a_ctrl(m), 64'd0, ST_OK);
+  endtask
+
+  task mon_status(int m);
+    bit [63:0] d;
+    ring_read(a_status(m), d);
+  endtask
+
+  function void expect_fires(int m, int n, string what);
+    if (mon_fires[m] != n)
+      fail($sformatf("bench: %s: reference shows %0d fires of monitor %0d, the test expects %0d", what, mon_fires[m], m, n));
+  endfunction
+
+  function void check_lists();
+    for (int m = 0; m < monitors; m++)
+      if (mon_lists[m] != mon_fires[m] - mon_lost[m])
+        fail($sformatf("monitor %0d: %0d fires, %0d lost to overrun, but %0d lists emitted", m, mon_fires[m],
+                       mon_lost[m], mon_lists[m]));
+  endfunction
+
+  // ==========================================================================
+  // Shared pieces
+  // ==========================================================================
+  function bit unsigned_met(int cond, int value, int target);
+    case (cond)
+      CND_EQ:  return value == target;
+      CND_NE:  return value != target;
+      CND_GE:  return value >= target;
+      default: return value <  target;
+    endcase
+  endfunction
+
+  function int random_index(int bank);
+    return ($urandom_range(31) << 6) | ($urandom_range(3) << 4) | bank;
+  endfunction
+
+  task wait_first_payloads(int limit = 2000);
+    int n;
+    n = 0;
+    while (first_pay_cyc[0] < 0 || first_pay_cyc[1] < 0) begin
+      tick();
+      n++;
+      if (n > limit) begin
+        fail("emitters did not start");
+        return;
+      end
+    end
+  endtask
+
+  function void flush_stimulus();
+    for (int p = 0; p < PORTS; p++)
+      stim[p].delete();
+  endfunction
+
+  // ==========================================================================
+  // workload: eight atomics and two payload writes every cycle
+  // ==========================================================================
+  task test_workload();
+    int bank;
+    int m;
+    int index;
+    int op;
+    int slots;
+    start_block();
+    for (int e = 0; e < 2; e++)
+      pay_fill(e, 0, 32);
+
+    // pairs of monitors, one per emitter, each completed by two traffic slots
+    for (m = 0; m < monitors; m++) begin
+      mon_config(m, 256 + m, 8'hFF, CND_GE, 1, m % 2, (m / 2) % 16, 15);
+      mon_arm(m);
+    end
+
+    slots = 200;
+    tick();
+    for (int s = 0; s < slots; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bank = (2*p + s) % BANKS;
+        m    = 2*(s / 4) + ((bank >= 8) ? 1 : 0);
+        if (s % 4 < 2 && m < monitors) begin
+          push_req(p, 8*(256 + m) + bank % 8, OP_ADD, 1);
+        end
+        else begin
+          op = $urandom_range(3);
+          push_req(p, random_index(bank), op, pick_operand(op));
+        end
+      end
+    end
+
+    // steady window, inside the traffic and the emitters' backlog
+    wait_first_payloads();
+    tick(8);
+    meas_cycles = 0;
+    meas_rsp    = 0;
+    meas_pay    = 0;
+    measuring   = 1'b1;
+    tick(128);
+    measuring   = 1'b0;
+    $display("FIGURE atomics_per_cycle %0.3f", real'(meas_rsp) / real'(meas_cycles));
+    $display("FIGURE payload_writes_per_cycle %0.3f", real'(meas_pay) / real'(meas_cycles));
+
+    wait_all_idle();
+    for (m = 0; m < monitors; m++) begin
+      expect_fires(m, 1, "workload");
+      if (mon_lists[m] != 1)
+        fail($sformatf("monitor %0d emitted %0d lists, expected 1", m, mon_lists[m]));
+    end
+    mon_status(0);
+    mon_status(monitors - 1);
+  endtask
+
+  // ==========================================================================
+  // latency: uncontended request to response and to first payload write
+  // ==========================================================================
+  task test_latency();
+    int     rsp_max;
+    int     pay_max;
+    int     lat;
+    int     m;
+    int     g;
+    int     e;
+    start_block();
+    pay_fill(0, 0, 4);
+    pay_fill(1, 0, 4);
+
+    rsp_max = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      tick();
+      push_req(p, 16*p + 3, OP_READ, 0);
+      wait_ports_idle();
+      lat = int'(last_rsp_cyc[p] - last_req_cyc[p]);
+      $display("NOTE port %0d response latency %0d edges", p, lat);
+      if (lat != 5)
+        fail($sformatf("port %0d response latency %0d edges, specified 5 (specification 5.4)", p, lat));
+      if (lat > rsp_max)
+        rsp_max = lat;
+    end
+
+    pay_max = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      m = p % monitors;
+      g = 300 + p;
+      e = p % 2;
+      mon_config(m, g, 8'h01, CND_EQ, 16'h1234 + p, e, 0, 3);
+      mon_arm(m);
+      first_pay_cyc[e] = -1;
+      tick();
+      push_req(p, 8*g, OP_SET, 16'h1234 + p);
+      wait_all_idle();
+      lat = int'(first_pay_cyc[e] - last_req_cyc[p]);
+      $display("NOTE port %0d payload latency %0d edges", p, lat);
+      if (lat != 8)
+        fail($sformatf("port %0d payload latency %0d edges, specified 8 (specification 5.4)", p, lat));
+      if (lat > pay_max)
+        pay_max = lat;
+    end
+
+    // a request that waits one cycle in arbitration
+    m = 0;
+    mon_config(m, 320, 8'h01, CND_EQ, 16'h0BAD, 0, 0, 3);
+    mon_arm(m);
+    first_pay_cyc[0] = -1;
+    tick();
+    for (int p = 0; p < PORTS; p++)
+      push_req(p, (p == 1) ? 8*320 : (p << 6) | bank_of(8*320), (p == 1) ? OP_SET : OP_READ, 16'h0BAD);
+    wait_all_idle();
+    $display("NOTE contended: port 1 response after %0d edges, payload after %0d edges",
+             last_rsp_cyc[1] - last_req_cyc[1], first_pay_cyc[0] - last_req_cyc[1]);
+
+    $display("FIGURE response_latency_cycles %0d", rsp_max);
+    $display("FIGURE payload_latency_cycles %0d", pay_max);
+  endtask
+
+  // ==========================================================================
+  // conflicts: bank conflicts and round-robin order
+  // ==========================================================================
+  function void check_grant_order(int first, string what);
+    longint t;
+    int     pos;
+    t = last_req_cyc[0];
+    for (int p = 0; p < PORTS; p++) begin
+      pos = (p - first + PORTS) % PORTS;
+      if (last_req_cyc[p] != t)
+        fail($sformatf("bench: %s: ports not accepted together", what));
+      else if (last_rsp_cyc[p] != t + 5 + pos)
+        fail($sformatf("%s: port %0d answered %0d edges after the request, expected %0d (round-robin from port %0d, specification 5.2)",
+                       what, p, last_rsp_cyc[p] - t, 5 + pos, first));
+    end
+  endfunction
+
+  task test_conflicts();
+    int op;
+    start_block();
+
+    // after reset every bank starts at port 0
+    tick();
+    for (int p = 0; p < PORTS; p++)
+      push_req(p, (p << 6) | 5, OP_SET, 100 + p);
+    wait_ports_idle();
+    check_grant_order(0, "eight ports on bank 5 after reset");
+
+    // eight ports on one object in one cycle
+    tick();
+    for (int p = 0; p < PORTS; p++)
+      push_req(p, 777, OP_ADD, p + 1);
+    wait_ports_idle();
+    check_grant_order(0, "eight ports on object 777");
+
+    // bank 2 last granted port 3
+    tick();
+    for (int p = 0; p < 4; p++)
+      push_req(p, (p << 6) | 2, OP_READ, 0);
+    wait_ports_idle();
+    tick();
+    for (int p = 0; p < PORTS; p++)
+      push_req(p, (p << 6) | (1 << 4) | 2, OP_BADD, 16'hFFFF);
+    wait_ports_idle();
+    check_grant_order(4, "eight ports on bank 2 after port 3");
+
+    // a waiting head holds back the port's second request
+    tick();
+    push_req(0, 4, OP_SET, 11);
+    push_req(1, 64 + 4, OP_SET, 12);
+    push_req(1, 6, OP_SET, 13);
+    push_req(1, 64 + 6, OP_READ, 0);
+    push_req(2, 6, OP_ADD, 1);
+    push_req(2, 128 + 4, OP_READ, 0);
+    wait_ports_idle();
+
+    // saturation of one bank from every port
+    tick();
+    for (int i = 0; i < 48; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        op = $urandom_range(3);
+        push_req(p, random_index(3), op, pick_operand(op));
+      end
+    wait_ports_idle();
+    if (max_head_wait > 7)
+      fail($sformatf("bench: a head waited %0d edges", max_head_wait));
+
+    // random traffic over three banks and a few objects
+    gen_lo       = 0;
+    gen_hi       = 4095;
+    gen_bank_mask = 16'h1012;
+    gen_groups.delete();
+    gen_groups.push_back(3);
+    gen_groups.push_back(130);
+    gen_hot_pct  = 40;
+    gen_idle_pct = 5;
+    gen_on       = 1'b1;
+    tick(800);
+    rsp_mode = 1;
+    rsp_pct  = 60;
+    tick(600);
+    gen_on   = 1'b0;
+    rsp_mode = 0;
+    wait_ports_idle();
+    gen_bank_mask = 16'h0000;
+    $display("NOTE longest head wait %0d edges", max_head_wait);
+  endtask
+
+  // ==========================================================================
+  // forwarding: back-to-back operations on one object and one word
+  // ==========================================================================
+  task test_forwarding();
+    int     x;
+    int     word_base;
+    int     op;
+    int     lane;
+    longint t;
+    int     edge_ops [] = '{OP_SET, OP_BADD, OP_BADD, OP_ADD, OP_BADD, OP_BADD, OP_ADD, OP_SET,
+                            OP_BADD, OP_BADD, OP_SET, OP_BADD, OP_READ, OP_SET, OP_ADD, OP_BADD,
+                            OP_BADD, OP_SET, OP_BADD, OP_ADD, OP_BADD, OP_READ};
+    int     edge_arg [] = '{0, 16'hFFFF, 16'h8000, 16'hFFFF, 1, 16'h7FFF, 1, 65530,
+                            5, 16'hFFFB, 5, 16'hFFFB, 0, 65535, 65535, 16'h8001,
+                            2, 32768, 16'h7FFF, 32768, 16'h8000, 0};
+    start_block();
+
+    // every operation at 0 and 65535 on one object, one port, every cycle
+    x = 1234;
+    tick();
+    foreach (edge_ops[i])
+      push_req(3, x, edge_ops[i], edge_arg[i]);
+    wait_ports_idle();
+    if (obj[x] != 16'd32767)
+      fail($sformatf("bench: boundary sequence ends at %0d", obj[x]));
+
+    // same sequence from every port in turn
+    tick();
+    t = cyc + 2;
+    for (int r = 0; r < 4; r++)
+      foreach (edge_ops[i])
+        push_req((r * 3 + i) % PORTS, x, edge_ops[i], edge_arg[i], t + r*edge_ops.size() + i);
+    wait_ports_idle();
+
+    // one object, random operations, one a cycle from changing ports
+    x = 2222;
+    tick();
+    t = cyc + 2;
+    for (int i = 0; i < 160; i++) begin
+      op = $urandom_range(3);
+      push_req($urandom_range(7), x, op, pick_operand(op), t + i);
+    end
+    wait_ports_idle();
+
+    // the four objects of one word in consecutive cycles
+    word_base = (37 << 6) | 9;
+    tick();
+    t = cyc + 2;
+    for (int i = 0; i < 240; i++) begin
+      lane = (i < 64) ? i % 4 : $urandom_range(3);
+      op   = $urandom_range(3);
+      push_req($urandom_range(7), word_base | (lane << 4), op, pick_operand(op), t + i);
+    end
+    wait_ports_idle();
+
+    // two lanes of one word, alternating, with a gap of one cycle
+    tick();
+    t = cyc + 2;
+    for (int i = 0; i < 64; i++)
+      push_req(i % 2, word_base | ((i % 2) << 4), OP_ADD, 16'h0101, t + 2*i + (i % 2));
+    wait_ports_idle();
+
+    // every port on a few words of every bank
+    gen_lo       = 0;
+    gen_hi       = 127;
+    gen_groups.delete();
+    gen_hot_pct  = 0;
+    gen_idle_pct = 5;
+    gen_on       = 1'b1;
+    tick(600);
+    rsp_mode = 1;
+    rsp_pct  = 50;
+    tick(400);
+    gen_on   = 1'b0;
+    rsp_mode = 0;
+    wait_ports_idle();
+
+    // read back what was touched
+    tick();
+    for (int i = 0; i < 128; i++)
+      push_req(i % PORTS, i, OP_READ, 0);
+    for (int l = 0; l < 4; l++)
+      push_req(l, word_base | (l << 4), OP_READ, 0);
+    push_req(4, 1234, OP_READ, 0);
+    push_req(5, 2222, OP_READ, 0);
+    wait_ports_idle();
+  endtask
+
+  // ==========================================================================
+  // monitors: conditions, masks, groups, arming, owed fires
+  // ==========================================================================
+  task test_monitors();
+    int        values [5] = '{999, 1000, 1001, 0, 65535};
+    int        corner_cond [5] = '{CND_GE, CND_LT, CND_EQ, CND_NE, CND_LT};
+    int        corner_tgt  [5] = '{0, 0, 65535, 65535, 65535};
+    int        corner_val  [5] = '{0, 0, 65535, 65535, 65534};
+    int        fires;
+    int        m;
+    int        g;
+    int        x;
+    int        group_m [6] = '{6, 8, 10, 12, 7, 9};
+    int        base_m  [6] = '{0, 4, 8, 9, 0, 10};
+    int        lenf_m  [6] = '{3, 1, 0, 5, 2, 4};
+    longint    fired_at;
+    bit [63:0] d;
+    start_block();
+    if (monitors < 16) begin
+      fail("bench: the monitor test needs 16 monitors");
+      return;
+    end
+    pay_fill(0, 0, 16);
+    pay_fill(1, 0, 32);
+
+    // each condition, unsigned, judged after a read that follows arming
+    m = 0;
+    g = 260;
+    x = 8*g;
+    for (int c = 0; c < 4; c++) begin
+      mon_config(m, g, 8'h01, c, 1000, 0, 0, 0);
+      for (int i = 0; i < 5; i++) begin
+        fires = mon_fires[m];
+        core_op(i % PORTS, x, OP_SET, values[i]);
+        if (i == 0)
+          mon_status(m);
+        mon_arm(m);
+        if (i == 0)
+          ring_read_expect(a_status(m), 64'h4000);
+        core_op((i + 3) % PORTS, x, OP_READ, 0);
+        expect_fires(m, fires + int'(unsigned_met(c, values[i], 1000)), $sformatf("condition %0d value %0d", c, values[i]));
+        mon_status(m);
+        if (mon_armed[m])
+          mon_disarm(m);
+        wait_all_idle();
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      mon_config(m, g, 8'h01, corner_cond[i], corner_tgt[i], 0, 0, 0);
+      fires = mon_fires[m];
+      mon_arm(m);
+      core_op(i % PORTS, x, OP_SET, corner_val[i]);
+      expect_fires(m, fires + int'(unsigned_met(corner_cond[i], corner_val[i], corner_tgt[i])), "corner");
+      if (mon_armed[m])
+        mon_disarm(m);
+      wait_all_idle();
+    end
+
+    // mask: only masked objects count, the others still move their pass bits
+    mon_config(1, 20, 8'hA6, CND_EQ, 7, 1, 0, 1);
+    mon_arm(1);
+    core_op(0, 161, OP_SET, 7);
+    core_op(1, 162, OP_SET, 7);
+    core_op(2, 165, OP_SET, 7);
+    core_op(3, 163, OP_SET, 7);
+    core_op(4, 162, OP_SET, 8);
+    core_op(5, 167, OP_SET, 7);
+    core_op(6, 160, OP_SET, 3);
+    expect_fires(1, 0, "mask incomplete");
+    ring_read_expect(a_status(1), 64'h40AA);
+    core_op(7, 162, OP_SET, 7);
+    expect_fires(1, 1, "mask complete");
+    wait_all_idle();
+
+    // groups
+    mon_config(2, 21, 8'h02, CND_EQ, 5, 0, 1, 0);
+    mon_config(3, 22, 8'h02, CND_EQ, 5, 1, 2, 0);
+    mon_arm(2);
+    mon_arm(3);
+    core_op(0, 8*21 + 1, OP_SET, 5);
+    expect_fires(2, 1, "group 21");
+    expect_fires(3, 0, "group 22 untouched");
+    core_op(1, 8*23 + 1, OP_SET, 5);
+    expect_fires(3, 0, "group 23 is not group 22");
+    core_op(2, 8*22 + 1, OP_SET, 5);
+    expect_fires(3, 1, "group 22");
+    wait_all_idle();
+
+    // a zero mask never fires
+    mon_config(4, 23, 8'h00, CND_NE, 0, 0, 0, 0);
+    mon_arm(4);
+    for (int k = 0; k < 8; k++)
+      push_req(k, 8*23 + k, OP_SET, k + 1);
+    wait_ports_idle();
+    tick(20);
+    expect_fires(4, 0, "zero mask");
+    ring_read_expect(a_status(4), 64'h40FF);
+    mon_disarm(4);
+
+    // arming clears the pass bits; a read after arming fires the monitor
+    mon_config(5, 264, 8'h0F, CND_GE, 3, 0, 2, 2);
+    for (int k = 0; k < 4; k++)
+      push_req(k, 8*264 + k, OP_SET, 5);
+    wait_ports_idle();
+    mon_status(5);
+    mon_arm(5);
+    ring_read_expect(a_status(5), 64'h4000);
+    tick(100);
+    expect_fires(5, 0, "objects already passing at arming");
+    for (int k = 0; k < 3; k++)
+      core_op(k, 8*264 + k, OP_READ, 0);
+    expect_fires(5, 0, "three of four read");
+    core_op(3, 8*264 + 3, OP_READ, 0);
+    expect_fires(5, 1, "read after arming");
+    wait_all_idle();
+
+    // several monitors fire at one edge, four on emitter 0 and two on emitter 1
+    for (int i = 0; i < 6; i++) begin
+      mon_config(group_m[i], 270, 8'h01, CND_EQ, 42, (i < 4) ? 0 : 1, base_m[i], lenf_m[i]);
+      mon_arm(group_m[i]);
+    end
+    core_op(2, 8*270, OP_SET, 42);
+    fired_at = mon_fire_cyc[group_m[0]];
+    for (int i = 0; i < 6; i++) begin
+      expect_fires(group_m[i], 1, "same-edge fire");
+      if (mon_fire_cyc[group_m[i]] != fired_at)
+        fail("bench: monitors of one update fired at different edges");
+    end
+    wait_all_idle();
+
+    // a new list takes effect for the next fire
+    mon_config(15, 276, 8'h01, CND_EQ, 1, 1, 9, 1);
+    mon_arm(15);
+    core_op(3, 8*276, OP_SET, 1);
+    wait_all_idle();
+    mon_config(15, 276, 8'h01, CND_EQ, 2, 1, 12, 9);
+    ring_read(a_cfg(15), d);
+    mon_arm(15);
+    core_op(4, 8*276, OP_SET, 2);
+    wait_all_idle();
+    expect_fires(15, 2, "list change");
+
+    // owed count saturates at 15, then overrun; busy refuses MON_CFG
+    mon_config(13, 272, 8'h01, CND_EQ, 9, 1, 16, 15);
+    pay_mode[1] = 2;
+    for (int k = 0; k < 17; k++) begin
+      mon_arm(13);
+      core_op(k % PORTS, 8*272, OP_SET, 9);
+    end
+    expect_fires(13, 17, "owed loop");
+    if (mon_owed[13] != 15 || !mon_overrun[13])
+      fail($sformatf("bench: owed %0d overrun %0d after 17 fires", mon_owed[13], mon_overrun[13]));
+    ring_read_expect(a_status(13), 64'h3F01);
+    ring_write_expect(a_cfg(13), cfg_word(272, 8'h01, CND_EQ, 10, 1, 16, 15, 0), ST_REFUSED);
+    mon_arm(13);
+    ring_write_expect(a_cfg(13), cfg_word(272, 8'h01, CND_EQ, 10, 1, 16, 15, 0), ST_REFUSED);
+    mon_disarm(13);
+    ring_write_expect(a_ctrl(13), 64'h4, ST_OK);
+    ring_read_expect(a_status(13), 64'h2F00);
+    ring_read(a_cfg(13), d);
+    tick(200);
+    pay_mode[1] = 0;
+    wait_all_idle();
+    if (mon_lists[13] != 16)
+      fail($sformatf("monitor 13 emitted %0d lists after 17 fires with owed saturated, expected 16", mon_lists[13]));
+    ring_read_expect(a_status(13), 64'h0000);
+    ring_write_expect(a_cfg(13), cfg_word(272, 8'h01, CND_EQ, 10, 1, 16, 15, 0), ST_OK);
+
+    // armed but idle also refuses MON_CFG; disarming keeps owed fires
+    mon_config(14, 274, 8'h01, CND_EQ, 3, 0, 4, 3);
+    mon_arm(14);
+    ring_write_expect(a_cfg(14), cfg_word(275, 8'h01, CND_EQ, 3, 0, 4, 3, 0), ST_REFUSED);
+    ring_read(a_cfg(14), d);
+    pay_mode[0] = 2;
+    core_op(0, 8*274, OP_SET, 3);
+    mon_arm(14);
+    core_op(1, 8*274, OP_SET, 3);
+    mon_disarm(14);
+    ring_read_expect(a_status(14), 64'h2101);
+    pay_mode[0] = 0;
+    wait_all_idle();
+    expect_fires(14, 2, "disarm keeps owed");
+    if (mon_lists[14] != 2)
+      fail($sformatf("monitor 14 emitted %0d lists, expected 2", mon_lists[14]));
+    ring_write_expect(a_cfg(14), cfg_word(275, 8'h01, CND_EQ, 3, 0, 4, 3, 0), ST_OK);
+  endtask
+
+  // ==========================================================================
+  // emitters: list wrap, lengths, back-pressure and round-robin order
+  // ==========================================================================
+  task test_emitters();
+    int mons [8]  = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int em   [8]  = '{0, 1, 0, 1, 0, 1, 0, 1};
+    int base [8]  = '{248, 250, 100, 50, 0, 128, 255, 52};
+    int lenf [8]  = '{15, 15, 7, 7, 0, 0, 15, 3};
+    int order0 [4] = '{0, 2, 4, 6};
+    int order1 [4] = '{1, 3, 5, 7};
+    int x;
+    int value;
+    bit [63:0] d;
+    start_block();
+    if (monitors < 8) begin
+      fail("bench: the emitter test needs 8 monitors");
+      return;
+    end
+    pay_fill(0, 240, 32);
+    pay_fill(0, 100, 8);
+    pay_fill(1, 250, 16);
+    pay_fill(1, 50, 8);
+    pay_fill(1, 128, 1);
+
+    x     = 8*290;
+    value = 77;
+    for (int i = 0; i < 8; i++)
+      mon_config(mons[i], 290, 8'h01, CND_EQ, value, em[i], base[i], lenf[i]);
+
+    // every monitor at one edge, ready high
+    for (int i = 0; i < 8; i++)
+      mon_arm(mons[i]);
+    core_op(0, x, OP_SET, value);
+    wait_all_idle();
+    for (int i = 0; i < 4; i++) begin
+      if (em_take_order[0][i] != order0[i] || em_take_order[1][i] != order1[i])
+        fail("bench: first round-robin round after reset differs from monitor order");
+    end
+
+    // fires pile up while pay_ready is low for a long time
+    pay_mode[0] = 2;
+    pay_mode[1] = 2;
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < 8; i++)
+        if (((r * 5 + i * 3) % 4) != 0)
+          mon_arm(mons[i]);
+      core_op(r, x, OP_SET, value);
+    end
+    tick(400);
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+    wait_all_idle();
+    check_lists();
+
+    // fires arrive while lists are being sent, pay_ready random
+    pay_mode[0] = 1;
+    pay_mode[1] = 1;
+    pay_pct     = 50;
+    for (int i = 0; i < 8; i++)
+      mon_arm(mons[i]);
+    core_op(1, x, OP_SET, value);
+    for (int r = 0; r < 2; r++) begin
+      mon_arm(mons[r]);
+      mon_arm(mons[6 - r]);
+      mon_arm(mons[7 - r]);
+      core_op(2 + r, x, OP_SET, value);
+    end
+    wait_all_idle();
+    check_lists();
+
+    // ring access to a payload SRAM during emission
+    pay_pct = 30;
+    mon_arm(0);
+    mon_arm(6);
+    mon_arm(1);
+    core_op(4, x, OP_SET, value);
+    ring_read(a_pay(0, 100), d);
+    mon_status(0);
+    pay_write(0, 5, pay_value(0, 5));
+    ring_read(a_pay(1, 0), d);
+    pay_write(0, 250, pay_value(0, 250));
+    wait_all_idle();
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+
+    // a list ends with the output buffer full: the next fire is taken only
+    // with a free slot, so a later fire ahead in round-robin order goes first
+    mon_config(2, 292, 8'h01, CND_EQ, 5, 0, 100, 2);
+    mon_config(6, 293, 8'h01, CND_EQ, 5, 0, 0, 3);
+    mon_config(4, 291, 8'h01, CND_EQ, 5, 0, 8, 1);
+    mon_arm(2);
+    mon_arm(6);
+    mon_arm(4);
+    pay_mode[0] = 2;
+    tick();
+    push_req(0, 8*292, OP_SET, 5, cyc + 2);
+    push_req(1, 8*293, OP_SET, 5, cyc + 3);
+    tick(30);
+    push_req(2, 8*291, OP_SET, 5);
+    tick(30);
+    pay_mode[0] = 0;
+    wait_all_idle();
+    if (em_take_order[0].size() < 3 || em_take_order[0][$-2] != 2 || em_take_order[0][$-1] != 4 ||
+        em_take_order[0][$] != 6)
+      fail("bench: take order after a full buffer is not monitors 2, 4, 6");
+
+    for (int i = 0; i < 8; i++)
+      if (mon_lists[mons[i]] != mon_fires[mons[i]])
+        fail($sformatf("monitor %0d: %0d fires, %0d lists emitted", mons[i], mon_fires[mons[i]], mon_lists[mons[i]]));
+    $display("NOTE emitter 0 took %0d lists, emitter 1 took %0d lists", em_take_order[0].size(), em_take_order[1].size());
+  endtask
+
+  // ==========================================================================
+  // ring: registers, forwarding, malformed runs
+  // ==========================================================================
+  task ring_quiet(int n, string what);
+    repeat (n) @(posedge clk_ring);
+    #0.01;
+    if (out_rcyc.size() != 0)
+      fail($sformatf("ring: %s: %0d bytes came out, expected none (specification 8.1)", what, out_rcyc.size()));
+  endtask
+
+  task ring_forward_check(int hop, bit done);
+    int edge_last;
+    frame_bytes($urandom_range(1), $urandom_range(16'hFFFF), {$urandom, $urandom}, hop);
+    tx[0] = {1'b1, done, 6'(hop)};
+    tx[12] = 8'($urandom);
+    ring_clear();
+    ring_send(edge_last);
+    ring_idle(20);
+    if (out_rcyc.size() != 13) begin
+      fail($sformatf("ring: frame with hop %0d done %0d: %0d bytes forwarded, expected 13", hop, done, out_rcyc.size()));
+      return;
+    end
+    for (int i = 0; i < 13; i++) begin
+      if (out_rcyc[i] != in_rcyc[i] + 1)
+        fail($sformatf("ring: byte %0d forwarded %0d cycles after it arrived, expected 1 (specification 8.1)",
+                       i, out_rcyc[i] - in_rcyc[i]));
+      if (run_bytes[i] != ((i == 0 && !done) ? tx[0] - 1 : tx[i]))
+        fail($sformatf("ring: forwarded byte %0d is %02h, expected %02h (hop %0d, done %0d)", i, run_bytes[i],
+                       (i == 0 && !done) ? tx[0] - 1 : tx[i], hop, done));
+    end
+  endtask
+
+  task test_ring();
+    bit [63:0] d;
+    bit [63:0] w;
+    int        edge_last;
+    int        second_last;
+    int        bad [$];
+    int        entries [4] = '{0, 1, 128, 255};
+    int        shorts  [3] = '{1, 4, 12};
+    int        hops    [5] = '{1, 5, 63, 0, 7};
+    bit        dones   [5] = '{0, 0, 0, 1, 1};
+    start_block();
+
+    // BLOCK_ID
+    ring_read(0, d);
+    ring_write_expect(0, 64'hFFFF_FFFF_FFFF_FFFF, ST_REFUSED);
+    ring_read(0, d);
+
+    // MON_CFG of every monitor, with every bit set once
+    for (int m = 0; m < monitors; m++) begin
+      w = {$urandom, $urandom};
+      if (m == 0)
+        w = '1;
+      ring_write_expect(a_cfg(m), w, ST_OK);
+    end
+    for (int m = 0; m < monitors; m++)
+      ring_read(a_cfg(m), d);
+    ring_read(a_cfg(0), d);
+    if (d != cfg_word(511, 255, 3, 65535, 1, 255, 15, FINAL ? 65535 : 0))
+      fail($sformatf("MON_CFG written with all ones reads %016h, expected %016h (specification 8.2)", d,
+                     cfg_word(511, 255, 3, 65535, 1, 255, 15, FINAL ? 65535 : 0)));
+
+    // MON_CTRL and MON_STATUS
+    for (int m = 0; m < monitors; m += 5) begin
+      ring_write_expect(a_ctrl(m), {$urandom, $urandom} | 64'h4, ST_OK);
+      ring_read(a_ctrl(m), d);
+      if (d[63:2] != 62'd0 || (!FINAL && d[1]))
+        fail($sformatf("MON_CTRL reads %016h (specification 8.2)", d));
+      ring_read(a_status(m), d);
+      ring_write_expect(a_status(m), '1, ST_REFUSED);
+      ring_read(a_status(m), d);
+      ring_write_expect(a_ctrl(m), 64'h0, ST_OK);
+      ring_read(a_ctrl(m), d);
+    end
+    ring_write_expect(a_cfg(1), cfg_word(3, 8'h10, CND_GE, 16'hBEEF, 1, 7, 2, 16'h1234), ST_OK);
+    ring_read(a_cfg(1), d);
+
+    // payload entries
+    for (int e = 0; e < 2; e++)
+      foreach (entries[i]) begin
+        pay_write(e, entries[i], {$urandom, $urandom});
+        ring_read(a_pay(e, entries[i]), d);
+      end
+    ring_read(a_pay(0, 0), d);
+
+    // addresses without a register
+    bad = '{16'h0001, 16'h00FF, 16'h0103, 16'h0200, 16'h0FFF, 16'h1200, 16'h2000, 16'h8000, 16'hFFFF};
+    bad.push_back(16'h0103 + 4*(monitors - 1));
+    if (monitors < 64) begin
+      bad.push_back(16'h0100 + 4*monitors);
+      bad.push_back(16'h0101 + 4*monitors);
+      bad.push_back(16'h0102 + 4*monitors);
+      bad.push_back(16'h01FC);
+    end
+    foreach (bad[i]) begin
+      ring_read(bad[i], d);
+      ring_write_expect(bad[i], {$urandom, $urandom}, ST_NO_REGISTER);
+    end
+
+    // frames for other nodes, done frames
+    foreach (hops[i])
+      ring_forward_check(hops[i], dones[i]);
+
+    // runs without the start flag
+    frame_bytes(1'b1, a_ctrl(2), 64'h1, 0);
+    tx[0] = 8'h00;
+    ring_clear();
+    ring_send(edge_last);
+    ring_idle(1);
+    ring_quiet(80, "run without start flag, hop 0");
+    frame_bytes(1'b0, 0, 64'h0, 3);
+    tx[0] = 8'h43;
+    ring_clear();
+    ring_send(edge_last);
+    ring_idle(1);
+    ring_quiet(80, "done run without start flag");
+    ring_read(a_ctrl(2), d);
+
+    // short runs addressed to the block
+    foreach (shorts[k]) begin
+      frame_bytes(1'b1, a_ctrl(3), 64'h1, 0);
+      while (tx.size() > shorts[k])
+        void'(tx.pop_back());
+      ring_clear();
+      ring_send(edge_last);
+      ring_idle(1);
+      ring_quiet(80, $sformatf("run of %0d bytes", shorts[k]));
+    end
+    ring_read(a_ctrl(3), d);
+
+    // a long run: bytes after the thirteenth are dropped
+    w = cfg_word(9, 8'h22, CND_LT, 16'h0042, 0, 30, 1, 0);
+    frame_bytes(1'b1, a_cfg(4), w, 0);
+    tx.push_back(8'h80);
+    tx.push_back(8'h01);
+    ring_clear();
+    ring_send(edge_last);
+    ring_idle(100);
+    if (run_len.size() != 1 || run_len[0] != 13)
+      fail($sformatf("ring: a run of 15 bytes gave %0d answers (first of %0d bytes), expected one of 13",
+                     run_len.size(), run_len.size() ? run_len[0] : 0));
+    else begin
+      if (run_bytes[12] != ST_OK)
+        fail($sformatf("ring: long run answered with status %0d", run_bytes[12]));
+      reg_apply(a_cfg(4), w);
+      if (trace)
+        $display("TRACE RING write=1 addr=%0d data=%0d status=%0d", a_cfg(4), w, run_bytes[12]);
+    end
+    ring_read(a_cfg(4), d);
+
+    // a frame that arrives while the block holds one is dropped
+    frame_bytes(1'b0, 0, 64'h0, 0);
+    ring_clear();
+    ring_send(edge_last);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    frame_bytes(1'b1, a_ctrl(5), 64'h1, 0);
+    ring_send(second_last);
+    ring_idle(100);
+    if (run_len.size() != 1 || run_len[0] != 13)
+      fail($sformatf("ring: two frames back to back gave %0d answers, expected one", run_len.size()));
+    else if (run_start[0] + 12 < second_last) begin
+      $display("NOTE second frame outlived the hold; its effect is not judged");
+      alt_val[a_ctrl(5)] = 64'h1;
+    end
+    ring_read(a_ctrl(5), d);
+    ring_read(0, d);
+  endtask
+
+  // ==========================================================================
+  // core_reset: core reset alone in mid-traffic
+  // ==========================================================================
+  task core_reset_cycle(int hold, bit ring_checks);
+    int        st;
+    bit [63:0] d;
+    bit [63:0] fresh;
+    int        frame_st;
+
+    // a payload write that may be in flight at the reset
+    fresh = pay_value(0, 100);
+    fork
+      begin
+        ring_frame(1'b1, a_pay(0, 100), fresh, frame_st, d);
+      end
+      begin
+        tick($urandom_range(60, 300));
+        random_phase();
+        core_reset_assert();
+        gen_on = 1'b0;
+        flush_stimulus();
+        for (int s = 0; s < OBJECTS / PORTS; s++)
+          for (int p = 0; p < PORTS; p++)
+            push_req(p, PORTS*s + p, OP_READ, 0);
+      end
+    join
+    $display("NOTE payload write across the core reset answered %s", st_name(frame_st));
+    if (frame_st == ST_OK)
+      reg_apply(a_pay(0, 100), fresh);
+    else if (frame_st == ST_CORE_RESET)
+      alt_val[a_pay(0, 100)] = fresh;
+    else
+      fail($sformatf("payload write across the core reset: status %s, expected OK or CORE_RESET (specification 9.1)",
+                     st_name(frame_st)));
+
+    // the ring node answers CORE_RESET and performs nothing
+    if (ring_checks) begin
+      ring_idle(6);
+      ring_frame(1'b0, 0, 64'd0, st, d);
+      if (st != ST_CORE_RESET)
+        fail($sformatf("BLOCK_ID read during core reset: status %s, expected CORE_RESET (specification 9.1)", st_name(st)));
+      ring_frame(1'b1, a_pay(1, 101), ~pay_mem[1][101], st, d);
+      if (st != ST_CORE_RESET)
+        fail($sformatf("payload write during core reset: status %s, expected CORE_RESET (specification 9.1)", st_name(st)));
+      ring_frame(1'b1, a_cfg(0), cfg_word(256, 8'h01, CND_EQ, 1, 0, 0, 0, 0), st, d);
+      if (st != ST_CORE_RESET)
+        fail($sformatf("MON_CFG write during core reset: status %s, expected CORE_RESET (specification 9.1)", st_name(st)));
+    end
+    else begin
+      tick(hold);
+    end
+
+    // release; every port presents a request from the first edge
+    rsp_mode = 0;
+    random_phase();
+    for (int p = 0; p < PORTS; p++)
+      first_acc[p] = -1;
+    core_reset_release();
+    wait_ready();
+    tick(2);
+    for (int p = 0; p < PORTS; p++)
+      if (first_acc[p] != ready_cyc)
+        fail($sformatf("port %0d first request after the core reset taken at edge %0d, req_ready first high at edge %0d (specification 9.1)",
+                       p, first_acc[p], ready_cyc));
+    $display("NOTE core reset released: req_ready high at edge %0d after rst_core_n rose", sweep_seen);
+    wait_ports_idle();
+  endtask
+
+  task test_core_reset();
+    bit [63:0] d;
+    int        nm;
+    start_block();
+    pay_fill(0, 0, 16);
+    pay_fill(1, 0, 16);
+    pay_write(0, 100, pay_value(0, 100));
+    pay_write(1, 101, pay_value(1, 101));
+    nm = (monitors < 8) ? monitors : 8;
+    for (int m = 0; m < nm; m++) begin
+      mon_config(m, 256 + m, 8'h01, CND_NE, 0, m % 2, m, 7);
+      mon_arm(m);
+    end
+
+    // every object non-zero
+    tick();
+    for (int s = 0; s < OBJECTS / PORTS; s++)
+      for (int p = 0; p < PORTS; p++)
+        push_req(p, PORTS*s + p, OP_SET, ((PORTS*s + p) * 7 + 1) & 16'hFFFF);
+    wait_ports_idle();
+    for (int m = 0; m < nm; m++)
+      mon_arm(m);
+
+    // traffic with back-pressure and busy emitters
+    gen_lo       = 0;
+    gen_hi       = 4095;
+    gen_groups.delete();
+    for (int m = 0; m < nm; m++)
+      gen_groups.push_back(256 + m);
+    gen_hot_pct  = 30;
+    gen_idle_pct = 5;
+    rsp_mode     = 1;
+    rsp_pct      = 70;
+    pay_mode[0]  = 1;
+    pay_mode[1]  = 1;
+    pay_pct      = 60;
+    gen_on       = 1'b1;
+    tick(200);
+    core_reset_cycle(0, 1'b1);
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+
+    // configuration cleared, payload SRAMs kept
+    for (int m = 0; m < nm; m++) begin
+      ring_read(a_cfg(m), d);
+      ring_read(a_ctrl(m), d);
+      ring_read(a_status(m), d);
+    end
+    ring_read(a_cfg(monitors - 1), d);
+    ring_read(a_pay(0, 100), d);
+    ring_read(a_pay(1, 101), d);
+    for (int i = 0; i < 16; i += 5) begin
+      ring_read(a_pay(0, i), d);
+      ring_read(a_pay(1, i), d);
+    end
+
+    // a second, short reset in mid-traffic with firing monitors
+    for (int m = 0; m < nm; m++) begin
+      mon_config(m, 256 + m, 8'h01, CND_NE, 0, m % 2, m, 7);
+      mon_arm(m);
+    end
+    rsp_mode    = 1;
+    pay_mode[0] = 1;
+    pay_mode[1] = 1;
+    gen_on      = 1'b1;
+    tick(150);
+    core_reset_cycle(20 + $urandom_range(30), 1'b0);
+    ring_read(a_status(0), d);
+    ring_read(a_pay(0, 100), d);
+  endtask
+
+  // ==========================================================================
+  // ring_reset: ring reset alone, with a frame held and one passing through
+  // ==========================================================================
+  task ring_release_random();
+    real d;
+    @(posedge clk_ring);
+    d = 0.3 + 0.001 * $urandom_range(int'(ring_period * 400.0));
+    #(d);
+    rst_ring_n = 1'b1;
+  endtask
+
+  task ring_reset_at_random_phase();
+    real d;
+    @(posedge clk_ring);
+    d = 0.3 + 0.001 * $urandom_range(int'(ring_period * 900.0));
+    #(d);
+    ring_reset_assert();
+  endtask
+
+  task test_ring_reset();
+    bit [63:0] d;
+    bit [63:0] w;
+    int        edge_last;
+    int        reset_edge;
+    int        cut;
+    start_block();
+    pay_fill(0, 0, 8);
+    pay_fill(1, 0, 8);
+    for (int m = 0; m < 4; m++)
+      mon_config(m, 256 + m, 8'h01, CND_EQ, 5, m % 2, m, 3);
+    mon_config(4, 260, 8'h01, CND_EQ, 5, 0, 0, 7);
+    mon_arm(4);
+
+    // core traffic runs through every ring reset
+    gen_lo       = 0;
+    gen_hi       = 2047;
+    gen_groups.delete();
+    gen_hot_pct  = 0;
+    gen_idle_pct = 20;
+    rsp_mode     = 1;
+    rsp_pct      = 70;
+    gen_on       = 1'b1;
+
+    for (int it = 0; it < 3; it++) begin
+      // a write held in the block is dropped without status
+      w = cfg_word(256 + it, 8'h01, CND_EQ, 100 + it, it % 2, 8 + it, 3, 0);
+      alt_val[a_cfg(it)] = w;
+      frame_bytes(1'b1, a_cfg(it), w, 0);
+      ring_clear();
+      ring_send(edge_last);
+      ring_in_valid = 1'b0;
+      ring_in_data  = 8'h00;
+      #(0.3 + 0.001 * $urandom_range(int'(ring_period * 700.0)));
+      ring_reset_assert();
+      reset_edge = rcyc;
+      repeat ($urandom_range(2, 5)) @(posedge clk_ring);
+      ring_release_random();
+      ring_idle(80);
+      if (trace)
+        $display("TRACE RING write=1 addr=%0d data=%0d status=-1", a_cfg(it), w);
+      foreach (out_rcyc[i])
+        if (out_rcyc[i] > reset_edge)
+          fail($sformatf("ring: %0d bytes came out after the ring reset dropped a held frame (specification 9.2)",
+                         out_rcyc.size()));
+      ring_read(a_cfg(it), d);
+      ring_write_expect(a_cfg(it), w, ST_OK);
+      ring_read(a_cfg(it), d);
+
+      // a frame passing through, cut by the reset, its tail arriving after release
+      frame_bytes(1'b1, a_cfg(it), {$urandom, $urandom}, 4);
+      cut = $urandom_range(3, 8);
+      ring_clear();
+      for (int i = 0; i < 13; i++) begin
+        @(negedge clk_ring);
+        ring_in_valid = 1'b1;
+        ring_in_data  = tx[i];
+        if (i == cut) begin
+          #(0.05 + 0.001 * $urandom_range(int'(ring_period * 900.0)));
+          ring_reset_assert();
+          reset_edge = rcyc;
+        end
+        if (i == cut + 2) begin
+          #(0.05 + 0.001 * $urandom_range(int'(ring_period * 400.0)));
+          rst_ring_n = 1'b1;
+        end
+      end
+      ring_idle(80);
+      foreach (out_rcyc[i])
+        if (out_rcyc[i] > reset_edge)
+          fail($sformatf("ring: a forwarded frame continued after the ring reset (byte at ring edge %0d, reset at %0d, specification 9.2)",
+                         out_rcyc[i], reset_edge));
+      ring_read(a_ctrl(it), d);
+
+      // a frame started in the first ring cycle after release is dropped whole
+      ring_reset_at_random_phase();
+      repeat (3) @(posedge clk_ring);
+      #(0.2 + 0.001 * $urandom_range(int'(ring_period * 250.0)));
+      rst_ring_n = 1'b1;
+      w = cfg_word(300, 8'h01, CND_NE, 1, 1, 1, 1, 0);
+      frame_bytes(1'b1, a_cfg(it), w, 0);
+      ring_clear();
+      ring_send(edge_last);
+      ring_idle(1);
+      ring_quiet(80, "frame started in the first ring cycle after the ring reset");
+      if (trace)
+        $display("TRACE RING write=1 addr=%0d data=%0d status=-1", a_cfg(it), w);
+      ring_read(a_cfg(it), d);
+    end
+
+    // core state and configuration kept: monitor 4 still armed
+    gen_on = 1'b0;
+    wait_ports_idle();
+    rsp_mode = 0;
+    ring_read(a_cfg(4), d);
+    ring_read(a_status(4), d);
+    core_op(0, 8*260, OP_SET, 5);
+    expect_fires(4, 1, "monitor armed before the ring resets");
+    for (int i = 0; i < 8; i++)
+      ring_read(a_pay(i % 2, i), d);
+  endtask
+
+  // ==========================================================================
+  // random: constrained-random mix with back-pressure
+  // ==========================================================================
+  function bit [63:0] random_cfg();
+    int g;
+    int mask;
+    g    = gen_groups[$urandom_range(gen_groups.size() - 1)];
+    mask = $urandom_range(255);
+    if ($urandom_range(9) == 0)
+      mask = 0;
+    else if ($urandom_range(1))
+      mask = 1 << $urandom_range(7);
+    return cfg_word(g, mask, $urandom_range(3), $urandom_range(7), $urandom_range(1), $urandom_range(16),
+                    $urandom_range(15), $urandom_range(16'hFFFF));
+  endfunction
+
+  task random_reader();
+    bit [63:0] d;
+    int        m;
+    while (!reader_stop) begin
+      m = $urandom_range(monitors - 1);
+      case ($urandom_range(5))
+        0, 1, 2: ring_read(a_status(m), d);
+        3:       ring_read(a_cfg(m), d);
+        4:       ring_read(a_pay($urandom_range(1), $urandom_range(31)), d);
+        default: ring_read(a_ctrl(m), d);
+      endcase
+    end
+  endtask
+
+  task test_random();
+    int        st;
+    bit [63:0] d;
+    int hot [6] = '{256, 257, 258, 259, 40, 41};
+    start_block();
+    pay_fill(0, 0, 32);
+    pay_fill(1, 0, 32);
+    gen_groups.delete();
+    foreach (hot[i])
+      gen_groups.push_back(hot[i]);
+    for (int m = 0; m < monitors; m++)
+      ring_write_expect(a_cfg(m), random_cfg(), ST_OK);
+
+    gen_lo = 0;
+    gen_hi = 4095;
+    for (int phase = 0; phase < 4; phase++) begin
+      // configuration with the traffic stopped
+      for (int m = 0; m < monitors; m++) begin
+        if (!mon_armed[m] && $urandom_range(3) == 0) begin
+          ring_write(a_cfg(m), random_cfg(), st);
+          if ($urandom_range(1))
+            ring_read(a_cfg(m), d);
+        end
+        if ($urandom_range(1))
+          ring_write_expect(a_ctrl(m), {61'd0, ($urandom_range(3) == 0), 1'b0, 1'b1}, ST_OK);
+      end
+
+      // traffic with back-pressure, ring reads alongside
+      gen_hot_pct  = 40 + 10*phase;
+      gen_idle_pct = $urandom_range(5, 30);
+      rsp_mode     = 1;
+      rsp_pct      = $urandom_range(40, 100);
+      pay_mode[0]  = (phase == 2) ? 2 : 1;
+      pay_mode[1]  = 1;
+      pay_pct      = $urandom_range(30, 100);
+      gen_on       = 1'b1;
+      reader_stop  = 1'b0;
+      fork
+        random_reader();
+        begin
+          tick(1000);
+          reader_stop = 1'b1;
+        end
+      join
+      gen_on = 1'b0;
+      wait_ports_idle();
+      pay_mode[0] = 1;
+    end
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+    wait_all_idle();
+    for (int m = 0; m < monitors; m++)
+      mon_status(m);
+  endtask
+
+  // ==========================================================================
+  // rearm: re-arm fields, and in the final revision re-arm itself
+  // ==========================================================================
+  task test_rearm();
+    bit [63:0] d;
+    start_block();
+    pay_fill(0, 0, 16);
+    pay_fill(1, 0, 16);
+
+    // stride and re-arm fields
+    ring_write_expect(a_cfg(0), cfg_word(256, 8'h01, CND_EQ, 1, 0, 0, 3, 16'h1234), ST_OK);
+    ring_read(a_cfg(0), d);
+    if (16'(d >> CFG_STRIDE) != (FINAL ? 16'h1234 : 16'h0000))
+      fail($sformatf("MON_CFG stride reads %04h (specification 8.2)", 16'(d >> CFG_STRIDE)));
+    ring_write_expect(a_ctrl(0), 64'h3, ST_OK);
+    ring_read(a_ctrl(0), d);
+    if (d[1] != FINAL)
+      fail($sformatf("MON_CTRL re-arm bit reads %0d (specification 8.2)", d[1]));
+    ring_write_expect(a_ctrl(0), 64'h0, ST_OK);
+
+`ifndef CACIQUE_FINAL
+    // base: the re-arm bit changes nothing, a fire disarms
+    mon_config(0, 256, 8'h01, CND_GE, 10, 0, 0, 3, 16'h0004);
+    ring_write_expect(a_ctrl(0), 64'h3, ST_OK);
+    core_op(0, 2048, OP_SET, 10);
+    core_op(1, 2048, OP_ADD, 4);
+    core_op(2, 2048, OP_ADD, 4);
+    expect_fires(0, 1, "base revision ignores re-arm");
+    wait_all_idle();
+    ring_read_expect(a_status(0), 64'h0001);
+    ring_read_expect(a_cfg(0), cfg_word(256, 8'h01, CND_GE, 10, 0, 0, 3, 0));
+`else
+    // stride 1 and 4 on counters that climb every cycle, pay_ready low for 40 cycles
+    mon_config(0, 256, 8'h01, CND_EQ, 1, 0, 0, 3, 1);
+    mon_config(1, 257, 8'h01, CND_EQ, 4, 1, 0, 3, 4);
+    ring_write_expect(a_ctrl(0), 64'h3, ST_OK);
+    ring_write_expect(a_ctrl(1), 64'h3, ST_OK);
+    pay_mode[0] = 2;
+    pay_mode[1] = 2;
+    tick();
+    for (int i = 0; i < 40; i++) begin
+      push_req(0, 8*256, OP_ADD, 1);
+      push_req(1, 8*257, OP_ADD, 1);
+    end
+    tick(40);
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+    wait_all_idle();
+    expect_fires(0, 40, "stride 1");
+    expect_fires(1, 10, "stride 4");
+    $display("NOTE stride 1: %0d lists, stride 4: %0d lists", mon_lists[0], mon_lists[1]);
+    mon_status(0);
+    mon_status(1);
+    ring_read(a_cfg(0), d);
+    ring_read(a_cfg(1), d);
+
+    // an at-least barrier with stride 8 across 65535 to 0
+    ring_write_expect(a_ctrl(2), 64'h0, ST_OK);
+    mon_config(2, 258, 8'h01, CND_GE, 65528, 0, 4, 1, 8);
+    core_op(0, 8*258, OP_SET, 65520);
+    ring_write_expect(a_ctrl(2), 64'h3, ST_OK);
+    tick();
+    for (int i = 0; i < 24; i++)
+      push_req(i % PORTS, 8*258, OP_ADD, 1, cyc + 2 + 2*i);
+    wait_all_idle();
+    expect_fires(2, 3, "barrier across the wrap");
+    ring_read(a_cfg(2), d);
+    mon_status(2);
+`endif
+  endtask
+
+  task finish_run();
+    int fires;
+    int lists;
+    int lost;
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+    rsp_mode    = 0;
+    gen_on      = 1'b0;
+    wait_all_idle();
+    tick(20);
+    if (!ports_idle() || !emitter_idle(0) || !emitter_idle(1))
+      fail("work outstanding at the end of the run");
+    check_lists();
+    $display("NOTE %0d requests, %0d responses, %0d payload writes, longest head wait %0d edges",
+             count_req, count_rsp, count_pay, max_head_wait);
+    fires = 0;
+    lists = 0;
+    lost  = 0;
+    for (int m = 0; m < monitors; m++) begin
+      fires += mon_fires[m];
+      lists += mon_lists[m];
+      lost  += mon_lost[m];
+    end
+    $display("NOTE %0d fires, %0d lists emitted, %0d fires lost to overrun", fires, lists, lost);
+    if (trace)
+      $display("TRACE END");
+    if (fails == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", fails);
+    $finish;
+  endtask
+
+endclass
