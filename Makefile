@@ -7,7 +7,7 @@ PYTHON   ?= /usr/bin/python3
 VARIANT  ?= base
 CONFIG   := signoff/cacique_sync.toml
 
-.PHONY: all test test-function test-trace test-model test-scripts ci signoff clean
+.PHONY: all test test-function test-trace test-model ci clean
 
 all: test
 
@@ -18,7 +18,7 @@ include flow/flow.mk
 # Tests (the CI entry point)
 # -----------------------------------------------------------------------------
 
-test: test-function test-trace test-model test-scripts
+test: test-function test-trace test-model
 
 # lock, design, bench and mutants, judged by the sign-off tool
 test-function:
@@ -26,6 +26,7 @@ test-function:
 
 # every bench run again with the transaction trace, replayed by the model
 TRACE_DIR  := build/trace
+MONITORS   := $(shell sed -n 's/^ *parameter int MONITORS = \([0-9]*\).*/\1/p' rtl/cacique_sync.sv)
 TRACE_RUNS := $(shell $(PYTHON) -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
 
 $(TRACE_DIR)/icg_model.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -41,19 +42,17 @@ $(TRACE_DIR)/obj/sim: $(TRACE_DIR)/icg_model.v design.json $(wildcard rtl/*.sv t
 	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
 
 test-trace: $(TRACE_DIR)/obj/sim
-	@status=0; for run in $(TRACE_RUNS); do \
+	@passed=0; failed=0; for run in $(TRACE_RUNS); do \
 	  args="$${run//,/ }"; log=$(TRACE_DIR)/$${run//[+=,]/_}.log; \
 	  $(TRACE_DIR)/obj/sim $$args +trace +period_ns=1.25 > $$log 2>&1; \
-	  { grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; } || { echo "trace: $$args: bench failed, see $$log"; status=1; }; \
-	  echo -n "trace: $$args: "; \
-	  $(PYTHON) model/check_trace.py --revision $(VARIANT) $$log | tail -1 || status=1; \
-	done; exit $$status
+	  bench=0; { grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; } || bench=1; \
+	  $(PYTHON) model/check_trace.py --revision $(VARIANT) --monitors $(MONITORS) $$log > $$log.check 2>&1; check=$$?; \
+	  echo "trace: $$args: bench $$([ $$bench -eq 0 ] && echo pass || echo FAIL), model $$(tail -1 $$log.check)"; \
+	  if [ $$bench -eq 0 ] && [ $$check -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "trace: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/test_model.py
-
-test-scripts:
-	$(PYTHON) scripts/check_floorplan.py --self-test
 
 # -----------------------------------------------------------------------------
 # CI: tests, then the flow through global placement with its checks

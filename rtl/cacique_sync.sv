@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cacique_sync #(
-  parameter int MONITORS = 32
+  parameter int MONITORS = 24
 ) (
   input  logic           clk_core,
   input  logic           clk_ring,

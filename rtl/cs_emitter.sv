@@ -195,22 +195,29 @@ module cs_emitter #(
     end
   end
 
-  // entry 0 is the head, the read lands behind the last one kept
+  // Entry 0 is the head, and a read lands behind the last entry kept. Both
+  // outcomes of pop are formed from registers first, so pay_ready drives
+  // only the last mux level of each entry.
   for (genvar i = 0; i < 3; i++) begin : g_entry
-    logic [63:0] shifted;
+    logic        load_kept;
+    logic        load_moved;
+    logic [63:0] next_entry;
+    logic [63:0] kept;
+    logic [63:0] moved;
 
     if (i < 2) begin : g_shift
-      assign shifted = pop ? entry[i+1] : entry[i];
+      assign next_entry = entry[i+1];
     end else begin : g_last_entry
-      assign shifted = entry[i];
+      assign next_entry = entry[i];
     end
 
+    assign load_kept  = in_flight & (count == 2'(i));
+    assign load_moved = in_flight & (count == 2'(i + 1));
+    assign kept       = load_kept ? read_data : entry[i];
+    assign moved      = load_moved ? read_data : next_entry;
+
     always_ff @(posedge clk_core) begin
-      if (in_flight & (count_after_pop == 2'(i))) begin
-        entry[i] <= read_data;
-      end else begin
-        entry[i] <= shifted;
-      end
+      entry[i] <= pop ? moved : kept;
     end
   end
 

@@ -83,8 +83,8 @@ module cs_ring_node (
   );
 
   // The reset synchronizer catches a core reset pulse of any length. Its
-  // assertion is asynchronous, so a second pair of stages retimes it and
-  // every flop of the node sees one value of core_running at each edge.
+  // assertion is asynchronous, so it is retimed once and every flop of the
+  // node sees one value of core_running at each edge.
   cs_reset_sync u_core_reset_sync (
     .clk         (clk_ring),
     .reset_in_n  (rst_core_n),
@@ -92,13 +92,9 @@ module cs_ring_node (
     .reset_out_n (core_released)
   );
 
-  cs_sync #(
-    .WIDTH (1)
-  ) u_core_running_sync (
-    .clk      (clk_ring),
-    .data_in  (core_released),
-    .data_out (core_running)
-  );
+  always_ff @(posedge clk_ring) begin
+    core_running <= core_released;
+  end
 
   // frame bytes 1 to 12 once held
   assign write      = frame[0][0];
@@ -184,9 +180,7 @@ module cs_ring_node (
 
   // byte count of the run, then of the answer
   always_ff @(posedge clk_ring) begin
-    if (!ring_rst_n) begin
-      count <= 4'd0;
-    end else if (parse | answer_load) begin
+    if (parse | answer_load) begin
       count <= {3'd0, parse};
     end else if ((ring_in_valid & (mode != MODE_DROP) & (count != 4'd13)) | answer_byte) begin
       count <= count + 4'd1;

@@ -14,9 +14,9 @@ variant = "base"
 # -----------------------------------------------------------------------------
 
 [files]
-synth = "build/$variant/results/1_synth.v"
-odb   = "build/$variant/results/6_final.odb"
-gds   = "build/$variant/results/6_final.gds"
+synth = "build/flow/$variant/results/asap7/cacique_sync/$variant/1_2_yosys.v"
+odb   = "build/flow/$variant/results/asap7/cacique_sync/$variant/6_final.odb"
+gds   = "build/flow/$variant/results/asap7/cacique_sync/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -41,3 +41,13 @@ sdc  = ["flow/sdc/cacique_sync_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/sdc/cacique_sync_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Test structures
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan masters after the floorplan and chains are stitched after placement"

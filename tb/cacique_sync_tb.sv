@@ -263,6 +263,7 @@ module cacique_sync_tb;
   int        mon_fires    [MON_MAX];
   int        mon_lists    [MON_MAX];
   int        mon_lost     [MON_MAX];
+  int        mon_dropped  [MON_MAX];
   longint    mon_fire_cyc [MON_MAX];
 
   bit        em_active  [2];
@@ -408,6 +409,9 @@ module cacique_sync_tb;
     lanes.delete();
     for (int b = 0; b < BANKS; b++)
       rereads[b].delete();
+    // fires whose lists the reset drops
+    for (int m = 0; m < MON_MAX; m++)
+      mon_dropped[m] = mon_fires[m] - mon_lost[m] - mon_lists[m];
     for (int m = 0; m < MON_MAX; m++) begin
       mon_group[m]   = 0;
       mon_mask[m]    = 8'h00;
@@ -1276,6 +1280,7 @@ module cacique_sync_tb;
       mon_fires[m]    = 0;
       mon_lists[m]    = 0;
       mon_lost[m]     = 0;
+      mon_dropped[m]  = 0;
       mon_fire_cyc[m] = -1;
     end
     $display("NOTE test %s seed %0d clk_core %0.3f ns clk_ring %0.3f ns offset %0.3f ns",

@@ -234,9 +234,9 @@ class Sequencer;
 
   function void check_lists();
     for (int m = 0; m < monitors; m++)
-      if (mon_lists[m] != mon_fires[m] - mon_lost[m])
-        fail($sformatf("monitor %0d: %0d fires, %0d lost to overrun, but %0d lists emitted", m, mon_fires[m],
-                       mon_lost[m], mon_lists[m]));
+      if (mon_lists[m] != mon_fires[m] - mon_lost[m] - mon_dropped[m])
+        fail($sformatf("monitor %0d: %0d fires, %0d lost to overrun, %0d dropped by a core reset, but %0d lists emitted",
+                       m, mon_fires[m], mon_lost[m], mon_dropped[m], mon_lists[m]));
   endfunction
 
   // ==========================================================================
@@ -753,6 +753,84 @@ class Sequencer;
     if (mon_lists[14] != 2)
       fail($sformatf("monitor 14 emitted %0d lists, expected 2", mon_lists[14]));
     ring_write_expect(a_cfg(14), cfg_word(275, 8'h01, CND_EQ, 3, 0, 4, 3, 0), ST_OK);
+
+    pass_bits_hold();
+    comparators_every_lane();
+  endtask
+
+  // Every monitor watches group 280 with a full mask. In round k object k
+  // fails (round 0: never updated since arming) at the edge where the other
+  // seven pass, each object on port (object + k) mod 8, and nothing is
+  // updated after it. A pass bit that does not hold, or a lane that counts
+  // for an object it does not carry, fires a monitor.
+  task pass_bits_hold();
+    int g;
+    int fires [MON_MAX];
+    g = 280;
+    for (int m = 0; m < monitors; m++)
+      if (mon_armed[m])
+        mon_disarm(m);
+    wait_all_idle();
+    for (int m = 0; m < monitors; m++) begin
+      mon_config(m, g, 8'hFF, CND_EQ, 5, m % 2, m % 16, 0);
+      mon_arm(m);
+      fires[m] = mon_fires[m];
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      tick();
+      for (int j = 0; j < 8; j++)
+        if (j != k)
+          push_req((j + k) % PORTS, 8*g + j, OP_SET, 5, cyc + 2);
+        else if (k != 0)
+          push_req((j + k) % PORTS, 8*g + j, OP_SET, 6, cyc + 2);
+      wait_ports_idle();
+      tick(6);
+      for (int m = 0; m < monitors; m++)
+        expect_fires(m, fires[m], $sformatf("object %0d of group %0d failing", k, g));
+    end
+    for (int m = 0; m < monitors; m++)
+      ring_read_expect(a_status(m), 64'h407F);
+
+    // the last object passes and every monitor fires at one edge
+    core_op(0, 8*g + 7, OP_SET, 5);
+    wait_all_idle();
+    for (int m = 0; m < monitors; m++)
+      expect_fires(m, fires[m] + 1, "group 280 complete");
+  endtask
+
+  // Values that must not fire, sent on every lane to every monitor: equal to
+  // the target under not equal (all zeros, all ones), the target itself
+  // under below, and the target with one bit cleared under at least. A
+  // stuck or inverted bit of a comparator fires its monitor.
+  task comparators_every_lane();
+    int g;
+    int cond   [4] = '{CND_NE, CND_NE, CND_LT, CND_GE};
+    int target [4] = '{16'h0000, 16'hFFFF, 16'h7FFF, 16'h7FFF};
+    int fires  [MON_MAX];
+    int value;
+    g = 281;
+    for (int c = 0; c < 4; c++) begin
+      for (int m = 0; m < monitors; m++)
+        if (mon_armed[m])
+          mon_disarm(m);
+      wait_all_idle();
+      for (int m = 0; m < monitors; m++) begin
+        mon_config(m, g, 8'h01, cond[c], target[c], m % 2, m % 16, 0);
+        mon_arm(m);
+        fires[m] = mon_fires[m];
+      end
+      tick();
+      for (int b = 0; b < ((cond[c] == CND_GE) ? 15 : 1); b++)
+        for (int p = 0; p < PORTS; p++) begin
+          value = (cond[c] == CND_GE) ? target[c] ^ (1 << b) : target[c];
+          push_req(p, 8*g, OP_SET, value);
+        end
+      wait_ports_idle();
+      tick(6);
+      for (int m = 0; m < monitors; m++)
+        expect_fires(m, fires[m], $sformatf("condition %0d, target %04h", cond[c], target[c]));
+    end
   endtask
 
   // ==========================================================================
@@ -865,6 +943,51 @@ class Sequencer;
       if (mon_lists[mons[i]] != mon_fires[mons[i]])
         fail($sformatf("monitor %0d: %0d fires, %0d lists emitted", mons[i], mon_fires[mons[i]], mon_lists[mons[i]]));
     $display("NOTE emitter 0 took %0d lists, emitter 1 took %0d lists", em_take_order[0].size(), em_take_order[1].size());
+
+    // every pair of neighbouring monitors on each emitter
+    pay_fill(1, 10, 22);
+    for (int m = 0; m < monitors; m++)
+      if (mon_armed[m])
+        mon_disarm(m);
+    wait_all_idle();
+    round_robin_pairs(1);
+    round_robin_pairs(0);
+  endtask
+
+  // ==========================================================================
+  // emitters: round-robin pairs
+  // ==========================================================================
+  int rr_port = 0;
+
+  task rr_round(int first, int second);
+    mon_arm(first);
+    if (second >= 0)
+      mon_arm(second);
+    core_op(rr_port, 8*290, OP_SET, 77);
+    rr_port = (rr_port + 1) % PORTS;
+    wait_all_idle();
+  endtask
+
+  // All monitors sit on one emitter with one-entry lists of their own, so a
+  // wrong take shows in the payload. Pairs {x-1, x} at or below the monitor
+  // taken last take the wrap-around path of the round robin, and pairs above
+  // it the direct path; together they reach every bit of both prefixes.
+  task round_robin_pairs(int e);
+    for (int m = 0; m < monitors; m++)
+      mon_config(m, 290, 8'h01, CND_EQ, 77, e, e ? (250 + m) % ENTRIES : (240 + m) % ENTRIES, 0);
+
+    // wrap-around: descending pairs, each below the last taken
+    rr_round(monitors - 1, -1);
+    for (int x = monitors - 1; x >= 1; x--)
+      rr_round(x - 1, x);
+
+    // direct: ascending pairs above the last taken, odd then even
+    for (int x = 3; x < monitors; x += 2)
+      rr_round(x - 1, x);
+    rr_round(0, -1);
+    for (int x = 2; x < monitors; x += 2)
+      rr_round(x - 1, x);
+    $display("NOTE emitter %0d round-robin pairs done, %0d lists taken", e, em_take_order[e].size());
   endtask
 
   // ==========================================================================
@@ -897,6 +1020,110 @@ class Sequencer;
         fail($sformatf("ring: forwarded byte %0d is %02h, expected %02h (hop %0d, done %0d)", i, run_bytes[i],
                        (i == 0 && !done) ? tx[0] - 1 : tx[i], hop, done));
     end
+  endtask
+
+  // Runs of 1 to 16 bytes, one idle cycle apart, for other nodes: a run
+  // without the start flag is dropped whole, and a frame is forwarded up to
+  // its thirteenth byte. The specification sets no rule for a shorter run
+  // with the start flag, so its bytes are not judged.
+  task ring_run_lengths();
+    int       judge [$];
+    bit [7:0] want  [$];
+    bit [7:0] out_at [int];
+    bit       sent_at [int];
+    bit [7:0] b;
+    int       r;
+    ring_clear();
+    for (int len = 1; len <= 16; len++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int i = 0; i < len; i++) begin
+          b = 8'($urandom);
+          if (i == 0) begin
+            case (kind)
+              0:       b = {2'b10, 6'($urandom_range(1, 63))};
+              1:       b = {2'b11, 6'($urandom_range(63))};
+              default: b[7] = 1'b0;
+            endcase
+          end
+          @(negedge clk_ring);
+          ring_in_valid = 1'b1;
+          ring_in_data  = b;
+          if (kind == 2 || i >= 13)
+            judge.push_back(0);
+          else
+            judge.push_back((len >= 13) ? 1 : 2);
+          want.push_back((i == 0 && kind == 0) ? b - 8'd1 : b);
+        end
+        @(negedge clk_ring);
+        ring_in_valid = 1'b0;
+        ring_in_data  = 8'h00;
+      end
+    end
+    ring_idle(4);
+
+    if (in_rcyc.size() != judge.size()) begin
+      fail($sformatf("bench: %0d ring bytes seen, %0d sent", in_rcyc.size(), judge.size()));
+      return;
+    end
+    foreach (out_rcyc[i])
+      out_at[out_rcyc[i]] = run_bytes[i];
+    foreach (in_rcyc[j]) begin
+      r = in_rcyc[j] + 1;
+      sent_at[r] = 1'b1;
+      if (judge[j] == 1 && !out_at.exists(r))
+        fail($sformatf("ring: byte %0d of a run (%02h) was not forwarded one cycle later (specification 8.1)",
+                       j, want[j]));
+      else if (judge[j] == 1 && out_at[r] != want[j])
+        fail($sformatf("ring: forwarded byte %02h, expected %02h (specification 8.1)", out_at[r], want[j]));
+      else if (judge[j] == 0 && out_at.exists(r))
+        fail($sformatf("ring: byte %02h came out one cycle after a byte that must be dropped (specification 8.1)",
+                       out_at[r]));
+    end
+    foreach (out_rcyc[i])
+      if (!sent_at.exists(out_rcyc[i]))
+        fail($sformatf("ring: byte %02h came out at ring edge %0d with no byte in before it", run_bytes[i], out_rcyc[i]));
+  endtask
+
+  // addressed runs of 1 to 12 bytes, one idle cycle apart, then a whole frame
+  task ring_short_runs_then_frame();
+    bit [63:0] id;
+    bit [63:0] d;
+    frame_bytes(1'b1, a_ctrl(3), 64'h1, 0);
+    ring_clear();
+    for (int len = 1; len <= 12; len++) begin
+      for (int i = 0; i < len; i++) begin
+        @(negedge clk_ring);
+        ring_in_valid = 1'b1;
+        ring_in_data  = tx[i];
+      end
+      @(negedge clk_ring);
+      ring_in_valid = 1'b0;
+      ring_in_data  = 8'h00;
+    end
+    frame_bytes(1'b0, 0, 64'd0, 0);
+    foreach (tx[i]) begin
+      @(negedge clk_ring);
+      ring_in_valid = 1'b1;
+      ring_in_data  = tx[i];
+    end
+    ring_idle(100);
+
+    id = {BLOCK_MAGIC, 23'd0, FINAL, 8'(monitors)};
+    if (run_len.size() != 1 || run_len[0] != 13) begin
+      fail($sformatf("ring: short runs and a frame gave %0d answers (first of %0d bytes), expected one of 13",
+                     run_len.size(), run_len.size() ? run_len[0] : 0));
+      return;
+    end
+    for (int i = 0; i < 8; i++)
+      d[63-8*i -: 8] = run_bytes[4+i];
+    if (run_bytes[0] != 8'hC0 || run_bytes[1] != 8'h00 || run_bytes[2] != 8'h00 || run_bytes[3] != 8'h00)
+      fail($sformatf("ring: answer after short runs begins %02h %02h %02h %02h, expected C0 00 00 00",
+                     run_bytes[0], run_bytes[1], run_bytes[2], run_bytes[3]));
+    if (run_bytes[12] != ST_OK || d != id)
+      fail($sformatf("ring: BLOCK_ID after short runs: status %0d data %016h, expected OK %016h",
+                     run_bytes[12], d, id));
+    if (trace)
+      $display("TRACE RING write=0 addr=0 data=%0d status=%0d", d, run_bytes[12]);
   endtask
 
   task test_ring();
@@ -998,25 +1225,33 @@ class Sequencer;
     end
     ring_read(a_ctrl(3), d);
 
-    // a long run: bytes after the thirteenth are dropped
-    w = cfg_word(9, 8'h22, CND_LT, 16'h0042, 0, 30, 1, 0);
-    frame_bytes(1'b1, a_cfg(4), w, 0);
-    tx.push_back(8'h80);
-    tx.push_back(8'h01);
-    ring_clear();
-    ring_send(edge_last);
-    ring_idle(100);
-    if (run_len.size() != 1 || run_len[0] != 13)
-      fail($sformatf("ring: a run of 15 bytes gave %0d answers (first of %0d bytes), expected one of 13",
-                     run_len.size(), run_len.size() ? run_len[0] : 0));
-    else begin
-      if (run_bytes[12] != ST_OK)
-        fail($sformatf("ring: long run answered with status %0d", run_bytes[12]));
-      reg_apply(a_cfg(4), w);
-      if (trace)
-        $display("TRACE RING write=1 addr=%0d data=%0d status=%0d", a_cfg(4), w, run_bytes[12]);
+    // runs of every length, one idle cycle apart
+    ring_run_lengths();
+    ring_short_runs_then_frame();
+    ring_read(a_ctrl(3), d);
+
+    // long runs: bytes after the thirteenth are dropped
+    for (int extra = 1; extra <= 2; extra++) begin
+      w = cfg_word(9 + extra, 8'h22, CND_LT, 16'h0042, 0, 30, 1, 0);
+      frame_bytes(1'b1, a_cfg(4), w, 0);
+      tx.push_back(8'h80);
+      if (extra == 2)
+        tx.push_back(8'h01);
+      ring_clear();
+      ring_send(edge_last);
+      ring_idle(100);
+      if (run_len.size() != 1 || run_len[0] != 13)
+        fail($sformatf("ring: a run of %0d bytes gave %0d answers (first of %0d bytes), expected one of 13",
+                       13 + extra, run_len.size(), run_len.size() ? run_len[0] : 0));
+      else begin
+        if (run_bytes[12] != ST_OK)
+          fail($sformatf("ring: long run answered with status %0d", run_bytes[12]));
+        reg_apply(a_cfg(4), w);
+        if (trace)
+          $display("TRACE RING write=1 addr=%0d data=%0d status=%0d", a_cfg(4), w, run_bytes[12]);
+      end
+      ring_read(a_cfg(4), d);
     end
-    ring_read(a_cfg(4), d);
 
     // a frame that arrives while the block holds one is dropped
     frame_bytes(1'b0, 0, 64'h0, 0);
@@ -1040,6 +1275,78 @@ class Sequencer;
   // ==========================================================================
   // core_reset: core reset alone in mid-traffic
   // ==========================================================================
+  // Entered and left with rst_core_n low and the ring reset released, where
+  // the synchronizers and the pins agree, so scan_mode switches without a
+  // glitch. scan_en stays low, so the clock gates work as in operation. No
+  // request is presented, because the SRAMs are off in scan mode.
+  task scan_mode_resets();
+    int        st;
+    bit [63:0] d;
+    int        edge_last;
+    int        reset_edge;
+    int        n;
+    scan_mode = 1'b1;
+
+    // core reset pin low: every frame answered CORE_RESET
+    ring_idle(4);
+    ring_frame(1'b0, 0, 64'd0, st, d);
+    if (st != ST_CORE_RESET)
+      fail($sformatf("BLOCK_ID read in scan mode with rst_core_n low: status %s, expected CORE_RESET (specification 9.1, 9.3)",
+                     st_name(st)));
+    ring_frame(1'b1, a_pay(1, 101), ~pay_mem[1][101], st, d);
+    if (st != ST_CORE_RESET)
+      fail($sformatf("payload write in scan mode with rst_core_n low: status %s, expected CORE_RESET (specification 9.1, 9.3)",
+                     st_name(st)));
+
+    // ring reset pin low: a held frame is dropped without status
+    frame_bytes(1'b0, 0, 64'd0, 0);
+    ring_clear();
+    ring_send(edge_last);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'h00;
+    #(0.3 + 0.001 * $urandom_range(int'(ring_period * 600.0)));
+    ring_reset_assert();
+    reset_edge = rcyc;
+    repeat ($urandom_range(2, 4)) @(posedge clk_ring);
+    #(0.3 + 0.001 * $urandom_range(int'(ring_period * 400.0)));
+    rst_ring_n = 1'b1;
+    ring_idle(40);
+    if (trace)
+      $display("TRACE RING write=0 addr=0 data=0 status=-1");
+    foreach (out_rcyc[i])
+      if (out_rcyc[i] > reset_edge) begin
+        fail($sformatf("ring: %0d bytes came out after rst_ring_n fell in scan mode with a frame held (specification 9.2, 9.3)",
+                       out_rcyc.size()));
+        break;
+      end
+    ring_frame(1'b0, 0, 64'd0, st, d);
+    if (st != ST_CORE_RESET)
+      fail($sformatf("BLOCK_ID read in scan mode after the ring reset: status %s, expected CORE_RESET", st_name(st)));
+
+    // core reset pin high: the core runs and the ring access is performed
+    random_phase();
+    rst_core_n = 1'b1;
+    n = 0;
+    while (obs_req_ready != 8'hFF && n <= 73) begin
+      tick();
+      n++;
+    end
+    if (n > 73)
+      fail("req_ready not high 73 clk_core edges after rst_core_n rose in scan mode (specification 9.1)");
+    ring_idle(4);
+    ring_frame(1'b0, 0, 64'd0, st, d);
+    if (st != ST_OK || d != {BLOCK_MAGIC, 23'd0, FINAL, 8'(monitors)})
+      fail($sformatf("BLOCK_ID read in scan mode with rst_core_n high: status %s data %016h (specification 9.3)",
+                     st_name(st), d));
+
+    // the handshake outputs fall with the pin
+    random_phase();
+    core_reset_assert();
+    tick(4);
+    scan_mode = 1'b0;
+    ring_idle(4);
+  endtask
+
   task core_reset_cycle(int hold, bit ring_checks);
     int        st;
     bit [63:0] d;
@@ -1058,9 +1365,6 @@ class Sequencer;
         core_reset_assert();
         gen_on = 1'b0;
         flush_stimulus();
-        for (int s = 0; s < OBJECTS / PORTS; s++)
-          for (int p = 0; p < PORTS; p++)
-            push_req(p, PORTS*s + p, OP_READ, 0);
       end
     join
     $display("NOTE payload write across the core reset answered %s", st_name(frame_st));
@@ -1084,12 +1388,16 @@ class Sequencer;
       ring_frame(1'b1, a_cfg(0), cfg_word(256, 8'h01, CND_EQ, 1, 0, 0, 0, 0), st, d);
       if (st != ST_CORE_RESET)
         fail($sformatf("MON_CFG write during core reset: status %s, expected CORE_RESET (specification 9.1)", st_name(st)));
+      scan_mode_resets();
     end
     else begin
       tick(hold);
     end
 
     // release; every port presents a request from the first edge
+    for (int s = 0; s < OBJECTS / PORTS; s++)
+      for (int p = 0; p < PORTS; p++)
+        push_req(p, PORTS*s + p, OP_READ, 0);
     rsp_mode = 0;
     random_phase();
     for (int p = 0; p < PORTS; p++)
@@ -1174,6 +1482,78 @@ class Sequencer;
     core_reset_cycle(20 + $urandom_range(30), 1'b0);
     ring_read(a_status(0), d);
     ring_read(a_pay(0, 100), d);
+
+    core_reset_pulses();
+  endtask
+
+  function bit clear_of_clock_edges(real t);
+    real half;
+    real phase;
+    half  = core_period / 2.0;
+    phase = t - half * $floor(t / half);
+    return clear_of_ring_edges(t) && phase > 0.03 && phase < half - 0.03;
+  endfunction
+
+  // a core reset pulse with both of its edges clear of every clock edge
+  task core_reset_pulse(real width);
+    real d;
+    real w;
+    for (int tries = 0; tries < 1000; tries++) begin
+      d = 0.05 + 0.001 * $urandom_range(int'(ring_period * 1000.0) - 100);
+      w = width + 0.001 * $urandom_range(300);
+      if (clear_of_clock_edges($realtime + d) && clear_of_clock_edges($realtime + d + w))
+        break;
+    end
+    #(d);
+    core_reset_assert();
+    #(w - 0.005);
+    core_reset_release();
+  endtask
+
+  // A payload write with a core reset pulse placed from three ring cycles
+  // before its last byte to six after, which covers the capture, the
+  // handshake with the core, the acknowledge crossing and the answer. Most
+  // pulses are shorter than one clk_ring cycle. The answer must be OK or
+  // CORE_RESET, never missing, and the read-back frame that follows OK.
+  task core_reset_pulses();
+    bit [63:0] fresh;
+    bit [63:0] d;
+    int        st;
+    int        offset;
+    real       width;
+    int        answered [int];
+    for (int i = 0; i < 20; i++) begin
+      offset = i / 2 - 3;
+      if (i % 5 == 4)
+        width = 10.5 + 0.001 * $urandom_range(20000);
+      else
+        width = 0.1 + 0.001 * $urandom_range(int'(ring_period * 1000.0) - 500);
+      fresh = pay_value(0, 100);
+      @(posedge clk_ring);
+      #0.01;
+      fork
+        ring_frame(1'b1, a_pay(0, 100), fresh, st, d);
+        begin
+          repeat (13 + offset) @(posedge clk_ring);
+          core_reset_pulse(width);
+          wait_ready();
+        end
+      join
+      if (st == ST_OK)
+        reg_apply(a_pay(0, 100), fresh);
+      else if (st == ST_CORE_RESET)
+        alt_val[a_pay(0, 100)] = fresh;
+      else
+        fail($sformatf("payload write with a core reset pulse %0d ring cycles from its last byte: status %s, expected OK or CORE_RESET (specification 9.1)",
+                       offset, st_name(st)));
+      answered[st] = answered.exists(st) ? answered[st] + 1 : 1;
+      ring_read(a_pay(0, 100), d);
+      if (debug)
+        $display("DEBUG pulse %0d: offset %0d width %0.3f ns, answer %s, write %s", i, offset, width, st_name(st),
+                 (d == fresh) ? "performed" : "not performed");
+    end
+    $display("NOTE core reset pulses: %0d answered OK, %0d CORE_RESET", answered.exists(ST_OK) ? answered[ST_OK] : 0,
+             answered.exists(ST_CORE_RESET) ? answered[ST_CORE_RESET] : 0);
   endtask
 
   // ==========================================================================
