@@ -22,7 +22,7 @@ test: test-function test-trace test-model
 
 # lock, design, bench and mutants, judged by the sign-off tool
 test-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 # every bench run again with the transaction trace, replayed by the model
 TRACE_DIR  := build/trace

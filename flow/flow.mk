@@ -1,0 +1,94 @@
+# ============================================================================
+# flow.mk : ORFS stages through global placement, and their checks
+# ============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_VARIANT   ?= base
+FLOW_WORK      ?= $(CURDIR)/build/flow/$(FLOW_VARIANT)
+FLOW_THREADS   ?= 8
+PYTHON         ?= /usr/bin/python3
+
+# RTL from design.json, unless given on the command line
+RTL_FILES      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CURDIR)/design.json"))["files"]))')
+RTL_INCLUDES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CURDIR)/design.json")).get("inc") or []))')
+
+# The platform sets DONT_USE_CELLS itself, so these go on make's command
+# line. DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left
+# to timing repair, flops and clock gates stay LVT, and the clock gates the
+# RTL instantiates stay usable.
+FLOW_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* \
+                      DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/cacique_sync/$(FLOW_VARIANT)
+FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/cacique_sync/$(FLOW_VARIANT)
+FLOW_PLACED    = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+FLOW_FLOORPLAN_FILES = flow/config.mk flow/layer_rc.tcl flow/sdc/cacique_sync_func.sdc \
+  flow/pins/pin_order.csv $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)
+FLOW_PLACE_FILES     = $(wildcard flow/place/*.tcl)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_THREADS) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))"
+
+.PHONY: synth floorplan place place-checks place-early floorplan-check ci-place
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage leaves its database in $(FLOW_RESULTS): 1_synth.odb,
+# 2_1_floorplan.odb (pins, scan swap) to 2_4_floorplan_pdn.odb, and
+# 3_1 to 3_3_place_gp.odb. A stage runs again when the content of its
+# inputs or of the stage before it changes, never because of a file date:
+# each writes a hash of its inputs beside its database. The stages after
+# synthesis run through ORFS's do- targets, which ignore dates.
+FLOW_SYNTH_FILES = $(RTL_FILES) flow/config.mk flow/sdc/cacique_sync_func.sdc
+
+# stage name, input files, upstream hash file, ORFS targets, cell list
+define flow_stage
+	@mkdir -p $(FLOW_WORK)
+	@hash=$$(cat $(2) $(3) | sha256sum | cut -c1-16); \
+	if [ -f $(FLOW_WORK)/$(1).hash ] && [ "$$(cat $(FLOW_WORK)/$(1).hash)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged ($$hash), kept"; \
+	else \
+	  rm -f $(FLOW_WORK)/$(1).hash; \
+	  $(ORFS) DONT_USE_CELLS="$(5)" $(4) || exit 1; \
+	  echo $$hash > $(FLOW_WORK)/$(1).hash; \
+	fi
+endef
+
+synth:
+	$(call flow_stage,synth,$(FLOW_SYNTH_FILES),,clean_synth synth,$(FLOW_SYNTH_DONT_USE))
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_FILES),$(FLOW_WORK)/synth.hash,do-floorplan,$(FLOW_DONT_USE))
+
+place: floorplan
+	$(call flow_stage,place,$(FLOW_PLACE_FILES),$(FLOW_WORK)/floorplan.hash,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_DONT_USE))
+
+# ----------------------------------------------------------------------------
+# Checks on the placed design
+# ----------------------------------------------------------------------------
+
+# Constraints in both modes, unconstrained endpoints, macros and supplies;
+# the func run also writes the setup summary at the slow corner.
+place-checks: place
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run FLOW_SDC_DIR=$(CURDIR)/flow/sdc SIGNOFF_MODE=shift \
+	  RUN_SCRIPT=$(CURDIR)/flow/checks/place_checks.tcl RUN_LOG_NAME_STEM=3_9_place_checks_shift
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run FLOW_SDC_DIR=$(CURDIR)/flow/sdc SIGNOFF_MODE=func \
+	  RUN_SCRIPT=$(CURDIR)/flow/checks/place_checks.tcl RUN_LOG_NAME_STEM=3_9_place_checks_func
+
+place-early: place
+	signoff run signoff/cacique_sync.toml --early $(FLOW_PLACED) -j 8 --out build/signoff/early
+
+floorplan-check: place
+	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_PLACED) --self-test
+	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_PLACED) --report $(FLOW_WORK)/floorplan_check.txt
+
+ci-place: place-checks place-early floorplan-check

@@ -1,0 +1,10 @@
+# ============================================================================
+# layer_rc.tcl : platform wire RC plus the M8 and M9 supply layers
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis (PSM-0021); these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
