@@ -453,7 +453,11 @@ done bit set, the command and address unchanged, the data bytes carrying the
 read data (a read) or the written data (a write), and the status byte below.
 Bytes that arrive on ``ring_in`` while the node holds a frame are dropped. A
 run shorter than 13 bytes that is addressed to the node is dropped without
-an answer. Bytes after the thirteenth in one run are dropped.
+an answer. Bytes after the thirteenth in one run are dropped, also in a
+forwarded run. An answer's header is always 0xC0 (start and done set, hop
+count zero), and its command byte is returned as received; only bit 0 of the
+command is decoded. The data bytes of an answer other than an ``OK`` read
+are the data bytes as received.
 
 .. table:: Status codes
 
@@ -525,7 +529,8 @@ The fields of ``MON_CTRL`` are listed below. A write always takes effect.
    0       armed           write 1 arms and clears the pass bits, write 0
                            disarms
    1       re-arm          final revision only; reads 0 in the base revision
-   2       clear overrun   write 1 clears the overrun bit; reads 0
+   2       clear overrun   write 1 clears the overrun bit, unless a fire is
+                           lost at the same edge; reads 0
    ======  ==============  ===================================================
 
 The fields of ``MON_STATUS`` are listed below. A write is refused.
@@ -572,7 +577,8 @@ core in reset, the ring node answers every frame addressed to it with status
 to the core, and whose acknowledge it had not yet seen when the core reset
 arrived, is answered with ``CORE_RESET`` as well, and may or may not have
 taken effect. An access whose acknowledge it had already seen is answered
-``OK``. Ring accesses need ``clk_core`` to run at least four times as fast as
+``OK``, and so is an acknowledge seen at the same ``clk_ring`` edge as the
+core reset. Ring accesses need ``clk_core`` to run at least four times as fast as
 ``clk_ring``.
 
 9.2 Ring reset alone

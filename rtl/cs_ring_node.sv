@@ -31,8 +31,9 @@ module cs_ring_node (
   // answer header: start and done set, hop count zero
   localparam logic [7:0] ANSWER_HEADER = 8'hC0;
 
-  // last byte of a frame
-  localparam logic [3:0] FRAME_LAST = 4'd12;
+  // frame length and its last byte
+  localparam logic [3:0] FRAME_BYTES = 4'd13;
+  localparam logic [3:0] FRAME_LAST  = 4'd12;
 
   // run modes
   localparam logic [1:0] MODE_DROP     = 2'd0;
@@ -114,7 +115,7 @@ module cs_ring_node (
   assign addressed    = ~header_done & (header_hops == 6'd0);
 
   assign capture_byte = ring_in_valid & ~run_start & (mode == MODE_CAPTURE);
-  assign forward_byte = ring_in_valid & (parse ? ~addressed : (~run_start & (mode == MODE_FORWARD) & (count != 4'd13)));
+  assign forward_byte = ring_in_valid & (parse ? ~addressed : (~run_start & (mode == MODE_FORWARD) & (count != FRAME_BYTES)));
   assign forward_data = (parse & ~header_done) ? {ring_in_data[7:6], header_hops - 6'd1} : ring_in_data;
 
   always_ff @(posedge clk_ring) begin
@@ -182,7 +183,7 @@ module cs_ring_node (
   always_ff @(posedge clk_ring) begin
     if (parse | answer_load) begin
       count <= {3'd0, parse};
-    end else if ((ring_in_valid & (mode != MODE_DROP) & (count != 4'd13)) | answer_byte) begin
+    end else if ((ring_in_valid & (mode != MODE_DROP) & (count != FRAME_BYTES)) | answer_byte) begin
       count <= count + 4'd1;
     end
   end
