@@ -31,25 +31,25 @@ The serious findings are listed below.
          barrier with stride 8 fires  difference for re-arming    revision), wrap case         not built
          early when the target wraps  monitors; unsigned compare
          to 0                         otherwise
-   R3    The kit's register-file      Own models of both macros    bench ``forwarding`` on RTL  RTL: see runs table;
-         model ORs writes and has     with the LEF pin names;      and netlists; Murphi bank    gatesim later
-         the wrong pins; a set from   masked overwrite; old data   pipeline model
+   R3    The kit's register-file      Own models of both macros    bench ``forwarding`` on RTL  RTL run and model
+         model ORs writes and has     with the LEF pin names;      and netlists; Murphi bank    pass; netlists not
+         the wrong pins; a set from   masked overwrite; old data   pipeline model               simulated yet
          5 to 2 reads back 7          on a same-edge read
-   R4    A synchronously reset        Handshake outputs ANDed      bench ``core_reset`` and     see runs table
+   R4    A synchronously reset        Handshake outputs ANDed      bench ``core_reset`` and     both runs pass on RTL
          ``ready`` completes a        with the asynchronously      ``ring_reset``
          transfer at the reset edge   asserted synchronizer
                                       output
-   R5    A ring reset while a write   Frames dropped without       Murphi ring crossing model;  see runs table
+   R5    A ring reset while a write   Frames dropped without       Murphi ring crossing model;  model and run pass
          frame is held loses the      status; master times out,    bench ``ring_reset``
          frame and its status         reads back and reissues
-   R6    A frame started right after  Start flag in the header;    bench ``ring_reset``         see runs table
+   R6    A frame started right after  Start flag in the header;    bench ``ring_reset``         run passes on RTL
          ring reset is parsed from    node ignores ``ring_in``
          its middle                   until it sees valid low
    R7    Ungated SRAM clock pins      A clock gate on every SRAM   ``signoff run`` power and    open: needs routed
          draw 113 mW; IR drop near    clock pin; grid sized for    ir on the routed base        layout
          10%                          4.5 and 5.3 mW a macro
-   R8    Utilization counted with     Standard-cell area over the  floorplan check script on    base: placed run;
-         macros cannot give the       core area outside the        both revisions               final: not built
+   R8    Utilization counted with     Standard-cell area over the  floorplan check script on    base placed at 43.3%;
+         macros cannot give the       core area outside the        both revisions               final not built
          final revision 47%           macros; outline from the
                                       final
    ====  ===========================  ===========================  ===========================  ======================
@@ -72,11 +72,11 @@ The minor findings are listed below.
    m3    Response queue depth open             Eight entries a port             bench ``random``
    m4    A zero mask passes vacuously          A zero mask never fires          bench ``monitors``
    m5    Scan shift writes the SRAMs           SRAM enables held off in         scan shift simulation
-                                               ``scan_mode``                    (later)
-   m6    Too few buffers budgeted after        Allowance 6,000 to 9,000         placed cell count
-         placement
+                                               ``scan_mode``                    (not written yet)
+   m6    Too few buffers budgeted after        Allowance 6,000 to 9,000         placed cell count (50,893
+         placement                                                              before the clock tree)
    m7    Responses from gated entries put      Ungated output register          ``signoff run`` clocks
-         port registers on gated branches                                       (later)
+         port registers on gated branches                                       (not run yet)
    m8    SRAMs have a typical view only        10% derate, hold at SS too       SDC and ``signoff run``
    ====  ====================================  ===============================  ==========================
 
@@ -94,8 +94,38 @@ A second reading of the plan and the requirements found the cases below.
          misses objects that already meet      the masked objects are read      revision); not built yet
          the new target, so a barrier whose    again through the banks and
          engine runs one step ahead hangs      judged against the new target
-   S2    A fired monitor reprogrammed while    Busy flag from fire to the       bench ``monitors``
-         its list is owed sends the new list   last list entry read;
+   S2    A fired monitor reprogrammed while    Busy flag from fire to the       bench ``monitors`` (passes
+         its list is owed sends the new list   last list entry read;            on RTL)
          for the old fire, or loses the old    ``MON_CFG`` writes refused
          one                                   while armed or busy
    ====  ====================================  ===============================  ==========================
+
+3. Open points from verification
+================================
+
+The points below came out of the model checks, the testbench and the
+mutation runs on the base RTL. Each stays listed until a test or a proof
+closes it.
+
+.. table:: Open points
+
+   ====  ============================================  ==========================================
+   Id    Point                                         State
+   ====  ============================================  ==========================================
+   V1    The ring side's view of the core reset has    open: the ring crossing model asserts the
+         one retiming flip-flop after its reset        view at once; the extra ring edge is not
+         synchronizer, so it follows the pin by up to  modelled yet
+         one ``clk_ring`` edge
+   V2    Mutant ``count == 3`` stuck at 1 in the       proved unobservable at the ports (the term
+         emitter's third buffer entry survives         needs a read in flight with a full buffer,
+                                                       which the slot rule never allows)
+   V3    Mutant ``answer_load`` stuck at 1 in the      proved unobservable by a k-induction miter
+         ring node survives                            of the node against the mutant
+   V4    With the tool's second mutant draw, a bank    not answered: the first shows nothing at
+         read enable stuck on in ``scan_mode`` and a   the ports that the specification states;
+         clear-overrun fault in one monitor survive    the second needs every monitor driven to
+                                                       overrun
+   V5    The branch of the ring node that holds a      unreachable at the specified clock ratio;
+         frame while the previous acknowledge is       needs a coverage exclusion when coverage
+         still high is never reached                   joins CI
+   ====  ============================================  ==========================================

@@ -9,7 +9,8 @@ Cacique-SYNC is the synchronization-object and monitor manager of a compute
 die. It holds 4,096 unsigned 16-bit objects in 16 SRAM banks and executes
 value-returning atomics (add, set, bounded add, read) from four engine ports
 and four die-to-die link ports. Every executed operation is broadcast on one
-of eight update lanes to ``MONITORS`` monitors (32 planned, 24 to 48 allowed).
+of eight update lanes to ``MONITORS`` monitors (24 to 48 allowed; the block
+is built with 24, section 9.3).
 A monitor watches a group of eight consecutive objects and fires when every
 masked object meets its condition against a 16-bit target. A fired monitor
 hands its list of up to 16 payload writes to one of two emitters, which send
@@ -195,8 +196,8 @@ clock-to-output of 218 ps, about 240 ps with the 10% derate.
 7. Floorplan
 ============
 
-The core is a rectangle of about 1.7:1 with the long edge south, about
-185 x 109 um until base RTL freeze fixes it (section 9.4). The floorplan
+The core is a rectangle of 1.7:1 with the long edge south, 193.32 x 113.94
+um for the trial netlist, until base RTL freeze fixes it (section 9.4). The floorplan
 follows the data flow from the south pins north to the banks and back.
 
 * North half, about 58 um: the 16 banks in two rows of four mirrored pairs,
@@ -279,15 +280,19 @@ inside the block is the period less the budget and the setup uncertainty.
 Every port in ``shift`` has 4 ns. Each input is driven by
 ``BUFx4_ASAP7_75t_L`` and each output drives 5 fF.
 
-9.3 Utilization
----------------
+9.3 Utilization and size
+------------------------
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
 core area outside the macros. The macros take 16 x 8.36 x 28.0 + 2 x 16.72 x
-42.0 = 5,150 um2. With the planned 6,500 um2 of standard cells (about 8,000
-scan flip-flops at 0.36 um2 and the logic around them) in a core of 185 x
-109 um (20,165 um2), the base revision is at 6,500 / 15,015 = 43% and the
-final revision, with 8% more logic, at 47%.
+42.0 = 5,150 um2. The plan estimated 6,500 um2 of standard cells, which in a
+core of 185 x 109 um gives the base revision 43% and the final revision, with
+8% more logic, 47%.
+
+``MONITORS`` is chosen to bring the placed cell count nearest 50,000. The
+first synthesis gave 59,747 cells at 32 monitors, and each monitor costs
+about 950 cells, so the block is built with 24 monitors (50,893 cells
+placed, 7,304 um2). That is the lowest value allowed.
 
 9.4 Outline
 -----------
@@ -299,7 +304,10 @@ The outline is fixed at base RTL freeze so that the final revision starts at
                 + macro area
 
 at an aspect ratio of about 1.7:1. With the plan's estimate this is about
-20,100 um2, or 185 x 109 um.
+20,100 um2, or 185 x 109 um. The trial netlist at 24 monitors has 7,343 um2
+of scan-inserted cells, which gives 22,023 um2, placed as 193.32 x 113.94 um
+(3,580 sites by 422 rows) at 43.5% utilization. The rule is applied again at
+base RTL freeze.
 
 9.5 IR drop
 -----------

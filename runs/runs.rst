@@ -1,0 +1,21 @@
+===============================================================================
+Cacique-SYNC runs
+===============================================================================
+
+Every run of the flow that decided something is listed below, newest last.
+Setup figures are at SS in ``func`` with ideal clocks, 5% OCV, 10% on the
+SRAMs and 3% setup uncertainty, from the flow's placement check. Hold,
+overflow and DRC are not measured before clock tree synthesis and routing.
+Area is the standard-cell area at that stage, without taps and macros.
+
+.. table:: Runs
+
+   ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================
+   Run                     Commit      Stage reached     WNS (ps)     TNS (ps)     Hold    Overflow  DRC    Area (um2)   Record
+   ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================
+   trial, 32 monitors      before      global placement  +0.1         0            --      --        --     8,313        Trial placement at 32 monitors
+                           4dfee2b
+   base, 24 monitors (a)   4dfee2b,    global placement  -85.1        -153.3       --      --        --     --           Base placement at 24 monitors, sec. 2
+                           24 monitors
+   base, 24 monitors (b)   e1c272a     global placement  -0.9         -0.9         --      --        --     7,304        Base placement at 24 monitors, sec. 4
+   ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

@@ -11,10 +11,10 @@ with 18 SRAM macros. Its timing is flat: there is no hardened partition.
 
 ![Placed base revision](runs/base_place.png)
 
-The design is described in `doc/spec.rst` (design specification),
-`doc/interface.rst` (ports, registers, ring frames and every outcome where
-requests meet) and `doc/design_review.rst` (review findings and their
-covering tests).
+The design specification, the interface specification (ports, registers,
+ring frames and every outcome where requests meet) and the design review
+with its covering tests are in `doc/`. The run table and a record of each
+run that decided something are in `runs/`.
 
 ## Status
 
@@ -23,7 +23,37 @@ constraints, and the design placed on its floorplan. Clock trees, routing,
 GDS and the full sign-off are not done yet, so the block is **not signed
 off**. The final revision (monitor re-arm) is not built yet.
 
-RESULTS_TABLE
+The targets of the specification are listed below with the figures measured
+so far. "Bench" figures come from `signoff run --only lock,design,bench` and
+`make test` at commit e1c272a; "placed" figures from the flow's placement
+check at SS in `func` with ideal clocks, run `base, 24 monitors (b)` of the
+run table. Placed timing is not sign-off timing.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Atomics per cycle | 8 | 8.0 | bench `workload` |
+| Payload writes per cycle | 2 (one per emitter) | 2.0 | bench `workload` |
+| Response latency | at most 7 cycles | 5 | bench `latency` |
+| Request to first payload write | at most 10 cycles | 8 | bench `latency` |
+| `clk_core` 800 MHz at SS with OCV | WNS >= 0 at sign-off | -0.9 ps placed (trial bound -62 ps) | placed |
+| Hold at FF and SS | >= 0 | not measured (no clock tree yet) | |
+| Size | about 50,000 cells as placed | 50,893 cells, `MONITORS` = 24 | placed |
+| Utilization, base | about 44% | 43.3% | placed, floorplan check |
+| Outline | about 1.7:1 | 193.32 x 113.94 um of core, 1.70:1 | floorplan check |
+| Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6, order as the table | floorplan check |
+| Layers | M1 to M7 signals, M8/M9 power | M7 top routing layer, supply pins on M9 | floorplan check |
+| SLVT share | at most 32% of cells | 0.4% (226 cells) | placed |
+| Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops are scan flops; chains not stitched | floorplan check |
+| Static IR drop | at most 3% per rail | not measured | |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff run --only mutants` |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches (outside CI until RTL freeze) | `signoff run --only coverage` |
+
+The six flip-flops of the reset synchronizers need an asynchronous clear and
+have no scan twin, so they stay out of the chains. The base revision is not
+frozen, so the outline above is the trial's, derived by the outline rule of
+the design specification from the 24-monitor netlist; it is fixed at RTL
+freeze.
+
 
 ## Build and test
 
@@ -34,9 +64,9 @@ also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run --only lock,design,bench,mutants`, every bench run again with its trace replayed by the reference model, the model's unit tests and the floorplan check's self-test |
+| `make test` | the test command: `signoff run --only lock,design,bench,mutants`, every bench run again with its trace replayed by the reference model, and the model's unit tests |
 | `make ci` | `make test`, then the flow through global placement with its checks (`make ci-place`) |
-| `make ci-place` | synthesis, floorplan, scan swap, power grid and global placement, then the placement checks in both modes, `signoff run --early` on the placed database and the floorplan check |
+| `make ci-place` | synthesis, floorplan, scan swap, power grid and global placement, then the placement checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its self-test on broken copies of the database |
 | `make model` | both Murphi models, the planted faults they must catch, and the model's unit tests (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`. Build products go to
