@@ -112,9 +112,9 @@ closes it.
    ====  ============================================  ==========================================
    Id    Point                                         State
    ====  ============================================  ==========================================
-   V1    The ring side's view of the core reset has    open: the ring crossing model asserts the
-         one retiming flip-flop after its reset        view at once; the extra ring edge is not
-         synchronizer, so it follows the pin by up to  modelled yet
+   V1    The ring side's view of the core reset has    closed: the ring crossing model now has
+         one retiming flip-flop after its reset        the retiming flip-flop and passes at 4:1
+         synchronizer, so it follows the pin by up to  and 8:1; at 3:1 it still fails
          one ``clk_ring`` edge
    V2    Mutant ``count == 3`` stuck at 1 in the       proved unobservable at the ports (the term
          emitter's third buffer entry survives         needs a read in flight with a full buffer,

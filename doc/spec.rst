@@ -329,7 +329,7 @@ build machine with four threads.
    Model               States      Time     Result
    ==================  ==========  =======  ======================================
    bank pipeline       1,192,288   110 s    no error
-   ring crossing       352,352     4 s      no error (561,662 states at 8:1)
+   ring crossing       578,234     7 s      no error (985,184 states at 8:1)
    ==================  ==========  =======  ======================================
 
 10.1 Bank pipeline
@@ -361,7 +361,9 @@ synchronizers that may catch a change one edge late, and each reset asserted
 and released at any time, also as a pulse shorter than a ring cycle. At least
 four ``clk_core`` edges lie between two ``clk_ring`` edges, which includes
 every behaviour of the real 8:1 ratio. As in the RTL, neither synchronizer of
-the handshake is reset. It checks that an access answered
+the handshake is reset, and the ring side's view of the core reset passes
+through one retiming flip-flop after its reset synchronizer, so that every
+flip-flop of the node sees one value of it at each edge. It checks that an access answered
 ``OK`` was performed exactly once, that no access is performed twice or
 without a request, that no acknowledge arrives unexpected, and that the
 crossing can always return to idle.

@@ -6,7 +6,7 @@ const
   CORE_EDGES_PER_RING : 4;   -- least clk_core edges between clk_ring edges
   CORE_RESET_RELEASE  : 2;   -- clk_core edges of the core reset synchronizer
   RING_RESET_RELEASE  : 2;   -- clk_ring edges of the ring reset synchronizer
-  CORE_RESET_ASYNC    : 1;   -- 0 gives the ring side a plain synchronizer of rst_core_n
+  CORE_RESET_ASYNC    : 2;   -- 1 reset synchronizer, 2 with a retiming flop after it, 0 plain synchronizer
   ACK_SYNC_RESET      : 0;   -- ring reset on the acknowledge synchronizer
   REQUEST_SYNC_RESET  : 0;   -- core reset on the request synchronizer
   READ_DATA_RESET     : 0;   -- 1 clears the read data with core reset
@@ -36,6 +36,7 @@ var
   read_data       : data_t;
   ack_sync        : sync_t;
   core_reset_sync : sync_t;
+  core_retimed    : boolean;
 
   -- core domain
   core_pin         : boolean;
@@ -119,6 +120,7 @@ begin
   undefine read_data;
   force_sync(ack_sync, false);
   force_sync(core_reset_sync, false);
+  core_retimed := false;
 
   core_pin := false;
   core_release := 0;
@@ -167,7 +169,14 @@ ruleset ack_late : boolean; reset_late : boolean; frame : boolean do
     core_fault : boolean;
   begin
     ack := ack_sync.second;
-    core_fault := core_reset_sync.second;
+    -- The RTL retimes the synchronizer's output once, so the node acts on
+    -- the value it had at the ring edge before.
+    if CORE_RESET_ASYNC = 2 then
+      core_fault := core_retimed;
+      core_retimed := core_reset_sync.second;
+    else
+      core_fault := core_reset_sync.second;
+    end;
 
     -- synchronizers
     if ring_in_reset() & ACK_SYNC_RESET != 0 then
@@ -176,7 +185,7 @@ ruleset ack_late : boolean; reset_late : boolean; frame : boolean do
       sample(ack_sync, acknowledge, ack_late);
     end;
     sample(core_reset_sync, core_pin, reset_late);
-    if CORE_RESET_ASYNC = 1 & core_pin then
+    if CORE_RESET_ASYNC >= 1 & core_pin then
       force_sync(core_reset_sync, true);
     end;
     core_edges := 0;
@@ -336,7 +345,7 @@ begin
     ack_data := 2;
   end;
   reset_sync(request_sync, REQUEST_SYNC_RESET);
-  if CORE_RESET_ASYNC = 1 then
+  if CORE_RESET_ASYNC >= 1 then
     force_sync(core_reset_sync, true);
   end;
 end;
