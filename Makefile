@@ -7,7 +7,7 @@ PYTHON   ?= /usr/bin/python3
 VARIANT  ?= base
 CONFIG   := signoff/cacique_sync.toml
 
-.PHONY: all test test-function test-trace test-model ci clean
+.PHONY: all test test-function test-trace test-model ci picture clean
 
 all: test
 
@@ -59,6 +59,14 @@ test-model:
 # -----------------------------------------------------------------------------
 
 ci: test ci-place
+
+# layout picture of the placed base for the README
+PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x64.lef)
+
+picture: place
+	PICTURE_ODB=$(FLOW_PLACED) PICTURE_DEF=$(FLOW_WORK)/placed.def openroad -no_init -exit flow/place/write_def.tcl > $(FLOW_WORK)/picture.log 2>&1
+	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/placed.def $(addprefix --lef ,$(PICTURE_LEFS)) --png runs/base_place.png
 
 clean:
 	rm -rf build/trace build/signoff build/flow build/model

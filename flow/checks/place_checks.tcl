@@ -32,10 +32,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # warning, so a renamed port or register cannot drop a constraint unseen.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command unchecked_$command
-  proc $command {args} [string map [list @COMMAND@ $command] {
+  proc $command {args} [string map [list @COMMAND@ $command @MODE@ $mode] {
     set found [unchecked_@COMMAND@ {*}$args]
     if {[llength $found] == 0 && "-quiet" ni $args} {
-      fail "$mode SDC: '@COMMAND@ $args' matches nothing"
+      fail "@MODE@ SDC: '@COMMAND@ $args' matches nothing"
     }
     return $found
   }]

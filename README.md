@@ -11,6 +11,9 @@ with 18 SRAM macros. Its timing is flat: there is no hardened partition.
 
 ![Placed base revision](runs/base_place.png)
 
+The picture shows the placed base revision (cell density in blue, SRAM
+macros in grey, south edge at the bottom), drawn by `make picture`.
+
 The design specification, the interface specification (ports, registers,
 ring frames and every outcome where requests meet) and the design review
 with its covering tests are in `doc/`. The run table and a record of each
@@ -67,7 +70,9 @@ also needs the Debian package `rumur`.
 | `make test` | the test command: `signoff run --only lock,design,bench,mutants`, every bench run again with its trace replayed by the reference model, and the model's unit tests |
 | `make ci` | `make test`, then the flow through global placement with its checks (`make ci-place`) |
 | `make ci-place` | synthesis, floorplan, scan swap, power grid and global placement, then the placement checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its self-test on broken copies of the database |
+| `make picture` | the layout picture above, from the placed database |
 | `make model` | both Murphi models, the planted faults they must catch, and the model's unit tests (outside CI) |
 
-`.ci/run` installs what CI needs and runs `make ci`. Build products go to
-`build/`.
+`.ci/run` checks that these tools are present (all come with the machine
+image, and the project installs no further package), starts from an empty
+`build/` and runs `make ci`, which takes about 45 minutes on 8 threads.
