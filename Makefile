@@ -65,7 +65,7 @@ PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x64.lef)
 
 picture: place
-	PICTURE_ODB=$(FLOW_PLACED) PICTURE_DEF=$(FLOW_WORK)/placed.def openroad -no_init -exit flow/place/write_def.tcl > $(FLOW_WORK)/picture.log 2>&1
+	PICTURE_ODB=$(FLOW_PLACED) PICTURE_DEF=$(FLOW_WORK)/placed.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture.log 2>&1
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/placed.def $(addprefix --lef ,$(PICTURE_LEFS)) --png runs/base_place.png
 
 clean:
