@@ -75,4 +75,4 @@ also needs the Debian package `rumur`.
 
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
-`build/` and runs `make ci`, which takes about 45 minutes on 8 threads.
+`build/` and runs `make ci`, which took 31 minutes on 8 threads at commit bfec4d1.
