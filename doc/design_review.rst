@@ -28,7 +28,7 @@ The serious findings are listed below.
          fires were lost              edge; owed-fire count with
                                       sticky overrun
    R2    Final revision: an at-least  Sign of the 16-bit           bench ``rearm`` (final       open: final revision
-         barrier with stride 8 fires  difference for re-arming    revision), wrap case         not built
+         barrier with stride 8 fires  difference for re-arming     revision), wrap case         not built
          early when the target wraps  monitors; unsigned compare
          to 0                         otherwise
    R3    The kit's register-file      Own models of both macros    bench ``forwarding`` on RTL  RTL run and model

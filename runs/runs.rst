@@ -15,7 +15,7 @@ Area is the standard-cell area at that stage, without taps and macros.
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================
    trial, 32 monitors      before      global placement  +0.1         0            --      --        --     8,313        Trial placement at 32 monitors
                            4dfee2b
-   base, 24 monitors (a)   4dfee2b,    global placement  -85.1        -153.3       --      --        --     --           Base placement at 24 monitors, sec. 2
-                           24 monitors
+   base, 24 monitors (a)   4dfee2b     global placement  -85.1        -153.3       --      --        --     --           Base placement at 24 monitors, sec. 2
+                           with 24
    base, 24 monitors (b)   e1c272a     global placement  -0.9         -0.9         --      --        --     7,304        Base placement at 24 monitors, sec. 4
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================
