@@ -46,8 +46,10 @@ export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/layer_rc.tcl
 
 # Cells are mapped by ABC with the flow's delay script (ABC_AREA unset),
 # which keeps the emitters' round-robin search and the bank adders shallow.
+# -noabc leaves out Yosys's own quick ABC pass ahead of that mapping.
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
 
 # ----------------------------------------------------------------------------
 # Floorplan

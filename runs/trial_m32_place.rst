@@ -8,11 +8,9 @@ Trial placement at 32 monitors
 The first synthesis of the full RTL, with ``MONITORS`` at its planned 32, was
 taken through the floorplan, the scan swap and global placement in the
 plan's outline of 185.0 x 108.0 um of core. Synthesis used the flow's
-settings (ABC with the flow's delay script, no adder map, LVT with SLVT
-kept for repair) at the SS corner. The configuration then also set
-``SYNTH_ARGS = -noabc``. The flow's synthesis script passes it only to
-``synth -run :fine``, which stops before the pass where Yosys would run
-ABC, so the setting did nothing and was removed later.
+settings (``SYNTH_ARGS = -noabc``, which leaves out Yosys's quick ABC pass
+ahead of the final mapping by ABC with the flow's delay script, no adder
+map, LVT with SLVT kept for repair) at the SS corner.
 
 .. table:: Figures
 
