@@ -48,7 +48,7 @@ The serious findings are listed below.
    R7    Ungated SRAM clock pins      A clock gate on every SRAM   ``signoff run`` power and    open: needs routed
          draw 113 mW; IR drop near    clock pin; grid sized for    ir on the routed base        layout
          10%                          4.5 and 5.3 mW a macro
-   R8    Utilization counted with     Standard-cell area over the  floorplan check script on    base placed at 43.3%;
+   R8    Utilization counted with     Standard-cell area over the  floorplan check script on    base placed at 43.4%;
          macros cannot give the       core area outside the        both revisions               final not built
          final revision 47%           macros; outline from the
                                       final
@@ -73,7 +73,7 @@ The minor findings are listed below.
    m4    A zero mask passes vacuously          A zero mask never fires          bench ``monitors``
    m5    Scan shift writes the SRAMs           SRAM enables held off in         scan shift simulation
                                                ``scan_mode``                    (not written yet)
-   m6    Too few buffers budgeted after        Allowance 6,000 to 9,000         placed cell count (50,893
+   m6    Too few buffers budgeted after        Allowance 6,000 to 9,000         placed cell count (51,416
          placement                                                              before the clock tree)
    m7    Responses from gated entries put      Ungated output register          ``signoff run`` clocks
          port registers on gated branches                                       (not run yet)

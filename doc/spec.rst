@@ -291,8 +291,8 @@ core of 185 x 109 um gives the base revision 43% and the final revision, with
 
 ``MONITORS`` is chosen to bring the placed cell count nearest 50,000. The
 first synthesis gave 59,747 cells at 32 monitors, and each monitor costs
-about 950 cells, so the block is built with 24 monitors (50,893 cells
-placed, 7,304 um2). That is the lowest value allowed.
+about 950 cells, so the block is built with 24 monitors (51,416 cells
+placed, 7,332 um2). That is the lowest value allowed.
 
 9.4 Outline
 -----------

@@ -44,12 +44,12 @@ export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/layer_rc.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# Cells are mapped by ABC with the flow's delay script (ABC_AREA unset),
-# which keeps the emitters' round-robin search and the bank adders shallow.
-# -noabc leaves out Yosys's own quick ABC pass ahead of that mapping.
+# Cells are mapped by ABC with the flow's delay script (ABC_AREA unset).
+# Yosys's own quick ABC pass runs ahead of that mapping. Without it
+# (SYNTH_ARGS = -noabc) the placed netlist missed setup by 0.9 ps after six
+# minutes of repair; with it the slack is +67 ps (runs b and c, run table).
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -68,7 +68,40 @@ nothing, every macro legal and every supply pin connected in both modes.
 placement (taps), exceptions, constrained and sdc passing. The floorplan
 check passed every item.
 
-5. Not checked
+5. Third run: Yosys's quick ABC pass
+====================================
+
+The flow's configuration had ``SYNTH_ARGS = -noabc``. The flow passes it to
+Yosys's ``synth`` for both the coarse and the fine section, so it leaves out
+Yosys's quick ABC pass in the fine section, ahead of the final mapping by ABC
+with the flow's delay script. A CI run at commit 2019fce had the setting
+removed, from a misreading of the flow's script, and gave a better netlist.
+
+.. table:: With and without the quick ABC pass
+
+   ===============================================  ===========  ===========
+   Figure                                           -noabc (b)   without (c)
+   ===============================================  ===========  ===========
+   cells after synthesis (macros included)          51,779       52,378
+   setup WNS at SS, func, after repair (ps)         -0.9         +67.3
+   setup TNS (ps)                                   -0.9         0
+   placement repair time                            351 s        11 s
+   standard cells placed (taps excluded)            50,893       51,416
+   standard-cell area (um2)                         7,304        7,332
+   utilization (cells over core less macros)        43.3%        43.4%
+   SLVT cells                                       226          0
+   ===============================================  ===========  ===========
+
+The setting is therefore dropped. The worst paths of the third run are the
+execute stage of bank 12, from its read data to its own write data, at
++67.3 ps. The placement is more compact than the second run's and leaves
+empty space at the north-east corner and along the east edge; congestion
+is judged at global routing, which this trial does not reach. The CI run
+also passed every other check (function checks, trace replay, placement
+checks in both modes, ``signoff run --early`` and the floorplan check) in
+33 minutes.
+
+6. Not checked
 ==============
 
 The six flip-flops of the three reset synchronizers have an asynchronous

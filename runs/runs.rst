@@ -18,4 +18,5 @@ Area is the standard-cell area at that stage, without taps and macros.
    base, 24 monitors (a)   4dfee2b     global placement  -85.1        -153.3       --      --        --     --           Base placement at 24 monitors, sec. 2
                            with 24
    base, 24 monitors (b)   e1c272a     global placement  -0.9         -0.9         --      --        --     7,304        Base placement at 24 monitors, sec. 4
+   base, 24 monitors (c)   2019fce     global placement  +67.3        0            --      --        --     7,332        Base placement at 24 monitors, sec. 5
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

@@ -29,8 +29,8 @@ off**. The final revision (monitor re-arm) is not built yet.
 The targets of the specification are listed below with the figures measured
 so far. "Bench" figures come from `signoff run --only lock,design,bench` and
 `make test` at commit e1c272a; "placed" figures from the flow's placement
-check at SS in `func` with ideal clocks, run `base, 24 monitors (b)` of the
-run table. Placed timing is not sign-off timing.
+check at SS in `func` with ideal clocks, run `base, 24 monitors (c)` of the
+run table (commit 2019fce, a CI run). Placed timing is not sign-off timing.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -38,14 +38,14 @@ run table. Placed timing is not sign-off timing.
 | Payload writes per cycle | 2 (one per emitter) | 2.0 | bench `workload` |
 | Response latency | at most 7 cycles | 5 | bench `latency` |
 | Request to first payload write | at most 10 cycles | 8 | bench `latency` |
-| `clk_core` 800 MHz at SS with OCV | WNS >= 0 at sign-off | -0.9 ps placed (trial bound -62 ps) | placed |
+| `clk_core` 800 MHz at SS with OCV | WNS >= 0 at sign-off | +67.3 ps placed (trial bound -62 ps) | placed |
 | Hold at FF and SS | >= 0 | not measured (no clock tree yet) | |
-| Size | about 50,000 cells as placed | 50,893 cells, `MONITORS` = 24 | placed |
-| Utilization, base | about 44% | 43.3% | placed, floorplan check |
+| Size | about 50,000 cells as placed | 51,416 cells, `MONITORS` = 24 | placed |
+| Utilization, base | about 44% | 43.4% | placed, floorplan check |
 | Outline | about 1.7:1 | 193.32 x 113.94 um of core, 1.70:1 | floorplan check |
 | Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6, order as the table | floorplan check |
 | Layers | M1 to M7 signals, M8/M9 power | M7 top routing layer, supply pins on M9 | floorplan check |
-| SLVT share | at most 32% of cells | 0.4% (226 cells) | placed |
+| SLVT share | at most 32% of cells | 0% (no SLVT cell needed) | placed |
 | Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops are scan flops; chains not stitched | floorplan check |
 | Static IR drop | at most 3% per rail | not measured | |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff run --only mutants` |
@@ -75,4 +75,4 @@ also needs the Debian package `rumur`.
 
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
-`build/` and runs `make ci`, which took 31 minutes on 8 threads at commit bfec4d1.
+`build/` and runs `make ci`, which took 31 to 33 minutes on 8 threads (commits bfec4d1 and 2019fce).
