@@ -75,4 +75,4 @@ also needs the Debian package `rumur`.
 
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
-`build/` and runs `make ci`, which took 31 to 33 minutes on 8 threads (commits bfec4d1 and 2019fce).
+`build/` and runs `make ci`, which took 31 to 35 minutes on 8 threads (commits bfec4d1, 2019fce and 5b5acff).
