@@ -7,12 +7,13 @@ PYTHON   ?= /usr/bin/python3
 VARIANT  ?= base
 CONFIG   := signoff/cacique_sync.toml
 
-.PHONY: all test test-function test-trace test-model ci picture clean
+.PHONY: all test test-function test-trace test-model ci signoff picture picture-final clean
 
 all: test
 
 include model/model.mk
 include flow/flow.mk
+include flow/gates.mk
 
 # -----------------------------------------------------------------------------
 # Tests (the CI entry point)
@@ -22,7 +23,7 @@ test: test-function test-trace test-model
 
 # lock, design, bench and mutants, judged by the sign-off tool
 test-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # every bench run again with the transaction trace, replayed by the model
 TRACE_DIR  := build/trace
@@ -60,6 +61,16 @@ test-model:
 
 ci: test ci-place
 
+# -----------------------------------------------------------------------------
+# Sign-off: the routed block, its gate simulations and every check
+# -----------------------------------------------------------------------------
+
+# The gate simulations and their self-tests run first, since a failing
+# sign-off verdict stops make.
+signoff: final
+	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
+	signoff run $(CONFIG) -j 8 --out build/signoff/full
+
 # layout picture of the placed base for the README
 PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x64.lef)
@@ -67,6 +78,11 @@ PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_
 picture: place
 	PICTURE_ODB=$(FLOW_PLACED) PICTURE_DEF=$(FLOW_WORK)/placed.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture.log 2>&1
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/placed.def $(addprefix --lef ,$(PICTURE_LEFS)) --png runs/base_place.png
+
+# layout picture of the routed base
+picture-final: final
+	PICTURE_ODB=$(FLOW_FINAL) PICTURE_DEF=$(FLOW_WORK)/final.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture_final.log 2>&1
+	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --png runs/base_final.png
 
 clean:
 	rm -rf build/trace build/signoff build/flow build/model

@@ -15,7 +15,8 @@ export PLATFORM               = asap7
 
 # Verilog sources come from the make fragment (design.json's file list)
 export SYNTH_HDL_FRONTEND     = slang
-export SDC_FILE               = $(FLOW_DIR)/sdc/cacique_sync_func.sdc
+export FLOW_SDC_DIR           = $(FLOW_DIR)/sdc
+export SDC_FILE               = $(FLOW_SDC_DIR)/cacique_sync_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries and macros
@@ -83,3 +84,7 @@ export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place/global_place_post.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# Settings from the clock tree on, kept apart so that a change to them
+# reruns only those stages
+include $(FLOW_DIR)/config_late.mk

@@ -24,9 +24,12 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/cacique_sync/$(FLOW_VARIANT)
 FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/cacique_sync/$(FLOW_VARIANT)
 FLOW_PLACED    = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-FLOW_FLOORPLAN_FILES = flow/config.mk flow/layer_rc.tcl flow/sdc/cacique_sync_func.sdc \
+FLOW_FLOORPLAN_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/sdc/*.sdc) \
   flow/pins/pin_order.csv $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)
 FLOW_PLACE_FILES     = $(wildcard flow/place/*.tcl)
+FLOW_CTS_FILES       = flow/config_late.mk $(wildcard flow/cts/*.tcl)
+FLOW_ROUTE_FILES     = $(wildcard flow/route/*.tcl)
+FLOW_FINAL           = $(FLOW_RESULTS)/6_final.odb
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -36,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))"
 
-.PHONY: synth floorplan place place-checks place-early floorplan-check ci-place
+.PHONY: synth floorplan place cts clock-report grt route final place-checks place-early floorplan-check ci-place
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -48,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # inputs or of the stage before it changes, never because of a file date:
 # each writes a hash of its inputs beside its database. The stages after
 # synthesis run through ORFS's do- targets, which ignore dates.
-FLOW_SYNTH_FILES = $(RTL_FILES) flow/config.mk flow/sdc/cacique_sync_func.sdc
+FLOW_SYNTH_FILES = $(RTL_FILES) flow/config.mk flow/sdc/cacique_sync_func.sdc flow/sdc/cacique_sync_flow.sdc
 
 # stage name, input files, upstream hash file, ORFS targets, cell list
 define flow_stage
@@ -71,6 +74,25 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,$(FLOW_PLACE_FILES),$(FLOW_WORK)/floorplan.hash,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_DONT_USE))
+
+# Legalisation, clock trees and the repair after them
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS_FILES),$(FLOW_WORK)/place.hash,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,$(FLOW_DONT_USE))
+
+grt: cts
+	$(call flow_stage,grt,$(FLOW_ROUTE_FILES),$(FLOW_WORK)/cts.hash,do-5_1_grt,$(FLOW_DONT_USE))
+
+route: grt
+	$(call flow_stage,route,,$(FLOW_WORK)/grt.hash,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_DONT_USE))
+
+# Metal fill, final reports, netlist and GDS
+final: route
+	$(call flow_stage,final,,$(FLOW_WORK)/route.hash,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_DONT_USE))
+
+# Register, port-register and SRAM clock arrivals after the tree
+clock-report: cts
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run CLOCK_ODB=$(FLOW_RESULTS)/4_cts.odb CLOCK_SDC=$(FLOW_RESULTS)/4_cts.sdc \
+	  CLOCK_REPORT=$(FLOW_WORK)/clock_tree_cts.txt RUN_SCRIPT=$(CURDIR)/flow/checks/clock_tree.tcl RUN_LOG_NAME_STEM=4_9_clock_tree
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design

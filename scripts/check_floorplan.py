@@ -158,6 +158,14 @@ def mutate(block, macros, mutation):
                 odb.dbInst.create(block, plain, "self_test_plain_flop")
                 return
         raise RuntimeError("no scan flop to mutate")
+    elif mutation == "unstitched_flop":
+        for inst in block.getInsts():
+            if re.match(r"^SDFH", inst.getMaster().getName()):
+                si = inst.findITerm("SI")
+                si.disconnect()
+                si.connect(inst.findITerm("QN").getNet())
+                return
+        raise RuntimeError("no scan flop to mutate")
     else:
         raise RuntimeError(f"unknown mutation {mutation}")
 
@@ -384,8 +392,9 @@ def check_facts(facts, settings, order):
     result.check("scan enable", not off_port, f"{len(off_port)} SE pins not driven from scan_en"
                  + (f": {', '.join(off_port[:5])}" if off_port else ""))
     looped = sum(1 for f in scan if f.get("si_on_own_output"))
-    result.note("chains", f"{looped} of {len(scan)} scan flops have SI on their own QN (chains not stitched); "
-                "chain count, order and length are not checked at this stage")
+    result.check("chains stitched", looped == 0,
+                 f"{looped} of {len(scan)} scan flops have SI on their own QN; chain count, order and "
+                 "length are traced by the scan shift check on the final netlist")
     result.note("routing", "no signal routing at this stage; wires above "
                 f"{MAX_ROUTING_LAYER} are judged by sign-off's routing check")
     return result
@@ -422,6 +431,7 @@ def self_test(args):
     cases = [("rotate_macro", None, "macro orientation"),
              ("swap_pins", None, "south pin order"),
              ("plain_flop", None, "scan flops"),
+             ("unstitched_flop", None, "chains stitched"),
              ("none", os.path.join(ROOT, "tests/cases/floorplan_pin_order_swapped.csv"), "south pin order")]
     failed = 0
     for mutation, pins, item in cases:

@@ -51,3 +51,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan masters after the floorplan and chains are stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cs_ring_node"
+text   = ["end else if (!acknowledge_sync) begin"]
+reason = "the implicit else (frame held while the previous acknowledge is still high) needs the core to take a whole frame before its acknowledge falls, which the synchronizers rule out at clk_core >= 4 x clk_ring (ring crossing model, design specification section 10)"

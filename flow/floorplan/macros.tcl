@@ -108,9 +108,11 @@ foreach inst [concat $banks $west $east] {
   odb::dbBox_create $inst $keep_out_x $keep_out_y $keep_out_x $keep_out_y
 }
 
-# The strip above the banks is too thin for a row; block it so that no cell
-# lands against the core's top edge.
+# The strip above the banks holds only four rows, so the placer is kept out
+# of it. The blockage is soft because the tap step puts taps and end caps
+# in those rows, and the detailed placer rejects fixed cells under a hard
+# blockage (DPL-0033).
 set strip_y0 [expr {[lindex $row_y 1] + $bank_height}]
 if {$core_y1 - $strip_y0 > 0} {
-  create_blockage -region [list $bank_x0 $strip_y0 $bank_x1 $core_y1]
+  create_blockage -region [list $bank_x0 $strip_y0 $bank_x1 $core_y1] -soft
 }

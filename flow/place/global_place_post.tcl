@@ -1,6 +1,8 @@
 # ============================================================================
-# global_place_post.tcl : setup repair and supply connections after placement
+# global_place_post.tcl : scan chains, setup repair and supply connections
 # ============================================================================
+
+source [file join [file dirname [info script]] .. scan scan_stitch.tcl]
 
 # Setup repair on the placed netlist with ideal clocks. SLVT enters only
 # here and in the later repairs.

@@ -1,0 +1,21 @@
+# ============================================================================
+# cts_post.tcl : port budgets from the built tree, then timing repair
+# ============================================================================
+
+# Port delays count from the registers' mean clock arrival, which exists
+# only once the tree is built, so the constraints are read again here and
+# repair runs after that (the flow's own repair in this stage is skipped).
+set ::clock_tree_built 1
+read_sdc [file join $::env(FLOW_SDC_DIR) cacique_sync_flow.sdc]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Tree and slack summary
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
