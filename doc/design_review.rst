@@ -125,7 +125,14 @@ closes it.
          read enable stuck on in ``scan_mode`` and a   the ports that the specification states;
          clear-overrun fault in one monitor survive    the second needs every monitor driven to
                                                        overrun
-   V5    The branch of the ring node that holds a      unreachable at the specified clock ratio;
-         frame while the previous acknowledge is       needs a coverage exclusion when coverage
-         still high is never reached                   joins CI
+   V5    The branch of the ring node that holds a      closed: excluded from coverage with that
+         frame while the previous acknowledge is       reason; coverage is in ``make test``
+         still high is never reached                   (100% lines, 100% branches counted)
+   V6    On the synthesized netlist, run               closed: the bench drives those pins from
+         ``core_reset`` failed in the gate             module-level processes; every run passes
+         simulation: Verilator 5.046 never updates     on the synthesized netlist from all four
+         continuous logic whose inputs are written     starts. A standalone case of a few lines
+         only from class tasks, so the reset bypass    reproduces the fault, and Icarus
+         gate kept its value after ``scan_mode``       simulates it correctly
+         rose
    ====  ============================================  ==========================================

@@ -96,10 +96,17 @@ module cacique_sync_tb;
   logic [15:0]  scan_out;
 
   // bench side of the port pins, port p as in the specification
-  logic [7:0]   pin_req_valid = 8'h00;
+  logic [7:0]   pin_req_valid     = 8'h00;
   logic [35:0]  pin_req_data [PORTS];
-  logic [7:0]   pin_rsp_ready = 8'h00;
-  logic [1:0]   pin_pay_ready = 2'b00;
+  logic [7:0]   pin_rsp_ready     = 8'h00;
+  logic [1:0]   pin_pay_ready     = 2'b00;
+  logic         pin_rst_core_n    = 1'b0;
+  logic         pin_rst_ring_n    = 1'b0;
+  logic         pin_ring_in_valid = 1'b0;
+  logic [7:0]   pin_ring_in_data  = 8'h00;
+  logic         pin_scan_en       = 1'b0;
+  logic         pin_scan_mode     = 1'b0;
+  logic [15:0]  pin_scan_in       = 16'h0000;
 
   assign eng_req_valid = pin_req_valid[3:0];
   assign lnk_req_valid = pin_req_valid[7:4];
@@ -110,6 +117,34 @@ module cacique_sync_tb;
   for (genvar i = 0; i < 4; i++) begin : g_pins
     assign eng_req_data[36*i +: 36] = pin_req_data[i];
     assign lnk_req_data[36*i +: 36] = pin_req_data[i+4];
+  end
+
+  // Tests set the reset, ring and scan pins through their pin_ copies, which
+  // waiting processes in this module pass on. Verilator 5.046 does not
+  // re-evaluate continuous logic whose inputs are written only from class
+  // tasks (seen in the gate simulation), and it turns an always @ copy into
+  // such logic.
+  initial forever begin
+    rst_core_n = pin_rst_core_n;
+    @(pin_rst_core_n);
+  end
+
+  initial forever begin
+    rst_ring_n = pin_rst_ring_n;
+    @(pin_rst_ring_n);
+  end
+
+  initial forever begin
+    ring_in_valid = pin_ring_in_valid;
+    ring_in_data  = pin_ring_in_data;
+    @(pin_ring_in_valid or pin_ring_in_data);
+  end
+
+  initial forever begin
+    scan_en   = pin_scan_en;
+    scan_mode = pin_scan_mode;
+    scan_in   = pin_scan_in;
+    @(pin_scan_en or pin_scan_mode or pin_scan_in);
   end
 
   wire [7:0] obs_req_ready = {lnk_req_ready, eng_req_ready};
@@ -1091,8 +1126,8 @@ module cacique_sync_tb;
   task automatic ring_send(output int last_edge);
     foreach (tx[i]) begin
       @(negedge clk_ring);
-      ring_in_valid = 1'b1;
-      ring_in_data  = tx[i];
+      pin_ring_in_valid = 1'b1;
+      pin_ring_in_data  = tx[i];
     end
     @(posedge clk_ring);
     #0.01;
@@ -1101,8 +1136,8 @@ module cacique_sync_tb;
 
   task automatic ring_idle(int n);
     @(negedge clk_ring);
-    ring_in_valid = 1'b0;
-    ring_in_data  = 8'h00;
+    pin_ring_in_valid = 1'b0;
+    pin_ring_in_data  = 8'h00;
     repeat (n - 1) @(negedge clk_ring);
   endtask
 
@@ -1143,8 +1178,8 @@ module cacique_sync_tb;
     ring_clear();
     foreach (tx[i]) begin
       @(negedge clk_ring);
-      ring_in_valid = 1'b1;
-      ring_in_data  = tx[i];
+      pin_ring_in_valid = 1'b1;
+      pin_ring_in_data  = tx[i];
     end
     @(posedge clk_ring);
     #0.01;
@@ -1152,8 +1187,8 @@ module cacique_sync_tb;
     if (rm_mode == RM_CHECKED)
       window_open(rm_addr, rm_wr);
     @(negedge clk_ring);
-    ring_in_valid = 1'b0;
-    ring_in_data  = 8'h00;
+    pin_ring_in_valid = 1'b0;
+    pin_ring_in_data  = 8'h00;
     rm_status = ST_TIMEOUT;
     rm_rdata  = 64'd0;
     while (run_len.size() == 0) begin

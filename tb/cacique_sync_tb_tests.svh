@@ -116,7 +116,7 @@ class Sequencer;
   endtask
 
   task core_reset_assert();
-    rst_core_n = 1'b0;
+    pin_rst_core_n = 1'b0;
     #0.005;
     if (obs_req_ready != 8'h00 || obs_rsp_valid != 8'h00 || pay_valid != 2'b00)
       fail("handshake output still high after rst_core_n fell (specification 9)");
@@ -126,14 +126,14 @@ class Sequencer;
   endtask
 
   task core_reset_release();
-    rst_core_n  = 1'b1;
-    sweep_watch = 1'b1;
-    sweep_edges = 0;
-    sweep_seen  = 0;
+    pin_rst_core_n = 1'b1;
+    sweep_watch    = 1'b1;
+    sweep_edges    = 0;
+    sweep_seen     = 0;
   endtask
 
   task ring_reset_assert();
-    rst_ring_n = 1'b0;
+    pin_rst_ring_n = 1'b0;
     #0.005;
     if (ring_out_valid)
       fail("ring_out_valid still high after rst_ring_n fell (specification 9)");
@@ -177,8 +177,8 @@ class Sequencer;
 
   // both resets from time zero, released at random phases
   task start_block();
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
+    pin_rst_core_n = 1'b0;
+    pin_rst_ring_n = 1'b0;
     model_core_reset();
     bench_live = 1'b1;
     if (trace) begin
@@ -187,7 +187,7 @@ class Sequencer;
     end
     tick(10);
     random_phase();
-    rst_ring_n = 1'b1;
+    pin_rst_ring_n = 1'b1;
     tick(3);
     random_phase();
     core_reset_release();
@@ -1046,8 +1046,8 @@ class Sequencer;
             endcase
           end
           @(negedge clk_ring);
-          ring_in_valid = 1'b1;
-          ring_in_data  = b;
+          pin_ring_in_valid = 1'b1;
+          pin_ring_in_data  = b;
           if (kind == 2 || i >= 13)
             judge.push_back(0);
           else
@@ -1055,8 +1055,8 @@ class Sequencer;
           want.push_back((i == 0 && kind == 0) ? b - 8'd1 : b);
         end
         @(negedge clk_ring);
-        ring_in_valid = 1'b0;
-        ring_in_data  = 8'h00;
+        pin_ring_in_valid = 1'b0;
+        pin_ring_in_data  = 8'h00;
       end
     end
     ring_idle(4);
@@ -1093,18 +1093,18 @@ class Sequencer;
     for (int len = 1; len <= 12; len++) begin
       for (int i = 0; i < len; i++) begin
         @(negedge clk_ring);
-        ring_in_valid = 1'b1;
-        ring_in_data  = tx[i];
+        pin_ring_in_valid = 1'b1;
+        pin_ring_in_data  = tx[i];
       end
       @(negedge clk_ring);
-      ring_in_valid = 1'b0;
-      ring_in_data  = 8'h00;
+      pin_ring_in_valid = 1'b0;
+      pin_ring_in_data  = 8'h00;
     end
     frame_bytes(1'b0, 0, 64'd0, 0);
     foreach (tx[i]) begin
       @(negedge clk_ring);
-      ring_in_valid = 1'b1;
-      ring_in_data  = tx[i];
+      pin_ring_in_valid = 1'b1;
+      pin_ring_in_data  = tx[i];
     end
     ring_idle(100);
 
@@ -1258,7 +1258,7 @@ class Sequencer;
     ring_clear();
     ring_send(edge_last);
     @(negedge clk_ring);
-    ring_in_valid = 1'b0;
+    pin_ring_in_valid = 1'b0;
     frame_bytes(1'b1, a_ctrl(5), 64'h1, 0);
     ring_send(second_last);
     ring_idle(100);
@@ -1285,7 +1285,7 @@ class Sequencer;
     int        edge_last;
     int        reset_edge;
     int        n;
-    scan_mode = 1'b1;
+    pin_scan_mode = 1'b1;
 
     // core reset pin low: every frame answered CORE_RESET
     ring_idle(4);
@@ -1302,14 +1302,14 @@ class Sequencer;
     frame_bytes(1'b0, 0, 64'd0, 0);
     ring_clear();
     ring_send(edge_last);
-    ring_in_valid = 1'b0;
-    ring_in_data  = 8'h00;
+    pin_ring_in_valid = 1'b0;
+    pin_ring_in_data  = 8'h00;
     #(0.3 + 0.001 * $urandom_range(int'(ring_period * 600.0)));
     ring_reset_assert();
     reset_edge = rcyc;
     repeat ($urandom_range(2, 4)) @(posedge clk_ring);
     #(0.3 + 0.001 * $urandom_range(int'(ring_period * 400.0)));
-    rst_ring_n = 1'b1;
+    pin_rst_ring_n = 1'b1;
     ring_idle(40);
     if (trace)
       $display("TRACE RING write=0 addr=0 data=0 status=-1");
@@ -1325,7 +1325,7 @@ class Sequencer;
 
     // core reset pin high: the core runs and the ring access is performed
     random_phase();
-    rst_core_n = 1'b1;
+    pin_rst_core_n = 1'b1;
     n = 0;
     while (obs_req_ready != 8'hFF && n <= 73) begin
       tick();
@@ -1343,7 +1343,7 @@ class Sequencer;
     random_phase();
     core_reset_assert();
     tick(4);
-    scan_mode = 1'b0;
+    pin_scan_mode = 1'b0;
     ring_idle(4);
   endtask
 
@@ -1564,7 +1564,7 @@ class Sequencer;
     @(posedge clk_ring);
     d = 0.3 + 0.001 * $urandom_range(int'(ring_period * 400.0));
     #(d);
-    rst_ring_n = 1'b1;
+    pin_rst_ring_n = 1'b1;
   endtask
 
   task ring_reset_at_random_phase();
@@ -1606,8 +1606,8 @@ class Sequencer;
       frame_bytes(1'b1, a_cfg(it), w, 0);
       ring_clear();
       ring_send(edge_last);
-      ring_in_valid = 1'b0;
-      ring_in_data  = 8'h00;
+      pin_ring_in_valid = 1'b0;
+      pin_ring_in_data  = 8'h00;
       #(0.3 + 0.001 * $urandom_range(int'(ring_period * 700.0)));
       ring_reset_assert();
       reset_edge = rcyc;
@@ -1630,8 +1630,8 @@ class Sequencer;
       ring_clear();
       for (int i = 0; i < 13; i++) begin
         @(negedge clk_ring);
-        ring_in_valid = 1'b1;
-        ring_in_data  = tx[i];
+        pin_ring_in_valid = 1'b1;
+        pin_ring_in_data  = tx[i];
         if (i == cut) begin
           #(0.05 + 0.001 * $urandom_range(int'(ring_period * 900.0)));
           ring_reset_assert();
@@ -1639,7 +1639,7 @@ class Sequencer;
         end
         if (i == cut + 2) begin
           #(0.05 + 0.001 * $urandom_range(int'(ring_period * 400.0)));
-          rst_ring_n = 1'b1;
+          pin_rst_ring_n = 1'b1;
         end
       end
       ring_idle(80);
@@ -1653,7 +1653,7 @@ class Sequencer;
       ring_reset_at_random_phase();
       repeat (3) @(posedge clk_ring);
       #(0.2 + 0.001 * $urandom_range(int'(ring_period * 250.0)));
-      rst_ring_n = 1'b1;
+      pin_rst_ring_n = 1'b1;
       w = cfg_word(300, 8'h01, CND_NE, 1, 1, 1, 1, 0);
       frame_bytes(1'b1, a_cfg(it), w, 0);
       ring_clear();
