@@ -82,7 +82,8 @@ picture: place
 # layout picture of the routed base
 picture-final: final
 	PICTURE_ODB=$(FLOW_FINAL) PICTURE_DEF=$(FLOW_WORK)/final.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture_final.log 2>&1
-	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --png runs/base_final.png
+	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --skip '(FILLER|DECAP|TAPCELL)' --png runs/base_final.png
 
 clean:
 	rm -rf build/trace build/signoff build/flow build/model

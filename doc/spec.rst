@@ -160,11 +160,14 @@ The block has two modes, listed below.
    ``shift``  1            1              scan shift at 100 MHz
    =========  ===========  =============  ====================================
 
-Every flip-flop is a muxed-D scan flip-flop, except the first stages of the
-reset synchronizers, which need an asynchronous clear. There are 16 chains,
-stitched by placement. Chain 15 holds the ``clk_ring`` flip-flops and chains 0
-to 14 the ``clk_core`` flip-flops, so no chain crosses a clock and no lockup
-latch is needed. No chain ends on the first stage of a synchronizer.
+Every flip-flop is a muxed-D scan flip-flop, except the six flip-flops of
+the three reset synchronizers, which need an asynchronous clear. There are
+16 chains, stitched by placement. Chain 15 holds the 120 ``clk_ring``
+flip-flops and chains 0 to 14 the 6,592 ``clk_core`` flip-flops in vertical
+strips of 439 or 440, so no chain crosses a clock and no lockup latch is
+needed. The first stage of each data synchronizer is followed in its chain
+by its own second stage, so no chain ends on a first stage and no first
+stage drives another flip-flop.
 
 Clock gates are ASAP7 integrated clock gate cells behind a wrapper, with
 their test enable on ``scan_en``. They gate the SRAM clock pins (read clock
@@ -304,10 +307,15 @@ The outline is fixed at base RTL freeze so that the final revision starts at
                 + macro area
 
 at an aspect ratio of about 1.7:1. With the plan's estimate this is about
-20,100 um2, or 185 x 109 um. The trial netlist at 24 monitors has 7,343 um2
-of scan-inserted cells, which gives 22,023 um2, placed as 193.32 x 113.94 um
-(3,580 sites by 422 rows) at 43.5% utilization. The rule is applied again at
-base RTL freeze.
+20,100 um2, or 185 x 109 um. The trial netlist at 24 monitors had 7,343 um2
+of scan-inserted cells, which gave 22,023 um2, placed as 193.32 x 113.94 um
+(3,580 sites by 422 rows).
+
+At base RTL freeze the scan-inserted netlist (after the scan swap, before
+placement) has 52,358 standard cells of 7,341.2 um2, with 5,149.8 um2 of
+macros. The rule then asks for 22,019 um2. The nearest outline on the row
+and site grid at 1.70:1 is 422 rows by 3,580 sites, the trial's, with
+22,027 um2 of core, so the outline is kept unchanged.
 
 9.5 IR drop
 -----------
@@ -417,3 +425,14 @@ reference model through the transaction trace. Its runs are listed below.
    rearm           final revision: re-arm with strides 1 and 4, wrap of a
                    re-arming barrier; base revision: fields read zero
    ==============  ==========================================================
+
+The same runs are repeated on the synthesized and the final netlist by the
+sign-off command's gate simulation. Two scripts of the project cover the
+gate netlist further. The scan shift simulation traces every chain from
+``scan_in`` to ``scan_out`` in the netlist and shifts a random pattern
+longer than the chain through each, in ``shift`` mode, expecting it back
+after the chain's length with the chain's inversion. The four-state
+simulation starts every flip-flop and SRAM at X, applies both resets and
+checks that no ``*_valid`` or ``*_ready`` output and no ``ring_out_valid``
+is unknown over 400 core cycles, from 20 ring cycles after the release. Each script has a self-test
+on a broken copy of the netlist that it must fail.

@@ -3,10 +3,13 @@ Cacique-SYNC runs
 ===============================================================================
 
 Every run of the flow that decided something is listed below, newest last.
-Setup figures are at SS in ``func`` with ideal clocks, 5% OCV, 10% on the
-SRAMs and 3% setup uncertainty, from the flow's placement check. Hold,
-overflow and DRC are not measured before clock tree synthesis and routing.
-Area is the standard-cell area at that stage, without taps and macros.
+Setup figures are at SS in ``func`` with 5% OCV, 10% on the SRAMs and 3%
+setup uncertainty: from the flow's placement check with ideal clocks for
+the placed runs, and from the sign-off run on the extracted layout for the
+routed one, whose hold figure is at FF. Hold, overflow and DRC are not
+measured before clock tree synthesis and routing. Area is the
+standard-cell area at that stage, without taps and macros. The commit is
+the one whose flow inputs built the layout.
 
 .. table:: Runs
 
@@ -19,4 +22,5 @@ Area is the standard-cell area at that stage, without taps and macros.
                            with 24
    base, 24 monitors (b)   e1c272a     global placement  -0.9         -0.9         --      --        --     7,304        Base placement at 24 monitors, sec. 4
    base, 24 monitors (c)   2019fce     global placement  +67.3        0            --      --        --     7,332        Base placement at 24 monitors, sec. 5
+   base, first full pass   6e3cf2f     GDS, sign-off     +13.1        0            -23.3   0         0      8,349        First full pass of the base revision
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

@@ -22,7 +22,7 @@ def read_sizes(lef_files):
     return sizes
 
 
-def read_def(def_file, sizes):
+def read_def(def_file, sizes, skip=None):
     text = open(def_file).read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
@@ -31,6 +31,8 @@ def read_def(def_file, sizes):
     for master, x, y, orient in re.findall(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components):
         if master not in sizes:
             sys.exit(f"layout_picture.py: no LEF size for {master}")
+        if skip and re.match(skip, master):
+            continue
         width, height, block = sizes[master]
         if orient in ("R90", "R270", "MXR90", "MYR90"):
             width, height = height, width
@@ -61,10 +63,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--skip", help="masters left out, as a regular expression (fill, taps)")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
-    die, cells, macros, pins = read_def(arguments.def_file, sizes)
+    die, cells, macros, pins = read_def(arguments.def_file, sizes, arguments.skip)
     scale = arguments.width / (die[2] - die[0])
     width = arguments.width
     height = int((die[3] - die[1]) * scale) + 1

@@ -82,8 +82,13 @@ set_input_delay  {*}$outside -min 0   $payload_in
 set_output_delay {*}$outside -max 625 $payload_out
 set_output_delay {*}$outside -min 0   $payload_out
 
-set scan_in_ports  [get_ports {scan_en scan_mode scan_in*}]
-set scan_out_ports [get_ports {scan_out*}]
+# Chains 0 to 14 hold the clk_core flops; chain 15 is timed with clk_ring
+set scan_in_ports  [get_ports {scan_en scan_mode}]
+set scan_out_ports {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_in_ports  [get_ports "scan_in\[$chain\]"]
+  lappend scan_out_ports [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$outside -max 560 $scan_in_ports
 set_input_delay  {*}$outside -min 0   $scan_in_ports
 set_output_delay {*}$outside -max 560 $scan_out_ports
@@ -101,6 +106,13 @@ set_input_delay  {*}$outside -max 4000 $ring_in
 set_input_delay  {*}$outside -min 0    $ring_in
 set_output_delay {*}$outside -max 4000 $ring_out
 set_output_delay {*}$outside -min 0    $ring_out
+
+set ring_scan_in  [get_ports {scan_in[15]}]
+set ring_scan_out [get_ports {scan_out[15]}]
+set_input_delay  {*}$outside -max 560 $ring_scan_in
+set_input_delay  {*}$outside -min 0   $ring_scan_in
+set_output_delay {*}$outside -max 560 $ring_scan_out
+set_output_delay {*}$outside -min 0   $ring_scan_out
 
 # ----------------------------------------------------------------------------
 # Asynchronous paths

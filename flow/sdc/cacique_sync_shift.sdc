@@ -55,8 +55,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-set core_in  [get_ports {eng_req_valid* eng_req_data* eng_rsp_ready* lnk_req_valid* lnk_req_data* lnk_rsp_ready* pay_ready* scan_en scan_mode scan_in*}]
-set core_out [get_ports {eng_req_ready* eng_rsp_valid* eng_rsp_data* lnk_req_ready* lnk_rsp_valid* lnk_rsp_data* pay_valid* pay_data* scan_out*}]
+# Chains 0 to 14 hold the clk_core flops and chain 15 the clk_ring flops
+set core_in  [get_ports {eng_req_valid* eng_req_data* eng_rsp_ready* lnk_req_valid* lnk_req_data* lnk_rsp_ready* pay_ready* scan_en scan_mode}]
+set core_out [get_ports {eng_req_ready* eng_rsp_valid* eng_rsp_data* lnk_req_ready* lnk_rsp_valid* lnk_rsp_data* pay_valid* pay_data*}]
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$outside -max 4000 $core_in
 set_input_delay  {*}$outside -min 0    $core_in
 set_output_delay {*}$outside -max 4000 $core_out
@@ -64,8 +69,8 @@ set_output_delay {*}$outside -min 0    $core_out
 
 set outside [at_mean_arrival clk_ring]
 
-set ring_in  [get_ports {ring_in_valid ring_in_data*}]
-set ring_out [get_ports {ring_out_valid ring_out_data*}]
+set ring_in  [get_ports {ring_in_valid ring_in_data* scan_in[15]}]
+set ring_out [get_ports {ring_out_valid ring_out_data* scan_out[15]}]
 set_input_delay  {*}$outside -max 4000 $ring_in
 set_input_delay  {*}$outside -min 0    $ring_in
 set_output_delay {*}$outside -max 4000 $ring_out
