@@ -148,6 +148,22 @@ result register:
    hold/func/FF    +0.010 ns  g_bank[10].u_bank.word_2[5]$_DFF_P_/QN
                               -> g_bank[10].u_bank.u_ram.u_ram/waddr_in[5]
 
+The static drop on VDD at TT, as a map of the worst drop in each of 10 x 6
+tiles of the core (``scripts/ir_map.py build/signoff/full/ir/VDD.voltage.csv
+--supply 0.7``; north at the top). The largest drops lie in the north half,
+among the bank columns:
+
+.. code-block:: text
+
+   worst drop in mV per tile, x 2.2 to 195.4 um, y 115.8 (top) to 2.4 um
+     2.8   2.8   5.5   8.4   7.0   7.3   8.5   9.2   2.3   2.2
+     4.1   2.9   4.7   5.4   5.3   5.0   6.2   6.8   3.6   4.3
+     3.0   3.0   6.1   7.6   6.1   6.3   7.6   9.9   3.6   2.7
+     1.3   1.6   3.1   3.3   4.0   3.8   4.2   5.0   2.8   1.4
+     0.8   0.9   1.6   1.5   3.5   3.9   4.1   3.0   3.7   3.0
+     2.5   2.0   1.4   3.0   3.7   4.6   5.1   4.7   3.3   2.1
+   worst 9.94 mV (1.42% of 0.7 V); VSS worst 6.20 mV
+
 The failures and their causes:
 
 - crossings: ``scan_out[15]`` was timed against ``clk_core`` in ``func``,

@@ -27,7 +27,9 @@ through scan insertion, clock trees, routing and GDS, and
 judged by the whole `signoff run`. The recorded run's verdict is **SIGNOFF
 FAIL** (25 checks passed; slack, clocks and electrical failed), so the block
 is **not signed off**. Every one of its misses now stands in
-`signoff/pending` with its figure and cause. The final revision (monitor re-arm) is not built yet.
+`signoff/pending` with its figure and cause; a run of the three failed
+checks with that file in place (`--only slack,clocks,electrical`) reports
+each of them as OPEN. The final revision (monitor re-arm) is not built yet.
 
 The block is flat, so its timing is flat: every figure below is for the
 whole block in one session, and there is no partition whose views need
