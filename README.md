@@ -121,5 +121,5 @@ take a `NETLIST=` argument and run on any stitched gate netlist.
 
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
-`build/` and runs `make ci`, which took 35 minutes on 8 threads at commit
-6e3cf2f.
+`build/` and runs `make ci`, which took 35 to 36 minutes on 8 threads at commits
+6e3cf2f and dda0e8c.
