@@ -109,3 +109,11 @@ max    = 7
 [[goal]]
 figure = "bench_payload_latency_cycles"
 max    = 10
+
+# Outline fixed at base RTL freeze for both revisions: die 197.64 x 118.26 um
+# around a 193.32 x 113.94 um core (1.70:1), sized so that the final
+# revision's scan-inserted cells fill 47% of the core outside the macros.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 23373.0
