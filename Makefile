@@ -13,6 +13,7 @@ all: test
 
 include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/gates.mk
 
 # -----------------------------------------------------------------------------
@@ -67,7 +68,7 @@ ci: test ci-place
 
 # The gate simulations and their self-tests run first, since a failing
 # sign-off verdict stops make.
-signoff: final
+signoff: eco
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
 	signoff run $(CONFIG) -j 8 --out build/signoff/full
 

@@ -25,13 +25,13 @@ FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/cacique_sync/$(FLOW_VARIANT)
 FLOW_PLACED    = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 FLOW_FLOORPLAN_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/sdc/*.sdc) \
-  flow/pins/pin_order.csv $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)
-FLOW_PLACE_FILES     = $(wildcard flow/place/*.tcl)
-FLOW_CTS_FILES       = flow/config_late.mk $(wildcard flow/cts/*.tcl)
-FLOW_ROUTE_FILES     = $(wildcard flow/route/*.tcl)
+  flow/pins/pin_order.csv $(wildcard flow/floorplan/*.tcl) flow/scan/scan_swap.tcl
+FLOW_PLACE_FILES     = $(wildcard flow/place/*.tcl) flow/scan/scan_stitch.tcl
+FLOW_CTS_FILES       = flow/config_late.mk $(wildcard flow/cts/*.tcl flow/cts/*.sdc) flow/scan/scan_reorder.tcl
+FLOW_ROUTE_FILES     = flow/config_route.mk $(wildcard flow/route/*.tcl)
 FLOW_FINAL           = $(FLOW_RESULTS)/6_final.odb
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   WORK_HOME=$(FLOW_WORK) \
@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))"
 
-.PHONY: synth floorplan place cts clock-report grt route final place-checks place-early floorplan-check ci-place
+.PHONY: synth synth-odb floorplan place cts clock-report grt route final place-checks place-early floorplan-check ci-place
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,7 +51,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # inputs or of the stage before it changes, never because of a file date:
 # each writes a hash of its inputs beside its database. The stages after
 # synthesis run through ORFS's do- targets, which ignore dates.
-FLOW_SYNTH_FILES = $(RTL_FILES) flow/config.mk flow/sdc/cacique_sync_func.sdc flow/sdc/cacique_sync_flow.sdc
+FLOW_SYNTH_FILES = $(RTL_FILES) flow/config.mk
+FLOW_SDC_FILES   = $(wildcard flow/sdc/*.sdc)
 
 # stage name, input files, upstream hash file, ORFS targets, cell list
 define flow_stage
@@ -66,11 +67,26 @@ define flow_stage
 	fi
 endef
 
-synth:
-	$(call flow_stage,synth,$(FLOW_SYNTH_FILES),,clean_synth synth,$(FLOW_SYNTH_DONT_USE))
+# The stages after synthesis follow the synthesized netlist's content, with
+# Yosys's source attributes left out, so an RTL edit that leaves the netlist
+# as it was (a change behind the final revision's define) keeps the layout.
+FLOW_NETLIST_HASH = $(FLOW_WORK)/synth_netlist.hash
 
-floorplan: synth
-	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_FILES),$(FLOW_WORK)/synth.hash,do-floorplan,$(FLOW_DONT_USE))
+# Yosys alone; the constraints join the netlist in the next stage, so a
+# change to them does not synthesize again.
+synth:
+	$(call flow_stage,synth,$(FLOW_SYNTH_FILES),,clean_synth do-yosys-canonicalize do-yosys,$(FLOW_SYNTH_DONT_USE))
+	@sed '/^ *(\*.*\*) *$$/d' $(FLOW_RESULTS)/1_2_yosys.v | sha256sum | cut -c1-16 > $(FLOW_NETLIST_HASH).new
+	@if cmp -s $(FLOW_NETLIST_HASH).new $(FLOW_NETLIST_HASH); then rm $(FLOW_NETLIST_HASH).new; \
+	else mv $(FLOW_NETLIST_HASH).new $(FLOW_NETLIST_HASH); fi
+	@echo "synth: netlist $$(cat $(FLOW_NETLIST_HASH))"
+
+synth-odb: synth
+	@cp flow/sdc/cacique_sync_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call flow_stage,synth_odb,$(FLOW_SDC_FILES),$(FLOW_NETLIST_HASH),do-1_synth,$(FLOW_DONT_USE))
+
+floorplan: synth-odb
+	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_FILES),$(FLOW_WORK)/synth_odb.hash,do-floorplan,$(FLOW_DONT_USE))
 
 place: floorplan
 	$(call flow_stage,place,$(FLOW_PLACE_FILES),$(FLOW_WORK)/floorplan.hash,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_DONT_USE))

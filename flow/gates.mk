@@ -5,9 +5,9 @@
 SHELL         := /bin/bash
 FLOW_HOME     ?= /opt/orfs/flow
 PYTHON        ?= /usr/bin/python3
-NETLIST       ?= build/flow/base/results/asap7/cacique_sync/base/6_final.v
+NETLIST       ?= build/flow/base_eco/results/asap7/cacique_sync/base_eco/6_final.v
 
-GATES_WORK     = build/gates/$(basename $(notdir $(NETLIST)))
+GATES_WORK     = build/gates/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 GATES_KIT      = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATES_MACROS   = sim/fakeregfile_64x64.sv sim/fakeram_256x64.sv
 GATES_MODELS   = $(GATES_WORK)/cells.v $(GATES_MACROS)

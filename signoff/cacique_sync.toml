@@ -8,6 +8,7 @@ design  = "design.json"
 
 [vars]
 variant = "base"
+layout  = "base_eco"
 
 # -----------------------------------------------------------------------------
 # Built views
@@ -15,8 +16,8 @@ variant = "base"
 
 [files]
 synth = "build/flow/$variant/results/asap7/cacique_sync/$variant/1_2_yosys.v"
-odb   = "build/flow/$variant/results/asap7/cacique_sync/$variant/6_final.odb"
-gds   = "build/flow/$variant/results/asap7/cacique_sync/$variant/6_final.gds"
+odb   = "build/flow/$layout/results/asap7/cacique_sync/$layout/6_final.odb"
+gds   = "build/flow/$layout/results/asap7/cacique_sync/$layout/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros

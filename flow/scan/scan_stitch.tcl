@@ -150,6 +150,22 @@ proc scan_port_net {block name} {
   return $net
 }
 
+# Every scan port gets its own buffer beside the pin, like the ports that the
+# flow buffered before the chains existed
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core_box [$block getCoreArea]
+
+proc scan_port_buffer {block master core_box port_name buffer_name} {
+  set bterm [$block findBTerm $port_name]
+  set box   [$bterm getBBox]
+  set x [expr {max([$core_box xMin], min([$core_box xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core_box yMin], min([$core_box yMax] - 1000, ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-9s %7s  %s" chain clock flops "first ... last"]
 
@@ -162,7 +178,11 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     error "scan stitch: chain $chain ends on [lindex $names end]"
   }
 
-  set net [scan_port_net $block "scan_in\[$chain\]"]
+  set port_net [scan_port_net $block "scan_in\[$chain\]"]
+  set buffer [scan_port_buffer $block $port_buffer_master $core_box "scan_in\[$chain\]" "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $net
   foreach name $names {
     set inst [dict get $flops $name]
     set si [$inst findITerm SI]
@@ -177,6 +197,10 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   if {$bterm eq "NULL"} { error "scan stitch: no port scan_out\[$chain\]" }
   set old [$bterm getNet]
   $bterm disconnect
+  set buffer [scan_port_buffer $block $port_buffer_master $core_box "scan_out\[$chain\]" "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $net
   $bterm connect $net
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
@@ -202,4 +226,4 @@ close $report
 if {$stitched != [dict size $flops]} {
   error "scan stitch: $stitched of [dict size $flops] scan flops stitched"
 }
-puts "scan stitch: $stitched flops on [expr {$core_chains + 1}] chains"
+puts "scan stitch: $stitched flops on [expr {$core_chains + 1}] chains, [expr {2 * ($core_chains + 1)}] port buffers"

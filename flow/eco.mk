@@ -1,0 +1,44 @@
+# ============================================================================
+# eco.mk : ECO stage on the routed database, with sign-off's parasitics
+# ============================================================================
+
+ECO_VARIANT  = $(FLOW_VARIANT)_eco
+ECO_WORK     = $(CURDIR)/build/flow/$(ECO_VARIANT)
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/cacique_sync/$(ECO_VARIANT)
+ECO_FINAL    = $(ECO_RESULTS)/6_final.odb
+ECO_EXTRACT  = build/signoff/extract_$(FLOW_VARIANT)
+ECO_FILES    = flow/eco.mk $(wildcard flow/eco/*.tcl) flow/cts/clock_gate_sizing.tcl flow/cts/cacique_sync_tree.sdc
+
+# Hold is repaired to this margin over sign-off's own parasitics
+ECO_HOLD_MARGIN = 3
+
+ORFS_ECO = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_VARIANT=$(ECO_VARIANT) \
+  WORK_HOME=$(ECO_WORK) \
+  NUM_CORES=$(FLOW_THREADS) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))"
+
+.PHONY: eco
+
+# Sign-off extracts the routed database, the ECO repairs it over those
+# parasitics and routes what changed, and the ECO variant's final stages
+# write its reports, netlist and GDS. Like the flow stages, it runs again
+# only when the content of its inputs changes.
+eco: final
+	@hash=$$(cat $(ECO_FILES) $(FLOW_WORK)/final.hash | sha256sum | cut -c1-16); \
+	if [ -f $(ECO_WORK)/eco.hash ] && [ "$$(cat $(ECO_WORK)/eco.hash)" = "$$hash" ]; then \
+	  echo "eco: inputs unchanged ($$hash), kept"; exit 0; \
+	fi; \
+	set -e; rm -f $(ECO_WORK)/eco.hash $(ECO_RESULTS)/6_1_fill.odb; mkdir -p $(ECO_RESULTS); \
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -D layout=$(FLOW_VARIANT) --only parasitics -j 8 --out $(ECO_EXTRACT); \
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN); \
+	grep -q "^eco: written" $(FLOW_WORK)/logs/asap7/cacique_sync/$(FLOW_VARIANT)/7_eco.log; \
+	[ -f $(ECO_RESULTS)/6_1_fill.odb ]; \
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/; \
+	$(ORFS_ECO) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_final.sdc do-6_report do-gds; \
+	echo $$hash > $(ECO_WORK)/eco.hash
