@@ -21,14 +21,14 @@ The serious findings are listed below.
    ====  ===========================  ===========================  ===========================  ======================
    Id    Failing case                 Fix                          Covering test or run         Status
    ====  ===========================  ===========================  ===========================  ======================
-   R1    Final revision: a fire       Match and fire in one        bench ``rearm`` (final       open: final revision
-         while the emitter is busy    stage from the next pass     revision), strides 1 and     not built
+   R1    Final revision: a fire       Match and fire in one        bench ``rearm`` (final       run passes on final
+         while the emitter is busy    stage from the next pass     revision), strides 1 and     RTL
          judged later updates         bits; target advance and     4, ``pay_ready`` low for
          against the old target, so   pass clear at the fire       40 cycles
          fires were lost              edge; owed-fire count with
                                       sticky overrun
-   R2    Final revision: an at-least  Sign of the 16-bit           bench ``rearm`` (final       open: final revision
-         barrier with stride 8 fires  difference for re-arming     revision), wrap case         not built
+   R2    Final revision: an at-least  Sign of the 16-bit           bench ``rearm`` (final       run passes on final
+         barrier with stride 8 fires  difference for re-arming     revision), wrap case         RTL
          early when the target wraps  monitors; unsigned compare
          to 0                         otherwise
    R3    The kit's register-file      Own models of both macros    bench ``forwarding`` on RTL  RTL run and model
@@ -84,6 +84,8 @@ The minor findings are listed below.
 ============================
 
 A second reading of the plan and the requirements found the cases below.
+Rows S1a to S1h came from the review of the re-read plan that S1 added, and
+each outcome begins with the finding's severity.
 
 .. table:: Second review
 
@@ -91,9 +93,49 @@ A second reading of the plan and the requirements found the cases below.
    Id    Case                                  Outcome                          Covering test or run
    ====  ====================================  ===============================  ==========================
    S1    Final revision: a re-armed monitor    Rule added: after each re-arm    bench ``rearm`` (final
-         misses objects that already meet      the masked objects are read      revision); not built yet
+         misses objects that already meet      the masked objects are read      revision); passes on RTL
          the new target, so a barrier whose    again through the banks and
          engine runs one step ahead hangs      judged against the new target
+   S1a   Final revision: a fire that needs a   Serious. Not fixed in logic: a   bench ``rearm`` (final
+         re-read misses the 10-cycle           second pass vector judged        revision), counters and a
+         request-to-payload limit (repeating   against target + stride costs    barrier already past the
+         barrier, one object already at the    about 200 more 16-bit            next target
+         next target)                          comparisons, beyond the late
+                                               change's allowance of about 8%.
+                                               Bound stated in the interface
+                                               specification, 6.6; open until
+                                               the customer approves the
+                                               programming model
+   S1b   Not equal with an even stride,        Serious. Fixed: re-arm takes     bench ``rearm`` (final
+         stride 0, or at least and below with  effect only for equal with a     revision), eleven
+         a stride in the wrong direction fire  stride other than 0, at least    condition and stride cases
+         without end from their own re-reads   with 0x0001 to 0x7FFF and below
+                                               with 0x8001 to 0xFFFF; any
+                                               other fire disarms
+   S1c   Lowest-number-first service of the    Serious. Fixed: round robin      bench ``rearm`` (final
+         pending re-reads starves a monitor    from the last monitor served;    revision), two streaming
+                                               worst-case start stated          monitors and one waiting
+   S1d   Re-reads take bank slots, so port     Minor. Stated in both            bench ``rearm`` (final
+         throughput falls below eight a cycle  specifications (one slot for     revision), eight ports and
+         while monitors re-arm                 each re-read); no skip logic     a re-read in one bank
+                                               built
+   S1e   A pending run whose mask was changed  Serious. Fixed: a disarming      bench ``rearm`` (final
+         to zero never ends                    write clears the pending bit, a  revision), disarm with a
+                                               zero-mask run ends at its take,  run pending; a zero mask
+                                               ``MON_STATUS`` bit 15 shows      at a take cannot be
+                                               pending or running               reached from the pins
+   S1f   The interface specification, 5.2,     Minor. Fixed: nine-slot order    bench ``rearm`` (final
+         described an eight-way round robin    stated, ``last`` reset to slot   revision), re-read after
+                                               8                                port 3, after port 7 and
+                                                                                before port 0
+   S1g   Re-read values reach the other        Minor. Fixed by stating it in    bench ``rearm`` (final
+         monitors on the group                 the interface specification,     revision), plain monitor
+                                               6.2 and 6.6: the ninth lane is   completed by a re-read
+                                               matched like a port lane
+   S1h   The outcome of a re-arming fire at    Minor. Fixed: every re-arming    bench ``rearm`` (final
+         the edge of a disarming write, or     fire advances the target and     revision) for overrun; at
+         lost to overrun, was unspecified      clears the pass bits             a disarming write open: no
+                                                                                test yet
    S2    A fired monitor reprogrammed while    Busy flag from fire to the       bench ``monitors`` (passes
          its list is owed sends the new list   last list entry read;            on RTL)
          for the old fire, or loses the old    ``MON_CFG`` writes refused

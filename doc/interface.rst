@@ -173,7 +173,14 @@ one bank in the same cycle, the bank grants them in round-robin order: it
 grants the first requesting port in the order ``last+1``, ``last+2``, ...,
 ``last+8`` (modulo 8), where ``last`` is the port it granted most recently.
 After a core reset ``last`` is 7, so port 0 has first priority. Losing heads
-wait and compete again in the next cycle. A port whose head waits does not
+wait and compete again in the next cycle.
+
+In the final revision each bank has a ninth requester, the re-read of
+section 6.6, which takes the slot after port 7. The order is then ``last+1``
+to ``last+9`` modulo 9 over ports 0 to 7 and the re-read (slot 8), ``last``
+may be the re-read slot, and after a core reset ``last`` is 8, so port 0
+still has first priority. A port head or a re-read therefore waits for at
+most eight grants in its bank. A port whose head waits does not
 present its second request to any bank, so each port's requests execute in
 the order it issued them.
 
@@ -284,7 +291,9 @@ registered (edge 4), its lane carries ``{new value, index}``. At the next
 edge (edge 5) every monitor whose group equals ``index[11:3]`` sets pass bit
 ``index[2:0]`` if the new value meets the condition against the target and
 clears it otherwise. Updates of objects outside the mask change their pass
-bits too, but those bits are never read by the fire rule. Pass bits follow
+bits too, but those bits are never read by the fire rule. In the final
+revision a ninth lane carries the re-reads of section 6.6 and is matched in
+the same way. Pass bits follow
 updates whether or not the monitor is armed.
 
 In the base revision, and in the final revision for a monitor whose re-arm
@@ -347,25 +356,68 @@ the new entry (section 7.3).
 6.6 Re-arm (final revision)
 ---------------------------
 
-In the final revision a monitor whose re-arm bit is set does not clear
-``armed`` when it fires. At the fire edge it adds its stride to its target
-(modulo 65536) and clears its pass bits. Updates matched at the fire edge
-count for that fire only, so every later update is judged against the new
-target. A re-arming monitor judges ``at least`` and ``below`` by the sign of
-the 16-bit difference ``value - target``: ``at least`` holds when the
-difference, read as a two's complement number, is 0 or more, and ``below``
-when it is negative. The window is therefore 2^15 on either side of the
-target, so a barrier counter may cross 65535 to 0. ``equal`` and ``not
-equal`` are unchanged.
+In the final revision the re-arm bit takes effect only where a repeated
+barrier can make progress:
 
-After each re-arm the block reads every masked object of the group again
-through the banks, with no port's credit and no response, and judges the
-values against the new target as ordinary updates. An object that already met
-the new target before the re-arm therefore passes without a further update.
-These reads start at the edge after the fire and compete in each bank's
-round robin as a ninth requester after port 7, so each waits for at most
-eight grants. In the
-base revision this section does not apply.
+* ``equal`` with a stride other than 0,
+* ``at least`` with a stride from 0x0001 to 0x7FFF,
+* ``below`` with a stride from 0x8001 to 0xFFFF (a target that counts down).
+
+In every other case a fire clears ``armed`` as in the base revision, so a
+monitor can never fire again and again on one unchanged value.
+
+A monitor whose re-arm takes effect does not clear ``armed`` when it fires.
+At the fire edge it adds its stride to its target (modulo 65536) and clears
+its pass bits. This holds for every such fire, also for a fire that is lost
+to overrun and for a fire at the edge of a disarming write. Updates matched
+at the fire edge count for that fire only, so every later update is judged
+against the new target. A monitor whose re-arm bit is set judges ``at
+least`` and ``below`` by the sign of the 16-bit difference ``value -
+target``, also where the rule above keeps re-arm from taking effect: ``at
+least`` holds when the difference, read as a two's complement number, is 0
+or more, and ``below`` when it is negative. The window is therefore 2^15 on
+either side of the target, so a barrier counter may cross 65535 to 0.
+``equal`` is unchanged.
+
+After each re-arming fire the block reads every masked object of the group
+again through the banks, with no port's credit and no response. The read
+values are put on a ninth update lane, which every monitor on that group
+matches like a port lane (section 6.2), so a monitor other than the
+re-arming one may also be judged by them. An object that already met the new
+target before the re-arm therefore passes without a further update. A
+counter already k strides past the target gives k fires, one after each
+re-read, and fires that the emitter cannot take go to overrun.
+
+Re-reads are queued per monitor. A re-arming fire sets the monitor's
+re-read pending bit, and a disarming write clears it, also one at the edge
+of a fire. A fire while the bit is set or while the monitor's re-read runs
+asks for no further re-read beyond one. ``MON_STATUS`` bit 15 is set while
+the pending bit is set and while the monitor's run has an object not yet
+granted. The block runs one monitor's re-read at a time and takes a pending
+monitor, in round-robin order from the last one served, only while no
+object is requested. A run reads the masked objects one at a time, in object
+order, each as the ninth requester of its bank (section 5.2). The next
+object is requested at the edge where the previous one is granted, and each
+value is matched on the ninth lane at the fourth edge after its grant, as a
+port update granted at edge 1 is matched at edge 5. A run whose mask is zero
+ends at once. Without contention a run starts at the edge after the fire,
+its first value is matched six edges after the fire, and each further
+object follows one cycle later. With every bank busy, each object is
+granted within nine cycles of its request, so a run holds the block for at
+most 1 + 8 x 9 = 73 cycles. With every monitor pending, a monitor waits for
+at most ``MONITORS - 1`` other runs, and its run starts at most 1 +
+(``MONITORS`` - 1) x 73 cycles after its fire.
+
+A fire that needs a re-read comes later than one completed by a port's own
+update: a barrier whose last object was already past the new target at the
+re-arm fires 5 + (masked objects) cycles after the re-arm at the earliest
+(13 cycles for eight objects), and its list follows as in section 7. The
+request-to-payload latency of section 5.4 holds for fires completed by a
+port update.
+
+Each re-read takes one slot of its bank, so the port throughput of eight
+operations a cycle without bank conflicts is reduced by one slot for each
+re-read. In the base revision this section does not apply.
 
 7. Emitters
 ===========
@@ -545,6 +597,8 @@ The fields of ``MON_STATUS`` are listed below. A write is refused.
    [12]      overrun       sticky overrun
    [13]      busy          section 6.5
    [14]      armed         copy of the armed bit
+   [15]      re-read       final revision only: a re-read is pending or
+                           running (section 6.6); reads 0 in the base revision
    ========  ============  ===================================================
 
 A register access takes effect at one ``clk_core`` edge. A ring read returns

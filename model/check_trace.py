@@ -64,6 +64,7 @@ class Checker:
             return
         self.flush()
         if line.kind == "RING":
+            self.ring_edges(line)
             problems = self.block.ring(bool(line.write), line.addr, line.data, line.status)
             for problem in problems:
                 self.fail(number, problem)
@@ -73,8 +74,25 @@ class Checker:
             if line.domain == "core":
                 self.block.reset_core()
                 self.block.core_resets += 1
+        elif line.kind == "TIMING":
+            self.block.loose = bool(line.loose)
         else:
             self.end(number)
+
+    def ring_edges(self, line):
+        """Run the edges up to the frame's answer, which carry no transfer.
+
+        A write marked early took effect in the testbench at the edge where
+        the last byte went in, so the model takes it there too.
+        """
+        values = line.values
+        if "cycle" not in values:
+            return
+        if "opened" in values:
+            self.block.advance_to(values["opened"] + 1)
+            if values.get("early") and line.write:
+                self.block.register_write(line.addr, line.data)
+        self.block.advance_to(values["cycle"] + 1)
 
     def flush(self):
         if not self.edge_lines:

@@ -11,8 +11,8 @@ import unittest
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
-from cacique_model import Block, operations, registers  # noqa: E402
-from cacique_model.monitor import Monitor, EQUAL, AT_LEAST, BELOW, OWED_LIMIT  # noqa: E402
+from cacique_model import Block, operations, registers, trace  # noqa: E402
+from cacique_model.monitor import Monitor, EQUAL, NOT_EQUAL, AT_LEAST, BELOW, OWED_LIMIT  # noqa: E402
 
 CASES = os.path.join(HERE, "..", "tests", "cases")
 CHECKER = os.path.join(HERE, "check_trace.py")
@@ -112,10 +112,12 @@ class Monitors(unittest.TestCase):
         monitor = Monitor()
         monitor.condition = AT_LEAST
         monitor.target = 0
+        monitor.stride = 8
         monitor.rearm = True
         self.assertFalse(monitor.meets(65529, final=True))
         self.assertTrue(monitor.meets(3, final=True))
         monitor.condition = BELOW
+        monitor.stride = 0xFFF8
         self.assertTrue(monitor.meets(65529, final=True))
         self.assertTrue(monitor.meets(65529, final=False) is False)
 
@@ -136,10 +138,11 @@ class Monitors(unittest.TestCase):
     def test_owed_saturates(self):
         monitor = Monitor()
         monitor.mask = 1
+        monitor.stride = 1
         monitor.rearm = True
         monitor.armed = True
-        for _ in range(OWED_LIMIT + 1):
-            self.assertTrue(monitor.edge([(0, 0)], 0, final=True))
+        for value in range(OWED_LIMIT + 1):
+            self.assertTrue(monitor.edge([(0, value)], 0, final=True))
         self.assertEqual(monitor.owed, OWED_LIMIT)
         self.assertTrue(monitor.overrun)
 
@@ -164,12 +167,12 @@ class Monitors(unittest.TestCase):
         self.assertTrue(block.monitors[0].armed)
         self.assertEqual(block.monitors[0].passes, 0)
 
-        # the re-arm read of object 10 judges it against the new target
+        # the re-read of object 10, taken at edge 7 and granted at edge 8,
+        # judges it against the new target at edge 12
         run_edges(block, 7, 12)
         reads = [entry for entry in block.executed if entry[1] is None]
-        self.assertEqual([(entry[0], entry[2]) for entry in reads], [(7, 10)])
+        self.assertEqual([(entry[0], entry[2]) for entry in reads], [(8, 10)])
         self.assertEqual(len(block.fires), 1)
-
 
     def test_owed_lists_with_payload_stalled(self):
         block = Block("final")
@@ -184,6 +187,154 @@ class Monitors(unittest.TestCase):
         self.assertEqual(len(block.fires), 8)
         self.assertEqual(block.monitors[0].target, 9)
         self.assertEqual(block.monitors[0].owed, 0)
+
+
+def rearming_block(condition, target, stride, mask=0x04, group=1, number=0, monitors=32):
+    block = Block("final", monitors)
+    address = 0x100 + 4 * number
+    block.ring(True, address, config_word(group, mask, condition, target, stride=stride), registers.OK)
+    block.ring(True, address + 1, 0b11, registers.OK)
+    return block
+
+
+class Rearm(unittest.TestCase):
+
+    def test_condition_rule(self):
+        cases = [(EQUAL, 0, False), (EQUAL, 1, True), (EQUAL, 0xFFFF, True), (NOT_EQUAL, 3, False),
+                 (AT_LEAST, 0, False), (AT_LEAST, 1, True), (AT_LEAST, 0x7FFF, True),
+                 (AT_LEAST, 0x8000, False), (AT_LEAST, 0xFFFF, False), (BELOW, 0, False),
+                 (BELOW, 5, False), (BELOW, 0x8000, False), (BELOW, 0x8001, True), (BELOW, 0xFFFF, True)]
+        for condition, stride, takes in cases:
+            monitor = Monitor()
+            monitor.condition = condition
+            monitor.stride = stride
+            monitor.rearm = True
+            self.assertEqual(monitor.rearm_on(final=True), takes, (condition, stride))
+            self.assertFalse(monitor.rearm_on(final=False))
+
+    def test_rule_disarms_as_in_base(self):
+        block = rearming_block(NOT_EQUAL, 100, 3)
+        block.edge(1, requests=[(0, 10, SET, 7, 0)])
+        run_edges(block, 2, 30)
+        monitor = block.monitors[0]
+        self.assertEqual(block.fires, [(6, 0)])
+        self.assertFalse(monitor.armed)
+        self.assertEqual(monitor.target, 100)
+        self.assertFalse(any(block.pending))
+        self.assertEqual([entry for entry in block.executed if entry[1] is None], [])
+
+    def test_object_ahead_passes_through_reread(self):
+        block = rearming_block(AT_LEAST, 4, 4)
+        block.edge(1, requests=[(0, 10, ADD, 8, 0)])
+        run_edges(block, 2, 30)
+        self.assertEqual(block.fires, [(6, 0), (12, 0)])
+        self.assertEqual(block.monitors[0].target, 12)
+
+    def test_k_strides_give_k_fires(self):
+        block = rearming_block(AT_LEAST, 10, 3)
+        block.edge(1, requests=[(0, 10, SET, 25, 0)])
+        run_edges(block, 2, 60)
+        self.assertEqual(block.fires, [(6 + 6 * step, 0) for step in range(6)])
+        self.assertEqual(block.monitors[0].target, 28)
+
+    def test_objects_read_in_order_one_per_edge(self):
+        block = rearming_block(AT_LEAST, 1, 1, mask=0x85, group=2)
+        block.edge(1, requests=[(0, 16, SET, 1, 0), (1, 18, SET, 1, 1), (2, 23, SET, 1, 2)])
+        run_edges(block, 2, 20)
+        reads = [(entry[0], entry[2]) for entry in block.executed if entry[1] is None]
+        self.assertEqual(reads, [(8, 16), (9, 18), (10, 23)])
+
+    def test_ninth_requester_after_port_7(self):
+        block = rearming_block(EQUAL, 10, 4, mask=0x01, group=0)
+        block.edge(1, requests=[(3, 0, SET, 10, 0)])
+        run_edges(block, 2, 6)
+        block.edge(7, requests=[(port, 0, ADD, 1, port) for port in range(8)])
+        run_edges(block, 8, 20)
+        order = [entry[1] for entry in block.executed if entry[0] >= 8 and entry[0] <= 16]
+        self.assertEqual(order, [4, 5, 6, 7, None, 0, 1, 2, 3])
+
+    def test_reread_slot_becomes_last(self):
+        block = rearming_block(EQUAL, 10, 4, mask=0x01, group=0)
+        block.edge(1, requests=[(5, 0, SET, 10, 0)])
+        run_edges(block, 2, 9)
+        self.assertEqual(block.last_grant[0], 8)
+        block.edge(10, requests=[(port, 16 * port, READ, 0, port) for port in (3, 6)])
+        block.edge(11)
+        self.assertEqual(block.executed[-1][1], 3)
+
+    def test_runs_served_round_robin(self):
+        block = Block("final", 4)
+        for number, group, mask in ((0, 1, 0x01), (2, 3, 0x02)):
+            address = 0x100 + 4 * number
+            block.ring(True, address, config_word(group, mask, AT_LEAST, 1, stride=1), registers.OK)
+            block.ring(True, address + 1, 0b11, registers.OK)
+        block.last_served = 0
+        block.edge(1, requests=[(0, 8, SET, 1, 0), (1, 25, SET, 1, 1)])
+        run_edges(block, 2, 20)
+        reads = [entry[2] for entry in block.executed if entry[1] is None]
+        self.assertEqual(reads, [25, 8])
+
+    def test_pending_bit_and_disarm(self):
+        block = rearming_block(AT_LEAST, 1, 1)
+        block.pending[5] = True
+        block.run = None
+        block.free_at = 100
+        block.edge(1, requests=[(0, 10, SET, 9, 0)])
+        run_edges(block, 2, 6)
+        self.assertTrue(block.register_read(0x102)[1] >> 15 & 1)
+        self.assertEqual(block.register_write(0x101, 0), registers.OK)
+        self.assertFalse(block.register_read(0x102)[1] >> 15 & 1)
+        run_edges(block, 7, 140)
+        reads = [entry[2] for entry in block.executed if entry[1] is None]
+        self.assertNotIn(10, reads)
+        self.assertEqual(block.register_read(0x102)[1] >> 15 & 1, 0)
+
+    def test_zero_mask_run_ends_at_once(self):
+        block = Block("final", 4)
+        block.pending[1] = True
+        block.edge(1)
+        self.assertIsNone(block.run)
+        self.assertEqual(block.free_at, 2)
+        self.assertTrue(block.idle())
+
+    def test_other_monitor_judged_by_reread(self):
+        block = rearming_block(AT_LEAST, 1, 1, mask=0x42, group=0)
+        block.ring(True, 0x104, config_word(0, 0x02, EQUAL, 5), registers.OK)
+        block.edge(1, requests=[(0, 1, SET, 5, 0)])
+        run_edges(block, 2, 10)
+        block.ring(True, 0x105, 1, registers.OK)
+        block.edge(11, requests=[(1, 6, SET, 1, 1)])
+        run_edges(block, 12, 30)
+        self.assertEqual(block.fires, [(16, 0), (22, 1)])
+
+    def test_loose_timing_accepts_an_early_response(self):
+        block = Block("final")
+        block.loose = True
+        block.edge(1, requests=[(0, 9, ADD, 1, 1)])
+        results = run_edges(block, 2, 5, {5: {"responses": [(0, 1, 0)]}})
+        self.assertTrue(results[0][0], results)
+
+    def test_trace_fields(self):
+        line = trace.parse("TRACE RING cycle=50 write=1 addr=257 data=0 status=1 opened=30 early=1", 1)
+        self.assertEqual((line.cycle, line.opened, line.early), (50, 30, 1))
+        line = trace.parse("TRACE TIMING cycle=7 loose=1", 2)
+        self.assertEqual(line.loose, 1)
+        with self.assertRaises(trace.TraceError):
+            trace.parse("TRACE TIMING loose=2", 3)
+
+    def test_early_write_taken_at_window(self):
+        text = "\n".join([
+            "TRACE RING cycle=10 write=1 addr=256 data=%d status=1 opened=8" % config_word(0, 0x01, AT_LEAST, 1,
+                                                                                            stride=1),
+            "TRACE RING cycle=20 write=1 addr=257 data=3 status=1 opened=18",
+            "TRACE REQ cycle=30 port=0 index=0 op=1 operand=3 tag=0",
+            "TRACE RSP cycle=35 port=0 tag=0 prior=0",
+            "TRACE RING cycle=60 write=1 addr=257 data=0 status=1 opened=36 early=1",
+            "TRACE RING cycle=90 write=0 addr=258 data=%d status=1 opened=70" % (1 << 8 | 1 << 13),
+            "TRACE END", ""])
+        result = subprocess.run([sys.executable, CHECKER, "--revision", "final", "-"], input=text,
+                                capture_output=True, text=True, check=False)
+        self.assertIn("FAIL line 6", result.stdout)
 
 
 class Emitters(unittest.TestCase):

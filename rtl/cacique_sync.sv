@@ -137,12 +137,29 @@ module cacique_sync #(
   logic [255:0] bank_prior;
   logic [255:0] bank_value;
 
+`ifdef CACIQUE_FINAL
+  logic         reread_valid;
+  logic [11:0]  reread_index;
+  logic         reread_grant;
+  logic [15:0]  request_reread;
+  logic [15:0]  bank_reread;
+  logic         reread_lane_valid;
+  logic [11:0]  reread_lane_index;
+  logic [15:0]  reread_lane_value;
+`endif
+
   cs_request_xbar u_request_xbar (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_grant   (head_grant),
+`ifdef CACIQUE_FINAL
+    .reread_valid (reread_valid),
+    .reread_index (reread_index),
+    .reread_grant (reread_grant),
+    .bank_reread  (request_reread),
+`endif
     .bank_valid   (request_valid),
     .bank_port    (request_port),
     .bank_request (request_data)
@@ -150,21 +167,25 @@ module cacique_sync #(
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
     cs_bank u_bank (
-      .clk           (clk_core),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .scan_mode     (scan_mode),
-      .sweep_active  (sweep_active),
-      .sweep_word    (sweep_word),
-      .request_valid (request_valid[b]),
-      .request_port  (request_port[b*3 +: 3]),
-      .request_data  (request_data[b*32 +: 32]),
-      .result_valid  (bank_valid[b]),
-      .result_port   (bank_port[b*3 +: 3]),
-      .result_tag    (bank_tag[b*6 +: 6]),
-      .result_index  (bank_index[b*8 +: 8]),
-      .result_prior  (bank_prior[b*16 +: 16]),
-      .result_value  (bank_value[b*16 +: 16])
+      .clk            (clk_core),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .scan_mode      (scan_mode),
+      .sweep_active   (sweep_active),
+      .sweep_word     (sweep_word),
+      .request_valid  (request_valid[b]),
+      .request_port   (request_port[b*3 +: 3]),
+      .request_data   (request_data[b*32 +: 32]),
+`ifdef CACIQUE_FINAL
+      .request_reread (request_reread[b]),
+      .result_reread  (bank_reread[b]),
+`endif
+      .result_valid   (bank_valid[b]),
+      .result_port    (bank_port[b*3 +: 3]),
+      .result_tag     (bank_tag[b*6 +: 6]),
+      .result_index   (bank_index[b*8 +: 8]),
+      .result_prior   (bank_prior[b*16 +: 16]),
+      .result_value   (bank_value[b*16 +: 16])
     );
   end
 
@@ -182,6 +203,22 @@ module cacique_sync #(
     .result_value (result_value)
   );
 
+`ifdef CACIQUE_FINAL
+
+  // ninth update lane, re-read results only
+  cs_reread_lane u_reread_lane (
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .bank_reread (bank_reread),
+    .bank_index  (bank_index),
+    .bank_value  (bank_value),
+    .lane_valid  (reread_lane_valid),
+    .lane_index  (reread_lane_index),
+    .lane_value  (reread_lane_value)
+  );
+
+`endif
+
   // ==========================================================================
   // Monitors, emitters and configuration ring
   // ==========================================================================
@@ -189,23 +226,31 @@ module cacique_sync #(
   cs_notify #(
     .MONITORS (MONITORS)
   ) u_notify (
-    .clk_core       (clk_core),
-    .clk_ring       (clk_ring),
-    .core_rst_n     (core_rst_n),
-    .ring_rst_n     (ring_rst_n),
-    .rst_core_n     (rst_core_n),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .lane_valid     (lane_valid),
-    .lane_index     (lane_index),
-    .lane_value     (lane_value),
-    .pay_valid      (pay_valid),
-    .pay_ready      (pay_ready),
-    .pay_data       (pay_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data)
+    .clk_core          (clk_core),
+    .clk_ring          (clk_ring),
+    .core_rst_n        (core_rst_n),
+    .ring_rst_n        (ring_rst_n),
+    .rst_core_n        (rst_core_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .lane_valid        (lane_valid),
+    .lane_index        (lane_index),
+    .lane_value        (lane_value),
+`ifdef CACIQUE_FINAL
+    .reread_lane_valid (reread_lane_valid),
+    .reread_lane_index (reread_lane_index),
+    .reread_lane_value (reread_lane_value),
+    .reread_valid      (reread_valid),
+    .reread_index      (reread_index),
+    .reread_grant      (reread_grant),
+`endif
+    .pay_valid         (pay_valid),
+    .pay_ready         (pay_ready),
+    .pay_data          (pay_data),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data)
   );
 
   // Scan insertion connects the chains, so the RTL drives the outputs low.

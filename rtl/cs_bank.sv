@@ -14,6 +14,10 @@ module cs_bank
   input  logic        request_valid,
   input  logic [2:0]  request_port,
   input  logic [31:0] request_data,
+`ifdef CACIQUE_FINAL
+  input  logic        request_reread,
+  output logic        result_reread,
+`endif
   output logic        result_valid,
   output logic [2:0]  result_port,
   output logic [5:0]  result_tag,
@@ -46,6 +50,20 @@ module cs_bank
     port_1                                   <= request_port;
     {tag_1, operand_1, op_1, word_1, lane_1} <= request_data;
   end
+
+`ifdef CACIQUE_FINAL
+
+  // re-read flag, no port
+  logic reread_1;
+  logic reread_2;
+  logic reread_3;
+
+  always_ff @(posedge clk) begin
+    reread_1 <= request_reread;
+    reread_2 <= reread_1;
+  end
+
+`endif
 
   // ==========================================================================
   // Edge 2: SRAM read and forward select
@@ -143,6 +161,23 @@ module cs_bank
   );
 
   // result register
+`ifdef CACIQUE_FINAL
+
+  // A re-read result goes to the re-read lane, never to a port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_3  <= 1'b0;
+      reread_3 <= 1'b0;
+    end else begin
+      valid_3  <= valid_2 & ~reread_2;
+      reread_3 <= valid_2 & reread_2;
+    end
+  end
+
+  assign result_reread = reread_3;
+
+`else
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
@@ -150,6 +185,8 @@ module cs_bank
       valid_3 <= valid_2;
     end
   end
+
+`endif
 
   always_ff @(posedge clk) begin
     port_3  <= port_2;

@@ -33,6 +33,12 @@ module cs_monitor #(
   // emitters
   input  logic                   take,
   input  logic                   reading,
+`ifdef CACIQUE_FINAL
+
+  // re-read unit
+  output logic                   reread_start,
+  output logic                   disarm,
+`endif
 
   // state
   output logic [8:0]             group,
@@ -111,6 +117,8 @@ module cs_monitor #(
 `ifdef CACIQUE_FINAL
 
   logic target_clk;
+  logic rearm_allowed;
+  logic rearm_active;
 
   always_ff @(posedge config_clk) begin
     stride <= write_stride;
@@ -139,6 +147,22 @@ module cs_monitor #(
       rearm <= write_rearm;
     end
   end
+
+  // Re-arm takes effect only where the stride moves the target towards
+  // values that the condition has yet to meet. Otherwise the re-read of an
+  // unchanged object would fire the monitor again and again.
+  always_comb begin
+    case (condition)
+      2'd0    : rearm_allowed = |stride;
+      2'd2    : rearm_allowed = ~stride[15] & (|stride[14:0]);
+      2'd3    : rearm_allowed = stride[15] & (|stride[14:0]);
+      default : rearm_allowed = 1'b0;
+    endcase
+  end
+
+  assign rearm_active = rearm & rearm_allowed;
+  assign reread_start = rearm_fire;
+  assign disarm       = control_accept & ~write_armed;
 
 `else
 
@@ -190,7 +214,11 @@ module cs_monitor #(
   assign mask_nonzero = |mask;
   assign covered      = &(next_pass | ~mask);
   assign fire         = armed & mask_nonzero & covered & ~arm_write;
+`ifdef CACIQUE_FINAL
+  assign rearm_fire   = fire & rearm_active;
+`else
   assign rearm_fire   = fire & rearm;
+`endif
   assign owed_full    = &owed;
 
   always_ff @(posedge clk_core) begin
@@ -203,6 +231,20 @@ module cs_monitor #(
     end
   end
 
+`ifdef CACIQUE_FINAL
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+    end else if (control_accept) begin
+      armed <= write_armed;
+    end else if (fire & ~rearm_active) begin
+      armed <= 1'b0;
+    end
+  end
+
+`else
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       armed <= 1'b0;
@@ -212,6 +254,8 @@ module cs_monitor #(
       armed <= 1'b0;
     end
   end
+
+`endif
 
   // owed count, a fire and a take at one edge cancel
   always_ff @(posedge clk_core) begin

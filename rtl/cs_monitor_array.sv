@@ -23,6 +23,13 @@ module cs_monitor_array #(
   input  logic [63:0]           write_data,
   output logic [63:0]           read_data,
   output logic                  config_writable,
+`ifdef CACIQUE_FINAL
+
+  // ninth bank requester
+  output logic                  reread_valid,
+  output logic [11:0]           reread_index,
+  input  logic                  reread_grant,
+`endif
 
   // emitters
   input  logic [MONITORS-1:0]   take,
@@ -65,12 +72,28 @@ module cs_monitor_array #(
 
   logic [MONITORS-1:0][63:0]   config_word;
   logic [MONITORS-1:0][1:0]    control_word;
+`ifdef CACIQUE_FINAL
+  logic [MONITORS-1:0][15:0]   status_word;
+`else
   logic [MONITORS-1:0][14:0]   status_word;
+`endif
   logic [MONITORS-1:0]         writable;
 
   logic [63:0]                 selected_config;
   logic [1:0]                  selected_control;
+`ifdef CACIQUE_FINAL
+  logic [15:0]                 selected_status;
+`else
   logic [14:0]                 selected_status;
+`endif
+
+`ifdef CACIQUE_FINAL
+  logic [MONITORS-1:0]         reread_start;
+  logic [MONITORS-1:0]         disarm;
+  logic [MONITORS*9-1:0]       monitor_group;
+  logic [MONITORS*8-1:0]       monitor_mask;
+  logic [MONITORS-1:0]         reread_waiting;
+`endif
 
   // gated configuration registers load zero in reset
   assign config_data = write_data & {64{core_rst_n}};
@@ -130,6 +153,10 @@ module cs_monitor_array #(
       .write_clear_overrun (write_data[CLEAR_BIT]),
       .take                (take[m]),
       .reading             (reading[m]),
+`ifdef CACIQUE_FINAL
+      .reread_start        (reread_start[m]),
+      .disarm              (disarm[m]),
+`endif
       .group               (group),
       .mask                (mask),
       .condition           (condition),
@@ -151,8 +178,38 @@ module cs_monitor_array #(
     // register images
     assign config_word[m]  = {stride, target, list_length[m*4 +: 4], list_base[m*8 +: 8], emitter[m], condition, mask, group};
     assign control_word[m] = {rearm, armed};
+`ifdef CACIQUE_FINAL
+    assign status_word[m]  = {reread_waiting[m], armed, busy, overrun, owed, pass};
+
+    assign monitor_group[m*9 +: 9] = group;
+    assign monitor_mask[m*8 +: 8]  = mask;
+`else
     assign status_word[m]  = {armed, busy, overrun, owed, pass};
+`endif
   end
+
+`ifdef CACIQUE_FINAL
+
+  // ==========================================================================
+  // Re-reads after a re-arm
+  // ==========================================================================
+
+  cs_reread #(
+    .MONITORS (MONITORS)
+  ) u_reread (
+    .clk_core      (clk_core),
+    .core_rst_n    (core_rst_n),
+    .rearm_fire    (reread_start),
+    .disarm        (disarm),
+    .group         (monitor_group),
+    .mask          (monitor_mask),
+    .waiting       (reread_waiting),
+    .request_valid (reread_valid),
+    .request_index (reread_index),
+    .request_grant (reread_grant)
+  );
+
+`endif
 
   // ==========================================================================
   // Register read
@@ -166,7 +223,11 @@ module cs_monitor_array #(
     for (int m = 0; m < MONITORS; m++) begin
       selected_config  = selected_config | (config_word[m] & {64{monitor_select[m]}});
       selected_control = selected_control | (control_word[m] & {2{monitor_select[m]}});
+`ifdef CACIQUE_FINAL
+      selected_status  = selected_status | (status_word[m] & {16{monitor_select[m]}});
+`else
       selected_status  = selected_status | (status_word[m] & {15{monitor_select[m]}});
+`endif
       config_writable  = config_writable | (writable[m] & monitor_select[m]);
     end
   end
@@ -175,7 +236,11 @@ module cs_monitor_array #(
     case (register_select)
       REGISTER_CONFIG  : read_data = selected_config;
       REGISTER_CONTROL : read_data = {62'd0, selected_control};
+`ifdef CACIQUE_FINAL
+      REGISTER_STATUS  : read_data = {48'd0, selected_status};
+`else
       REGISTER_STATUS  : read_data = {49'd0, selected_status};
+`endif
       default          : read_data = '0;
     endcase
   end

@@ -243,7 +243,17 @@ module cacique_sync_tb;
   longint    port_granted [PORTS];
   update_t   lanes [$];
   int        tag_next [PORTS];
-  update_t   rereads [BANKS][$];
+
+  // re-read unit of the final revision
+  bit        rr_pending [MON_MAX];
+  int        rr_mon       = -1;
+  int        rr_group     = 0;
+  bit [7:0]  rr_left      = 8'h00;
+  int        rr_index     = 0;
+  longint    rr_presented = 0;
+  longint    rr_free_at   = 0;
+  int        rr_last      = 0;
+  int        rr_runs      = 0;
 
   // observation history
   bit [7:0]  prev_ready    = 8'h00;
@@ -268,6 +278,10 @@ module cacique_sync_tb;
   longint    meas_rsp    = 0;
   longint    meas_pay    = 0;
   int        max_head_wait = 0;
+
+  // Set in phases whose re-read edges the documents leave free. Response
+  // edges and the input-buffer depth are then not checked, but values still are.
+  bit        timing_loose = 1'b0;
 
   // reset release watch
   bit        sweep_watch = 1'b0;
@@ -362,15 +376,40 @@ module cacique_sync_tb;
     endcase
   endfunction
 
+  // re-arm takes effect only where a repeated barrier can make progress
+  function automatic bit rearm_on(int m);
+    if (!FINAL || !mon_rearm[m])
+      return 1'b0;
+    case (mon_cond[m])
+      CND_EQ:  return mon_stride[m] != 16'h0000;
+      CND_GE:  return mon_stride[m] >= 16'h0001 && mon_stride[m] <= 16'h7FFF;
+      CND_LT:  return mon_stride[m] >= 16'h8001;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   function automatic bit cond_met(int m, int value);
     bit [15:0] diff;
     diff = value[15:0] - mon_target[m];
     case (mon_cond[m])
       CND_EQ:  return value[15:0] == mon_target[m];
       CND_NE:  return value[15:0] != mon_target[m];
-      CND_GE:  return (FINAL && mon_rearm[m]) ? !diff[15] : (value[15:0] >= mon_target[m]);
-      default: return (FINAL && mon_rearm[m]) ?  diff[15] : (value[15:0] <  mon_target[m]);
+      CND_GE:  return rearm_on(m) ? !diff[15] : (value[15:0] >= mon_target[m]);
+      default: return rearm_on(m) ?  diff[15] : (value[15:0] <  mon_target[m]);
     endcase
+  endfunction
+
+  function automatic bit reread_busy(int m);
+    return rr_pending[m] || rr_mon == m;
+  endfunction
+
+  function automatic bit rereads_idle();
+    if (rr_mon >= 0)
+      return 1'b0;
+    for (int m = 0; m < MON_MAX; m++)
+      if (rr_pending[m])
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic bit [63:0] cfg_word(int group, int mask, int cond, int target, int emitter,
@@ -423,7 +462,7 @@ module cacique_sync_tb;
     for (int p = 0; p < PORTS; p++)
       if (stim[p].size() != 0 || inbuf[p].size() != 0 || answers[p].size() != 0 || pin_req_valid[p])
         return 1'b0;
-    return lanes.size() == 0;
+    return lanes.size() == 0 && rereads_idle();
   endfunction
 
   // ==========================================================================
@@ -433,7 +472,7 @@ module cacique_sync_tb;
     for (int i = 0; i < OBJECTS; i++)
       obj[i] = 16'd0;
     for (int b = 0; b < BANKS; b++)
-      arb_last[b] = PORTS - 1;
+      arb_last[b] = REQUESTERS - 1;
     for (int p = 0; p < PORTS; p++) begin
       inbuf[p].delete();
       answers[p].delete();
@@ -442,8 +481,12 @@ module cacique_sync_tb;
       port_granted[p]  = 0;
     end
     lanes.delete();
-    for (int b = 0; b < BANKS; b++)
-      rereads[b].delete();
+    for (int m = 0; m < MON_MAX; m++)
+      rr_pending[m] = 1'b0;
+    rr_mon     = -1;
+    rr_left    = 8'h00;
+    rr_free_at = 0;
+    rr_last    = (monitors > 0) ? monitors - 1 : 0;
     // fires whose lists the reset drops
     for (int m = 0; m < MON_MAX; m++)
       mon_dropped[m] = mon_fires[m] - mon_lost[m] - mon_lists[m];
@@ -515,7 +558,8 @@ module cacique_sync_tb;
         value = {61'd0, 1'b0, FINAL & mon_rearm[m], mon_armed[m]};
       end
       else begin
-        value = {49'd0, mon_armed[m], mon_busy(m), mon_overrun[m], 4'(mon_owed[m]), mon_pass[m]};
+        value = {48'd0, FINAL & reread_busy(m), mon_armed[m], mon_busy(m), mon_overrun[m], 4'(mon_owed[m]),
+                 mon_pass[m]};
         mask  = {56'hFFFFFFFFFFFFFF, mon_known[m]};
         if (wr)
           status = ST_REFUSED;
@@ -558,6 +602,9 @@ module cacique_sync_tb;
           mon_pass[m]  = 8'h00;
           mon_known[m] = 8'hFF;
         end
+        else begin
+          rr_pending[m] = 1'b0;
+        end
         mon_rearm[m] = FINAL & d[1];
         if (d[2])
           mon_overrun[m] = 1'b0;
@@ -577,9 +624,11 @@ module cacique_sync_tb;
 
   // access window: the block performs a ring access at one clk_core edge
   // between the last byte in and the first byte out
-  bit        win_open = 1'b0;
-  int        win_addr = 0;
-  bit        win_wr   = 1'b0;
+  bit        win_open       = 1'b0;
+  longint    win_closed_cyc = 0;
+  int        win_pending    = 0;
+  int        win_addr       = 0;
+  bit        win_wr         = 1'b0;
   int        cand_status [$];
   bit [63:0] cand_val    [$];
   bit [63:0] cand_mask   [$];
@@ -597,7 +646,12 @@ module cacique_sync_tb;
   // a read returns the value before the access edge, so the value after the
   // last edge of the window is no candidate
   function automatic void window_close();
-    win_open = 1'b0;
+    win_open       = 1'b0;
+    win_closed_cyc = cyc;
+    win_pending    = 0;
+    for (int m = 0; m < MON_MAX; m++)
+      if (rr_pending[m])
+        win_pending++;
     if (cand_status.size() > 1) begin
       void'(cand_status.pop_back());
       void'(cand_val.pop_back());
@@ -695,6 +749,10 @@ module cacique_sync_tb;
     for (int e = 0; e < 2; e++)
       emitter_step(e, buffered[e], take);
 
+    // the re-read unit takes a monitor pending before this edge
+    if (FINAL)
+      reread_take();
+
     // fire rule
     for (int m = 0; m < monitors; m++) begin
       fire = mon_armed[m] && mon_mask[m] != 8'h00 && ((next_pass[m] & mon_mask[m]) == mon_mask[m]);
@@ -715,24 +773,66 @@ module cacique_sync_tb;
         end
         if (debug)
           $display("DEBUG %0d fire monitor %0d owed %0d", cyc, m, owed);
-        if (FINAL && mon_rearm[m]) begin
+        if (rearm_on(m)) begin
           mon_target[m] = mon_target[m] + mon_stride[m];
           mon_pass[m]   = 8'h00;
           mon_known[m]  = 8'hFF;
-          for (int k = 0; k < 8; k++) begin
-            if (mon_mask[m][k]) begin
-              u.at    = cyc + 1;
-              u.index = 8*mon_group[m] + k;
-              u.value = 0;
-              rereads[bank_of(u.index)].push_back(u);
-            end
-          end
+          rr_pending[m] = 1'b1;
         end
         else begin
           mon_armed[m] = 1'b0;
         end
       end
       mon_owed[m] = owed;
+    end
+  endfunction
+
+  function automatic int first_object(bit [7:0] mask);
+    for (int k = 0; k < 8; k++)
+      if (mask[k])
+        return k;
+    return -1;
+  endfunction
+
+  // One run at a time, pending monitors in round-robin order from the last
+  // one served. The first object is presented at the take edge and competes
+  // at the next edge, so its value is matched six edges after the fire.
+  function automatic void reread_take();
+    int m;
+    if (rr_mon >= 0 || cyc < rr_free_at)
+      return;
+    for (int i = 1; i <= monitors; i++) begin
+      m = (rr_last + i) % monitors;
+      if (rr_pending[m]) begin
+        rr_pending[m] = 1'b0;
+        rr_last       = m;
+        rr_runs++;
+        if (debug)
+          $display("DEBUG %0d re-read unit takes monitor %0d group %0d mask %02h", cyc, m, mon_group[m], mon_mask[m]);
+        if (mon_mask[m] == 8'h00) begin
+          rr_free_at = cyc + 1;
+          return;
+        end
+        rr_mon       = m;
+        rr_group     = mon_group[m];
+        rr_left      = mon_mask[m];
+        rr_index     = 8*rr_group + first_object(rr_left);
+        rr_presented = cyc;
+        return;
+      end
+    end
+  endfunction
+
+  // next object presented at the grant edge
+  function automatic void reread_granted();
+    rr_left[rr_index & 7] = 1'b0;
+    if (rr_left == 8'h00) begin
+      rr_mon     = -1;
+      rr_free_at = cyc + 1;
+    end
+    else begin
+      rr_index     = 8*rr_group + first_object(rr_left);
+      rr_presented = cyc;
     end
   endfunction
 
@@ -752,22 +852,25 @@ module cacique_sync_tb;
       head_bank[p] = (inbuf[p].size() != 0) ? bank_of(inbuf[p][0].index) : -1;
 
     for (int b = 0; b < BANKS; b++) begin
-      // the re-reads after a re-arm are a ninth requester after port 7
+      // the re-read unit is a ninth requester after port 7
       winner = -1;
       for (int i = 1; i <= REQUESTERS; i++) begin
         p = (arb_last[b] + i) % REQUESTERS;
-        if (p < PORTS ? head_bank[p] == b : (rereads[b].size() != 0 && rereads[b][0].at <= cyc)) begin
+        if (p < PORTS ? head_bank[p] == b : (rr_mon >= 0 && bank_of(rr_index) == b && rr_presented < cyc)) begin
           winner = p;
           break;
         end
       end
       if (winner == PORTS) begin
-        u = rereads[b].pop_front();
-        u.value = obj[u.index];
+        u.index = rr_index;
+        u.value = obj[rr_index];
         u.at    = cyc + 4;
         lanes.push_back(u);
         arb_last[b] = winner;
         winner      = -1;
+        if (debug)
+          $display("DEBUG %0d re-read of object %0d granted, value %0d", cyc, u.index, u.value);
+        reread_granted();
       end
       if (winner >= 0) begin
         q     = inbuf[winner].pop_front();
@@ -862,7 +965,7 @@ module cacique_sync_tb;
         end
         else begin
           a = answers[p][0];
-          if (cyc < a.granted + 4)
+          if (cyc < a.granted + 4 && !timing_loose)
             fail($sformatf("port %0d response at edge %0d, before its execution allows (granted %0d)",
                            p, cyc, a.granted));
           if (rword[21:16] != a.tag[5:0] || rword[15:0] != a.prior[15:0])
@@ -880,7 +983,7 @@ module cacique_sync_tb;
           end
         end
       end
-      else if (rready_streak[p] >= 12 && answers[p].size() != 0 && answers[p][0].granted + 4 <= cyc) begin
+      else if (rready_streak[p] >= 12 && answers[p].size() != 0 && answers[p][0].granted + 4 <= cyc && !timing_loose) begin
         fail($sformatf("port %0d response late: granted at edge %0d, not valid at edge %0d with rsp_ready high (specification 5.4)",
                        p, answers[p][0].granted, cyc));
       end
@@ -943,7 +1046,7 @@ module cacique_sync_tb;
         q.accepted = cyc;
         if (outstanding[p] >= 8)
           fail($sformatf("port %0d accepted a ninth outstanding request (specification 5.1)", p));
-        if (inbuf[p].size() >= 2)
+        if (inbuf[p].size() >= 2 && !timing_loose)
           fail($sformatf("port %0d accepted a request with its two-entry input buffer full (specification 5.1)", p));
         inbuf[p].push_back(q);
         outstanding[p]++;
@@ -1165,6 +1268,11 @@ module cacique_sync_tb;
   int        rm_mode   = RM_RAW;
   int        rm_status = 0;
   bit [63:0] rm_rdata  = 64'd0;
+  bit        rm_early  = 1'b0;
+
+  function automatic string ring_when(longint opened);
+    return (rm_early && rm_wr) ? $sformatf("opened=%0d early=1", opened) : $sformatf("opened=%0d", opened);
+  endfunction
 
   // the frame; rm_status is ST_TIMEOUT when nothing returns
   task automatic ring_frame_body();
@@ -1173,6 +1281,7 @@ module cacique_sync_tb;
     int        start;
     bit [7:0]  b [13];
     bit [63:0] sent;
+    longint    opened;
     sent = rm_wr ? rm_wdata : {$urandom, $urandom};
     frame_bytes(rm_wr, rm_addr, sent, 0);
     ring_clear();
@@ -1184,8 +1293,11 @@ module cacique_sync_tb;
     @(posedge clk_ring);
     #0.01;
     last_edge = rcyc;
+    opened    = cyc;
     if (rm_mode == RM_CHECKED)
       window_open(rm_addr, rm_wr);
+    if (rm_early && rm_wr)
+      reg_apply(rm_addr, rm_wdata);
     @(negedge clk_ring);
     pin_ring_in_valid = 1'b0;
     pin_ring_in_data  = 8'h00;
@@ -1195,7 +1307,8 @@ module cacique_sync_tb;
       if (!out_open && rcyc - last_edge > 64) begin
         win_open = 1'b0;
         if (trace)
-          $display("TRACE RING write=%0d addr=%0d data=%0d status=-1", rm_wr, rm_addr, sent);
+          $display("TRACE RING cycle=%0d write=%0d addr=%0d data=%0d status=-1 %s", cyc, rm_wr, rm_addr, sent,
+                   ring_when(opened));
         return;
       end
       @(posedge clk_ring);
@@ -1223,7 +1336,8 @@ module cacique_sync_tb;
     if (rm_wr && rm_status != ST_CORE_RESET && rm_rdata != rm_wdata)
       fail($sformatf("ring write answer carries data %016h, written %016h (specification 8.1)", rm_rdata, rm_wdata));
     if (trace)
-      $display("TRACE RING write=%0d addr=%0d data=%0d status=%0d", rm_wr, rm_addr, rm_rdata, rm_status);
+      $display("TRACE RING cycle=%0d write=%0d addr=%0d data=%0d status=%0d %s", cyc, rm_wr, rm_addr, rm_rdata,
+               rm_status, ring_when(opened));
     ring_idle(2);
   endtask
 

@@ -172,6 +172,7 @@ class Sequencer;
     end
     em_last[0] = monitors - 1;
     em_last[1] = monitors - 1;
+    rr_last    = monitors - 1;
     $display("NOTE block has %0d monitors, revision %0d", monitors, d[8]);
   endtask
 
@@ -220,6 +221,18 @@ class Sequencer;
 
   task mon_disarm(int m);
     ring_write_expect(a_ctrl(m), 64'd0, ST_OK);
+  endtask
+
+  // The model takes the write at the first edge of the access window, so a
+  // re-read pending across the whole window is cleared in step with the block.
+  task mon_disarm_early(int m);
+    int        st;
+    bit [63:0] echo;
+    rm_early = 1'b1;
+    ring_call(1'b1, a_ctrl(m), 64'd0, RM_CHECKED, st, echo);
+    rm_early = 1'b0;
+    if (st != ST_OK)
+      fail($sformatf("ring write of %04h: status %s, the test expects OK", a_ctrl(m), st_name(st)));
   endtask
 
   task mon_status(int m);
@@ -1830,7 +1843,433 @@ class Sequencer;
     expect_fires(2, 3, "barrier across the wrap");
     ring_read(a_cfg(2), d);
     mon_status(2);
+
+    disarm_all();
+    rearm_strides_ahead();
+    rearm_barrier_ahead();
+    rearm_condition_rule();
+    rearm_arbitration();
+    reread_seen_by_others();
+    reread_pending_bit();
+    reread_fairness();
 `endif
+  endtask
+
+  // ==========================================================================
+  // rearm: re-reads of the final revision
+  // ==========================================================================
+  task disarm_all();
+    for (int m = 0; m < monitors; m++)
+      if (mon_armed[m] || mon_rearm[m])
+        mon_disarm(m);
+    wait_all_idle();
+  endtask
+
+  // ports and re-reads settled; the emitters may be held
+  task wait_rereads(int limit = 20000);
+    int n;
+    n = 0;
+    while (!ports_idle()) begin
+      tick();
+      n++;
+      if (n > limit) begin
+        fail("requests or re-reads did not finish");
+        return;
+      end
+    end
+  endtask
+
+  task set_loose(bit on);
+    timing_loose = on;
+    if (trace)
+      $display("TRACE TIMING cycle=%0d loose=%0d", cyc, on);
+  endtask
+
+  function void expect_lists(int m, int n, string what);
+    if (mon_lists[m] != n)
+      fail($sformatf("%s: monitor %0d emitted %0d lists, expected %0d (specification 6.6)", what, m, mon_lists[m], n));
+  endfunction
+
+  task expect_reread_bit(int m, bit value, string what);
+    bit [63:0] d;
+    ring_read(a_status(m), d);
+    if (d[15] != value)
+      fail($sformatf("%s: MON_STATUS %016h of monitor %0d, re-read bit 15 expected %0d (specification 6.6, 8.2)",
+                     what, d, m, value));
+  endtask
+
+  // A counter already k strides past the target: the port update fires, then
+  // one fire after each re-read. Uncontended, each re-read value is matched
+  // six edges after the fire, which the payload edges check.
+  task rearm_strides_ahead();
+    int x;
+    int fires;
+    int lists;
+    x = 8*300;
+
+    // k = 1: the counter jumps two strides, the second fire comes from the re-read
+    mon_config(3, 300, 8'h01, CND_GE, 4, 0, 0, 0, 4);
+    mon_arm(3, 1'b1);
+    core_op(0, x, OP_ADD, 8);
+    wait_all_idle();
+    expect_fires(3, 2, "counter one stride past the new target");
+    expect_lists(3, 2, "counter one stride past the new target");
+    ring_read_expect(a_cfg(3), cfg_word(300, 8'h01, CND_GE, 12, 0, 0, 0, 4));
+    expect_reread_bit(3, 1'b0, "re-reads done");
+
+    // k = 5
+    mon_disarm(3);
+    mon_config(3, 300, 8'h01, CND_GE, 10, 0, 0, 0, 3);
+    mon_arm(3, 1'b1);
+    core_op(1, x, OP_SET, 10 + 5*3);
+    wait_all_idle();
+    expect_fires(3, 2 + 6, "counter five strides past");
+    expect_lists(3, 2 + 6, "counter five strides past");
+    ring_read_expect(a_cfg(3), cfg_word(300, 8'h01, CND_GE, 28, 0, 0, 0, 3));
+
+    // k = 20 with the emitter held: owed saturates and three fires are lost
+    mon_disarm(3);
+    mon_config(3, 300, 8'h01, CND_GE, 100, 1, 0, 0, 1);
+    mon_arm(3, 1'b1);
+    fires = mon_fires[3];
+    lists = mon_lists[3];
+    pay_mode[1] = 2;
+    core_op(2, x, OP_SET, 120);
+    wait_rereads();
+    tick(50);
+    expect_fires(3, fires + 21, "counter twenty strides past");
+    ring_read_expect(a_status(3), 64'h7F00);
+    pay_mode[1] = 0;
+    wait_all_idle();
+    expect_lists(3, lists + 18, "counter twenty strides past, owed saturated");
+    ring_write_expect(a_ctrl(3), 64'h4, ST_OK);
+    ring_read_expect(a_status(3), 64'h0000);
+    ring_read_expect(a_cfg(3), cfg_word(300, 8'h01, CND_GE, 121, 1, 0, 0, 1));
+  endtask
+
+  // The barrier of two objects whose engine runs one step ahead. Ahead first
+  // in object order, the re-read of the first object completes it six edges
+  // after the fire. Ahead last, the fire edge depends on the spacing of the
+  // re-reads, so emitter 1 is held with a list in its buffer.
+  task rearm_barrier_ahead();
+    int ahead;
+    int other;
+    int fires;
+    int lists;
+    ahead = 8*301;
+    other = 8*301 + 5;
+    mon_config(4, 301, 8'h21, CND_GE, 1, 0, 4, 1, 1);
+    mon_arm(4, 1'b1);
+    core_op(0, ahead, OP_ADD, 1);
+    core_op(0, ahead, OP_ADD, 1);
+    push_req(1, other, OP_ADD, 1);
+    push_req(1, other, OP_ADD, 1);
+    wait_all_idle();
+    expect_fires(4, 2, "engine one step ahead, first object");
+    expect_lists(4, 2, "engine one step ahead, first object");
+    ring_read_expect(a_cfg(4), cfg_word(301, 8'h21, CND_GE, 3, 0, 4, 1, 1));
+
+    mon_disarm(4);
+    ahead = 8*301 + 7;
+    other = 8*301;
+    core_op(2, ahead, OP_SET, 0);
+    core_op(3, other, OP_SET, 0);
+    mon_config(4, 301, 8'h81, CND_GE, 1, 1, 8, 3, 1);
+    mon_arm(4, 1'b1);
+    fires = mon_fires[4];
+    lists = mon_lists[4];
+    pay_mode[1] = 2;
+    core_op(4, ahead, OP_ADD, 1);
+    core_op(4, ahead, OP_ADD, 1);
+    push_req(5, other, OP_ADD, 1);
+    push_req(5, other, OP_ADD, 1);
+    wait_rereads();
+    tick(100);
+    pay_mode[1] = 0;
+    wait_all_idle();
+    expect_fires(4, fires + 2, "engine one step ahead, last object");
+    expect_lists(4, lists + 2, "engine one step ahead, last object");
+    ring_read_expect(a_cfg(4), cfg_word(301, 8'h81, CND_GE, 3, 1, 8, 3, 1));
+    mon_disarm(4);
+  endtask
+
+  // Re-arm takes effect only where a repeated barrier can make progress. The
+  // values agree under the signed and the unsigned compare, which the
+  // documents leave open for a re-arm bit that does not take effect.
+  task rearm_condition_rule();
+    int        cond   [11] = '{CND_NE, CND_EQ, CND_GE, CND_GE, CND_GE, CND_LT, CND_LT, CND_LT,
+                               CND_GE, CND_LT, CND_EQ};
+    int        stride [11] = '{3, 0, 0, 16'h8000, 16'hC000, 0, 5, 16'h8000,
+                               16'h7FFF, 16'h8001, 16'hFFFF};
+    int        value  [11] = '{7, 100, 200, 200, 200, 50, 50, 50, 200, 50, 100};
+    bit        takes  [11] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1};
+    int        x;
+    int        fires;
+    int        lists;
+    bit [63:0] d;
+    string     what;
+    x = 8*302 + 1;
+    for (int i = 0; i < 11; i++) begin
+      what = $sformatf("condition %0d stride %04h", cond[i], stride[i]);
+      mon_config(5, 302, 8'h02, cond[i], 100, 0, 8, 0, stride[i]);
+      mon_arm(5, 1'b1);
+      fires = mon_fires[5];
+      lists = mon_lists[5];
+      core_op(i % PORTS, x, OP_SET, value[i]);
+      wait_all_idle();
+      expect_fires(5, fires + 1, what);
+      expect_lists(5, lists + 1, what);
+      ring_read(a_ctrl(5), d);
+      if (d[0] != takes[i])
+        fail($sformatf("%s: MON_CTRL armed bit reads %0d after the fire, expected %0d (specification 6.6)",
+                       what, d[0], takes[i]));
+      ring_read_expect(a_cfg(5), cfg_word(302, 8'h02, cond[i], takes[i] ? 100 + stride[i] : 100, 0, 8, 0, stride[i]));
+      expect_reread_bit(5, 1'b0, what);
+      if (!takes[i]) begin
+        core_op((i + 1) % PORTS, x, OP_SET, value[i]);
+        wait_all_idle();
+        expect_fires(5, fires + 1, {what, ", disarmed by the fire"});
+      end
+      mon_disarm(5);
+    end
+  endtask
+
+  // a port head and the re-read meet in bank 8 with eight heads
+  function void check_grant_reread(int first, int reread_pos, string what);
+    longint t;
+    int     pos;
+    t = last_req_cyc[0];
+    for (int p = 0; p < PORTS; p++) begin
+      pos = (p - first + PORTS) % PORTS;
+      if (pos >= reread_pos)
+        pos++;
+      if (last_req_cyc[p] != t)
+        fail($sformatf("bench: %s: ports not accepted together", what));
+      else if (last_rsp_cyc[p] != t + 5 + pos)
+        fail($sformatf("%s: port %0d answered %0d edges after the request, expected %0d (re-read in slot %0d of the round robin, specification 5.2)",
+                       what, p, last_rsp_cyc[p] - t, 5 + pos, reread_pos));
+    end
+  endfunction
+
+  // The fire of monitor 6 from a set by port `trigger` queues a re-read
+  // that competes at the same edge as eight adds to the same object.
+  task reread_meets_ports(int trigger, int gap);
+    int     x;
+    longint t;
+    x = 8*303;
+    core_op(trigger, x, OP_SET, 0);
+    mon_config(6, 303, 8'h01, CND_EQ, 10, 1, 9, 0, 4);
+    mon_arm(6, 1'b1);
+    tick();
+    t = cyc + 2;
+    push_req(trigger, x, OP_SET, 10, t);
+    for (int p = 0; p < PORTS; p++)
+      push_req(p, x, OP_ADD, 1, t + gap);
+    wait_all_idle();
+    mon_disarm(6);
+  endtask
+
+  task rearm_arbitration();
+    int fires;
+    fires = mon_fires[6];
+
+    // last grant port 3: ports 4 to 7, the re-read, ports 0 to 3
+    reread_meets_ports(3, 6);
+    check_grant_reread(4, 4, "re-read after port 3");
+    expect_fires(6, fires + 3, "re-read after port 3");
+    ring_read_expect(a_cfg(6), cfg_word(303, 8'h01, CND_EQ, 22, 1, 9, 0, 4));
+
+    // last grant port 7: the re-read first
+    reread_meets_ports(7, 6);
+    check_grant_reread(0, 0, "re-read after port 7");
+    expect_fires(6, fires + 6, "re-read after port 7");
+
+    // last grant the re-read: port 0 first
+    reread_meets_ports(5, 10);
+    check_grant_order(0, "eight ports after a re-read");
+    expect_fires(6, fires + 9, "eight ports after a re-read");
+  endtask
+
+  // Monitor 9 (equal 5, no re-arm) was armed after object 1 of group 304 was
+  // last written, so only the re-read of monitor 8 can complete it.
+  task reread_seen_by_others();
+    int fires;
+    mon_config(8, 304, 8'h42, CND_GE, 1, 0, 0, 0, 1);
+    mon_config(9, 304, 8'h02, CND_EQ, 5, 1, 1, 0, 0);
+    mon_arm(8, 1'b1);
+    core_op(0, 8*304 + 1, OP_SET, 5);
+    mon_arm(9);
+    fires = mon_fires[9];
+    core_op(1, 8*304 + 6, OP_SET, 1);
+    wait_all_idle();
+    expect_fires(8, 1, "re-arming monitor on group 304");
+    expect_fires(9, fires + 1, "plain monitor judged by a re-read (specification 6.2, 6.6)");
+    ring_read_expect(a_status(9), 64'h0002);
+    disarm_all();
+  endtask
+
+  // Monitors 0 to MONITORS-3 re-arm on group 306 with all eight objects four
+  // strides ahead, so their runs keep the re-read unit busy for about
+  // MONITORS-2 runs of eight objects while the last monitor waits on group
+  // 305. The emitters are held, because those fires come at edges the
+  // documents leave open.
+  task reread_queue_start(int value, int trigger_value);
+    longint t;
+    for (int k = 0; k < 7; k++)
+      core_op(k, 8*306 + k, OP_SET, value);
+    pay_mode[0] = 2;
+    pay_mode[1] = 2;
+    tick();
+    t = cyc + 2;
+    push_req(0, 8*306 + 7, OP_SET, value, t);
+    push_req(1, 8*305 + 6, OP_SET, trigger_value, t);
+    tick(8);
+  endtask
+
+  task reread_queue_finish();
+    wait_rereads();
+    tick(1000);
+  endtask
+
+  task reread_pending_bit();
+    int top;
+    int plain;
+    int        fires [MON_MAX];
+    longint    started;
+    bit [63:0] d;
+    if (monitors < 8) begin
+      fail("bench: the re-read queue case needs 8 monitors");
+      return;
+    end
+    top   = monitors - 1;
+    plain = monitors - 2;
+
+    // own run first, so the last monitor is served last
+    mon_config(top, 305, 8'h42, CND_GE, 1, 0, 0, 0, 1);
+    mon_arm(top, 1'b1);
+    core_op(0, 8*305 + 1, OP_SET, 5);
+    core_op(1, 8*305 + 6, OP_SET, 1);
+    wait_all_idle();
+
+    mon_config(plain, 305, 8'h02, CND_EQ, 5, 1, 1, 0, 0);
+    mon_arm(plain);
+    for (int m = 0; m < plain; m++) begin
+      mon_config(m, 306, 8'hFF, CND_GE, 1, m % 2, m % 16, 0, 1);
+      mon_arm(m, 1'b1);
+    end
+    for (int m = 0; m < monitors; m++)
+      fires[m] = mon_fires[m];
+
+    // pending while the queue runs, clear when done; the plain monitor
+    // sees the last monitor's re-read
+    reread_queue_start(5, 2);
+    expect_reread_bit(top, 1'b1, "re-arming fire queued behind other runs");
+    reread_queue_finish();
+    expect_reread_bit(top, 1'b0, "queue drained");
+    for (int m = 0; m < plain; m++)
+      expect_fires(m, fires[m] + 5, "queue of runs on group 306");
+    expect_fires(top, fires[top] + 1, "last monitor");
+    expect_fires(plain, fires[plain] + 1, "plain monitor on the last monitor's group");
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+    wait_all_idle();
+    check_lists();
+
+    // a disarming write clears the pending re-read, so the plain monitor,
+    // armed again, never sees it
+    mon_arm(plain);
+    for (int m = 0; m < monitors; m++)
+      fires[m] = mon_fires[m];
+    reread_queue_start(10, 3);
+    started = cyc;
+    mon_disarm_early(top);
+    if (win_pending < 3)
+      fail($sformatf("bench: %0d runs queued when the disarming write's window closed, too few to keep the last monitor pending",
+                     win_pending));
+    $display("NOTE disarming write window closed %0d edges after the trigger, %0d runs still queued",
+             win_closed_cyc - started, win_pending);
+    ring_read(a_status(top), d);
+    if (d[15] || d[14])
+      fail($sformatf("MON_STATUS %016h after the disarming write, armed and re-read bits expected clear (specification 6.6)", d));
+    reread_queue_finish();
+    expect_fires(top, fires[top] + 1, "disarmed with a re-read pending");
+    expect_fires(plain, fires[plain], "plain monitor after the pending re-read was cleared");
+    ring_read_expect(a_status(plain), 64'h4000);
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+    wait_all_idle();
+    check_lists();
+    disarm_all();
+  endtask
+
+  // Monitors 0 and 1 re-arm on every add of two streaming counters, so one
+  // of them is pending whenever a run ends. Monitor 2 is two strides past its
+  // target and needs two re-reads, which round-robin service must give it
+  // within the bound of the interface, section 6.6. The re-reads move port
+  // grants by edges the documents leave open, so response edges are not
+  // checked until the banks are quiet.
+  task reread_fairness();
+    int        a;
+    int        b;
+    int        c;
+    int        count;
+    int        bound;
+    int        fires [3];
+    longint    t;
+    longint    fired;
+    a = 8*307;
+    b = 8*308;
+    c = 8*309 + 3;
+    core_op(0, a, OP_SET, 0);
+    core_op(1, b, OP_SET, 0);
+    core_op(2, c, OP_SET, 3);
+    mon_config(0, 307, 8'h01, CND_EQ, 1, 0, 12, 0, 1);
+    mon_config(1, 308, 8'h01, CND_EQ, 1, 0, 12, 0, 1);
+    mon_config(2, 309, 8'h08, CND_GE, 1, 1, 12, 0, 1);
+    for (int m = 0; m < 3; m++)
+      mon_arm(m, 1'b1);
+
+    for (int m = 0; m < 3; m++)
+      fires[m] = mon_fires[m];
+    bound = 2 * (1 + (monitors - 1) * (2 + 8*9) + 13);
+    count = (405 + bound + 400) / 2;
+    set_loose(1'b1);
+    pay_mode[0] = 2;
+    pay_mode[1] = 2;
+    tick();
+    t = cyc + 2;
+    for (int i = 0; i < count; i++) begin
+      push_req(0, a, OP_ADD, 1, t + 2*i);
+      push_req(1, b, OP_ADD, 1, t + 2*i);
+    end
+    push_req(2, c, OP_READ, 0, t + 400);
+    while (mon_fires[2] == fires[2])
+      tick();
+    fired = cyc;
+
+    // read the target before the bound runs out, with the streams still on
+    while (cyc < fired + bound - 450)
+      tick();
+    ring_read_expect(a_cfg(2), cfg_word(309, 8'h08, CND_GE, 4, 1, 12, 0, 1));
+    if (win_closed_cyc > fired + bound)
+      fail($sformatf("bench: target read closed at edge %0d, after the bound at edge %0d", win_closed_cyc, fired + bound));
+    if (cyc > t + 2*count)
+      fail("bench: the streams ended before the target read returned");
+    $display("NOTE fairness: monitor 2 first fire at edge %0d, bound %0d edges, %0d re-read runs so far", fired, bound, rr_runs);
+
+    wait_rereads();
+    tick(200);
+    core_op(3, a, OP_READ, 0);
+    core_op(3, b, OP_READ, 0);
+    core_op(3, c, OP_READ, 0);
+    set_loose(1'b0);
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+    wait_all_idle();
+    expect_fires(0, fires[0] + count, "streaming counter 0");
+    expect_fires(1, fires[1] + count, "streaming counter 1");
+    expect_fires(2, fires[2] + 3, "monitor two strides past, among streaming re-arms");
+    disarm_all();
   endtask
 
   task finish_run();

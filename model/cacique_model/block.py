@@ -33,6 +33,21 @@ class Request:
         self.cycle = cycle
 
 
+class Run:
+    """The re-read of one monitor's masked objects, one object at a time."""
+
+    def __init__(self, monitor, group, mask, cycle):
+        self.monitor = monitor
+        self.group = group
+        self.left = mask
+        self.presented = cycle
+        self.index = group * 8 + first_object(mask)
+
+
+def first_object(mask):
+    return (mask & -mask).bit_length() - 1
+
+
 class Answer:
 
     def __init__(self, request, prior, value, granted):
@@ -48,6 +63,8 @@ class Block:
         if revision not in ("base", "final"):
             raise ValueError(f"unknown revision {revision}")
         self.final = revision == "final"
+        self.requesters = PORTS + 1 if self.final else PORTS
+        self.loose = False
         self.monitor_count = monitor_count
         self.emitters = [Emitter(number, monitor_count) for number in range(2)]
         self.cycle = 0
@@ -63,9 +80,12 @@ class Block:
         self.objects = [0] * OBJECTS
         self.inputs = [deque() for _ in range(PORTS)]
         self.answers = [deque() for _ in range(PORTS)]
-        self.last_grant = [PORTS - 1] * BANKS
+        self.last_grant = [self.requesters - 1] * BANKS
         self.lanes = deque()
-        self.rearm_reads = [deque() for _ in range(BANKS)]
+        self.pending = [False] * self.monitor_count
+        self.run = None
+        self.free_at = 0
+        self.last_served = self.monitor_count - 1
         self.monitors = [Monitor() for _ in range(self.monitor_count)]
         for emitter in self.emitters:
             emitter.reset()
@@ -91,7 +111,7 @@ class Block:
         return monitor.owed > 0 or self.emitters[monitor.emitter].reading(number)
 
     def idle(self):
-        if any(self.inputs) or self.lanes or any(self.rearm_reads):
+        if any(self.inputs) or self.lanes or self.run is not None or any(self.pending):
             return False
         return all(emitter.idle(self.monitors) for emitter in self.emitters)
 
@@ -142,6 +162,7 @@ class Block:
         moving = {number for number, monitor in enumerate(self.monitors)
                   if monitor.group in groups or monitor.owed}
         moving |= {emitter.monitor for emitter in self.emitters if emitter.monitor is not None}
+        moving |= self._rereading()
         self._remember(moving)
         taken = [0] * self.monitor_count
         for emitter, slots in zip(self.emitters, occupancy):
@@ -149,17 +170,26 @@ class Block:
             if number is not None:
                 taken[number] = 1
             emitter.read(slots)
+        if self.final:
+            self._take_reread(cycle)
         for number, monitor in enumerate(self.monitors):
-            rearming = self.final and monitor.rearm
+            rearming = monitor.rearm_on(self.final)
             if monitor.edge(updates, taken[number], self.final):
                 self.fires.append((cycle, number))
                 if rearming:
-                    self._queue_rearm_reads(cycle, monitor)
+                    self.pending[number] = True
         for emitter in self.emitters:
             if emitter.alternates and emitter.idle(self.monitors):
                 emitter.alternates.clear()
+        moving |= self._rereading()
         self._remember(moving)
         return results
+
+    def _rereading(self):
+        numbers = {number for number, pending in enumerate(self.pending) if pending}
+        if self.run is not None:
+            numbers.add(self.run.monitor)
+        return numbers
 
     def _remember(self, numbers):
         """Keep every value a monitor register held since the last ring frame.
@@ -186,7 +216,7 @@ class Block:
         self.inputs[port].append(request)
         if outstanding >= CREDITS:
             return False, f"port {port} accepted a request with all {CREDITS} credits taken"
-        if len(self.inputs[port]) > INPUT_DEPTH:
+        if len(self.inputs[port]) > INPUT_DEPTH and not self.loose:
             return False, f"port {port} accepted a request with its input buffer full"
         return True, None
 
@@ -194,35 +224,75 @@ class Block:
         heads = [queue[0] if queue else None for queue in self.inputs]
         for bank in range(BANKS):
             winner = None
-            for step in range(1, PORTS + 1):
-                port = (self.last_grant[bank] + step) % PORTS
-                head = heads[port]
+            for step in range(1, self.requesters + 1):
+                slot = (self.last_grant[bank] + step) % self.requesters
+                if slot == PORTS:
+                    run = self.run
+                    if run is not None and run.index % BANKS == bank and run.presented < cycle:
+                        winner = slot
+                        break
+                    continue
+                head = heads[slot]
                 if head is not None and head.index % BANKS == bank:
-                    winner = port
+                    winner = slot
                     break
-            if winner is not None:
+            if winner == PORTS:
+                self._grant_reread(cycle, bank)
+            elif winner is not None:
                 request = self.inputs[winner].popleft()
                 prior, value = self.execute(request.index, request.op, request.operand)
                 self.answers[winner].append(Answer(request, prior, value, cycle))
                 self.lanes.append((cycle + LANE_DELAY, request.index, value))
                 self.last_grant[bank] = winner
                 self.executed.append((cycle, winner, request.index, request.op, prior, value))
-                continue
 
-            # re-arm reads take a bank only when no port head wants it
-            reads = self.rearm_reads[bank]
-            if reads and reads[0][0] <= cycle:
-                index = reads.popleft()[1]
-                prior, value = self.execute(index, operations.READ, 0)
-                self.lanes.append((cycle + LANE_DELAY, index, value))
-                self.executed.append((cycle, None, index, operations.READ, prior, value))
+    # ------------------------------------------------------------------------
+    # Re-reads after a re-arm (final revision)
+    # ------------------------------------------------------------------------
+
+    def _take_reread(self, cycle):
+        """Take the next pending monitor in round-robin order from the last served.
+
+        The first object is presented at the take edge and competes at the
+        next one, so it is matched six edges after the fire.
+        """
+        if self.run is not None or cycle < self.free_at:
+            return
+        for step in range(1, self.monitor_count + 1):
+            number = (self.last_served + step) % self.monitor_count
+            if not self.pending[number]:
+                continue
+            self.pending[number] = False
+            self.last_served = number
+            monitor = self.monitors[number]
+            if monitor.mask == 0:
+                self.free_at = cycle + 1
+            else:
+                self.run = Run(number, monitor.group, monitor.mask, cycle)
+            return
+
+    def _grant_reread(self, cycle, bank):
+        run = self.run
+        prior, value = self.execute(run.index, operations.READ, 0)
+        self.lanes.append((cycle + LANE_DELAY, run.index, value))
+        self.executed.append((cycle, None, run.index, operations.READ, prior, value))
+        self.last_grant[bank] = PORTS
+
+        # the next object is presented at the grant edge
+        run.left &= ~(1 << (run.index & 7))
+        if run.left:
+            run.index = run.group * 8 + first_object(run.left)
+            run.presented = cycle
+        else:
+            self.run = None
+            self.free_at = cycle + 1
 
     def _response(self, cycle, port, tag, prior):
         if not self.answers[port]:
             return False, f"port {port} response with no request outstanding"
         answer = self.answers[port].popleft()
         request = answer.request
-        if cycle < answer.granted + RESPONSE_DELAY:
+        if cycle < answer.granted + RESPONSE_DELAY and not self.loose:
             return False, (f"port {port} response at edge {cycle}, before edge "
                            f"{answer.granted + RESPONSE_DELAY} that its grant allows")
         if tag != request.tag or prior != answer.prior:
@@ -233,12 +303,6 @@ class Block:
     # ------------------------------------------------------------------------
     # Monitors and emitters
     # ------------------------------------------------------------------------
-
-    def _queue_rearm_reads(self, cycle, monitor):
-        for bit in range(8):
-            if monitor.mask >> bit & 1:
-                index = monitor.group * 8 + bit
-                self.rearm_reads[index % BANKS].append((cycle + 1, index))
 
     def _payload(self, number, address, data):
         emitter = self.emitters[number]
@@ -286,6 +350,8 @@ class Block:
         value |= int(monitor.overrun) << 12
         value |= int(self.busy(number)) << 13
         value |= int(monitor.armed) << 14
+        if self.final:
+            value |= int(number in self._rereading()) << 15
 
         # pass bits after a configuration write are unspecified until updated
         return registers.OK, value, everything & ~0xFF | monitor.known
@@ -311,6 +377,8 @@ class Block:
             return registers.OK
         monitor.arm(bool(data >> registers.ARMED_BIT & 1), bool(data >> registers.REARM_BIT & 1),
                     bool(data >> registers.CLEAR_OVERRUN_BIT & 1), self.final)
+        if not monitor.armed:
+            self.pending[number] = False
         return registers.OK
 
     def ring(self, write, address, data, status):

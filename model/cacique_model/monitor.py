@@ -35,6 +35,18 @@ class Monitor:
     # Compare
     # ------------------------------------------------------------------------
 
+    def rearm_on(self, final):
+        """Re-arm takes effect only where a repeated barrier can progress."""
+        if not (final and self.rearm):
+            return False
+        if self.condition == EQUAL:
+            return self.stride != 0
+        if self.condition == AT_LEAST:
+            return 0x0001 <= self.stride <= 0x7FFF
+        if self.condition == BELOW:
+            return self.stride >= 0x8001
+        return False
+
     def meets(self, value, final):
         if self.condition == EQUAL:
             return value == self.target
@@ -43,7 +55,7 @@ class Monitor:
 
         # A re-arming monitor's target wraps, so it compares by the sign of
         # the 16-bit difference instead of by magnitude.
-        if final and self.rearm:
+        if self.rearm_on(final):
             negative = bool((value - self.target) & 0x8000)
             return not negative if self.condition == AT_LEAST else negative
         if self.condition == AT_LEAST:
@@ -84,7 +96,7 @@ class Monitor:
                 self.overrun = True
             else:
                 owed += 1
-            if final and self.rearm:
+            if self.rearm_on(final):
                 self.target = (self.target + self.stride) & 0xFFFF
                 self.passes = 0
                 self.known = 0xFF

@@ -8,13 +8,14 @@ FIELDS = {
     "PAY": ("cycle", "emitter", "address", "data"),
     "RING": ("write", "addr", "data", "status"),
     "RESET": ("domain",),
+    "TIMING": ("loose",),
     "END": (),
 }
-OPTIONAL = {"RING": ("cycle",), "RESET": ("cycle",), "END": ("cycle",)}
+OPTIONAL = {"RING": ("cycle", "opened", "early"), "RESET": ("cycle",), "TIMING": ("cycle",), "END": ("cycle",)}
 LIMITS = {
     "port": 7, "index": 4095, "op": 3, "operand": 0xFFFF, "tag": 63, "prior": 0xFFFF,
     "emitter": 1, "address": 0xFFFFFFFF, "data": (1 << 64) - 1, "write": 1,
-    "addr": 0xFFFF,
+    "addr": 0xFFFF, "loose": 1, "early": 1,
 }
 
 
