@@ -7,7 +7,7 @@ PYTHON   ?= /usr/bin/python3
 VARIANT  ?= base
 CONFIG   := signoff/cacique_sync.toml
 
-.PHONY: all test test-function test-trace test-model ci signoff picture picture-final clean
+.PHONY: all test test-function test-function-final test-trace test-trace-base test-trace-final test-model ci signoff picture picture-final clean
 
 all: test
 
@@ -20,38 +20,51 @@ include flow/gates.mk
 # Tests (the CI entry point)
 # -----------------------------------------------------------------------------
 
-test: test-function test-trace test-model
+test: test-function test-function-final test-trace test-model
 
-# lock, design, bench and mutants, judged by the sign-off tool
+# lock, design, bench, coverage and mutants of each revision, judged by the
+# sign-off tool
 test-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# every bench run again with the transaction trace, replayed by the model
-TRACE_DIR  := build/trace
+test-function-final:
+	signoff run signoff/cacique_sync_final.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function_final
+
+# every bench run again with the transaction trace, replayed by the model,
+# in each revision's build
 MONITORS   := $(shell sed -n 's/^ *parameter int MONITORS = \([0-9]*\).*/\1/p' rtl/cacique_sync.sv)
 TRACE_RUNS := $(shell $(PYTHON) -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
 
-$(TRACE_DIR)/icg_model.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-	@mkdir -p $(TRACE_DIR)
-	$(PYTHON) scripts/extract_cell_model.py $< ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L > $@
+# revision, design description, trace folder
+define trace_rules
+$(3)/icg_model.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	@mkdir -p $(3)
+	$(PYTHON) scripts/extract_cell_model.py $$< ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L > $$@
 
-$(TRACE_DIR)/obj/sim: $(TRACE_DIR)/icg_model.v design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh sim/*.sv)
+$(3)/obj/sim: $(3)/icg_model.v $(2) $(wildcard rtl/*.sv tb/*.sv tb/*.svh sim/*.sv)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique -Itb -Irtl -Isim --top-module cacique_sync_tb \
-	  -Mdir $(TRACE_DIR)/obj -o sim \
-	  $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  sim/fakeregfile_64x64.sv sim/fakeram_256x64.sv $(TRACE_DIR)/icg_model.v tb/cacique_sync_tb.sv \
-	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
+	  $$(shell $(PYTHON) -c 'import json; print(" ".join("+define+" + name for name in json.load(open("$(2)")).get("defines") or []))') \
+	  -Mdir $(3)/obj -o sim \
+	  $$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(2)"))["files"]))') \
+	  sim/fakeregfile_64x64.sv sim/fakeram_256x64.sv $(3)/icg_model.v tb/cacique_sync_tb.sv \
+	  > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }
 
-test-trace: $(TRACE_DIR)/obj/sim
+test-trace-$(1): $(3)/obj/sim
 	@passed=0; failed=0; for run in $(TRACE_RUNS); do \
-	  args="$${run//,/ }"; log=$(TRACE_DIR)/$${run//[+=,]/_}.log; \
-	  $(TRACE_DIR)/obj/sim $$args +trace +period_ns=1.25 > $$log 2>&1; \
-	  bench=0; { grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; } || bench=1; \
-	  $(PYTHON) model/check_trace.py --revision $(VARIANT) --monitors $(MONITORS) $$log > $$log.check 2>&1; check=$$?; \
-	  echo "trace: $$args: bench $$([ $$bench -eq 0 ] && echo pass || echo FAIL), model $$(tail -1 $$log.check)"; \
-	  if [ $$bench -eq 0 ] && [ $$check -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; echo "trace: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	  args="$$$${run//,/ }"; log=$(3)/$$$${run//[+=,]/_}.log; \
+	  $(3)/obj/sim $$$$args +trace +period_ns=1.25 > $$$$log 2>&1; \
+	  bench=0; { grep -qx "BENCH PASS" $$$$log && ! grep -q "BENCH FAIL" $$$$log; } || bench=1; \
+	  $(PYTHON) model/check_trace.py --revision $(1) --monitors $(MONITORS) $$$$log > $$$$log.check 2>&1; check=$$$$?; \
+	  echo "trace $(1): $$$$args: bench $$$$([ $$$$bench -eq 0 ] && echo pass || echo FAIL), model $$$$(tail -1 $$$$log.check)"; \
+	  if [ $$$$bench -eq 0 ] && [ $$$$check -eq 0 ]; then passed=$$$$((passed + 1)); else failed=$$$$((failed + 1)); fi; \
+	done; echo "trace $(1): $$$$passed passed, $$$$failed failed"; [ $$$$failed -eq 0 ]
+endef
+
+$(eval $(call trace_rules,base,design.json,build/trace))
+$(eval $(call trace_rules,final,design_final.json,build/trace_final))
+
+test-trace: test-trace-base test-trace-final
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/test_model.py
@@ -87,4 +100,4 @@ picture-final: final
 	  --skip '(FILLER|DECAP|TAPCELL)' --png runs/base_final.png
 
 clean:
-	rm -rf build/trace build/signoff build/flow build/model
+	rm -rf build/trace build/trace_final build/signoff build/flow build/model build/gates

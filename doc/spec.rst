@@ -255,7 +255,15 @@ flip-flops and chains 0 to 14 the 6,592 ``clk_core`` flip-flops in vertical
 strips of 439 or 440, so no chain crosses a clock and no lockup latch is
 needed. The first stage of each data synchronizer is followed in its chain
 by its own second stage, so no chain ends on a first stage and no first
-stage drives another flip-flop.
+stage drives another flip-flop. Every scan port has its own buffer beside
+the pin.
+
+Once the clock tree is built, each chain is re-ordered by tree leaf: it
+keeps its flip-flops and its first and last flip-flop, and visits the
+flip-flops of one leaf in a row, leaf after nearest leaf. A shift path
+inside one leaf has about 10 to 15 ps of hold slack at FF, and one between
+leaves carries their skew, so this keeps most shift paths free of hold
+buffers (section 9.3 gives the counts).
 
 Clock gates are ASAP7 integrated clock gate cells behind a wrapper, with
 their test enable on ``scan_en``. They gate the SRAM clock pins (read clock

@@ -12,11 +12,13 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-# The first routed base was repaired with a 20 ps margin and read +10.1 ps
-# of hold at FF in sign-off, so the flow read its worst endpoint about 10 ps
-# better than sign-off. 15 ps leaves about 5 ps, and the ECO stage mends
-# what is left.
-export HOLD_SLACK_MARGIN      = 15
+# Sign-off read the first routed base's worst hold endpoint (an SRAM address
+# pin) 10 ps below the flow's margin, so the flow repairs hold to 10 ps. A
+# larger margin buys nothing: most shift paths within one leaf of the tree
+# sit at +10 to +15 ps, so a 15 ps margin put a hold buffer on about 2,000
+# of them (4,436 hold buffers in all). The ECO stage mends what sign-off's
+# parasitics still show.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@ ECO_WORK     = $(CURDIR)/build/flow/$(ECO_VARIANT)
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/cacique_sync/$(ECO_VARIANT)
 ECO_FINAL    = $(ECO_RESULTS)/6_final.odb
 ECO_EXTRACT  = build/signoff/extract_$(FLOW_VARIANT)
+ECO_CONFIG   = $(if $(filter final,$(FLOW_VARIANT)),signoff/cacique_sync_final.toml,signoff/cacique_sync.toml)
 ECO_FILES    = flow/eco.mk $(wildcard flow/eco/*.tcl) flow/cts/clock_gate_sizing.tcl flow/cts/cacique_sync_tree.sdc
 
 # Hold is repaired to this margin over sign-off's own parasitics
@@ -18,7 +19,8 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   WORK_HOME=$(ECO_WORK) \
   NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
-  VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))"
+  VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
+  VERILOG_DEFINES="$(RTL_DEFINES)"
 
 .PHONY: eco
 
@@ -32,7 +34,7 @@ eco: final
 	  echo "eco: inputs unchanged ($$hash), kept"; exit 0; \
 	fi; \
 	set -e; rm -f $(ECO_WORK)/eco.hash $(ECO_RESULTS)/6_1_fill.odb; mkdir -p $(ECO_RESULTS); \
-	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -D layout=$(FLOW_VARIANT) --only parasitics -j 8 --out $(ECO_EXTRACT); \
+	signoff run $(ECO_CONFIG) -D layout=$(FLOW_VARIANT) --only parasitics -j 8 --out $(ECO_EXTRACT); \
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_RESULTS=$(ECO_RESULTS) \

@@ -8,9 +8,12 @@ FLOW_WORK      ?= $(CURDIR)/build/flow/$(FLOW_VARIANT)
 FLOW_THREADS   ?= 8
 PYTHON         ?= /usr/bin/python3
 
-# RTL from design.json, unless given on the command line
-RTL_FILES      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CURDIR)/design.json"))["files"]))')
-RTL_INCLUDES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CURDIR)/design.json")).get("inc") or []))')
+# RTL from the revision's design description: design.json for the base,
+# design_final.json (with the CACIQUE_FINAL define) for the final revision
+FLOW_DESIGN    ?= $(if $(filter final,$(FLOW_VARIANT)),design_final.json,design.json)
+RTL_FILES      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CURDIR)/$(FLOW_DESIGN)"))["files"]))')
+RTL_INCLUDES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CURDIR)/$(FLOW_DESIGN)")).get("inc") or []))')
+RTL_DEFINES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join("-D " + name for name in json.load(open("$(CURDIR)/$(FLOW_DESIGN)")).get("defines") or []))')
 
 # The platform sets DONT_USE_CELLS itself, so these go on make's command
 # line. DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left
@@ -37,7 +40,8 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
-  VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))"
+  VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
+  VERILOG_DEFINES="$(RTL_DEFINES)"
 
 .PHONY: synth synth-odb floorplan place cts clock-report grt route final place-checks place-early floorplan-check ci-place
 
@@ -51,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 # inputs or of the stage before it changes, never because of a file date:
 # each writes a hash of its inputs beside its database. The stages after
 # synthesis run through ORFS's do- targets, which ignore dates.
-FLOW_SYNTH_FILES = $(RTL_FILES) flow/config.mk
+FLOW_SYNTH_FILES = $(RTL_FILES) $(FLOW_DESIGN) flow/config.mk
 FLOW_SDC_FILES   = $(wildcard flow/sdc/*.sdc)
 
 # stage name, input files, upstream hash file, ORFS targets, cell list

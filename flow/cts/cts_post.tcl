@@ -14,6 +14,7 @@ estimate_parasitics -placement
 source [file join $::env(FLOW_CTS_DIR) clock_gate_sizing.tcl]
 source [file join $::env(FLOW_SCAN_DIR) scan_reorder.tcl]
 estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
 
 repair_timing_helper
 detailed_placement
