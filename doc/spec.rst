@@ -230,6 +230,17 @@ applied. That path is timed as an asynchronous one. What a reset of each
 domain alone does at the ports is given in the interface specification,
 section 9.
 
+The path from a synchronizer's last stage to the handshake outputs lies
+inside one clock, and the constraints bound it by one period of its domain
+with no hold check. At the release edge the registers behind each gate
+still hold the port closed, so the gate's timing at release cannot open a
+port early. The testbench asserts both halves on every run: no handshake
+output is high at a ``clk_core`` edge while ``rst_core_n`` is low, nor
+``ring_out_valid`` at a ``clk_ring`` edge while ``rst_ring_n`` is low, and
+``req_ready`` first rises 65 to 73 ``clk_core`` edges after ``rst_core_n``
+rises, once the reset sweep has cleared the banks. The ``core_reset`` and
+``ring_reset`` runs apply each reset alone in mid-traffic.
+
 The ring side sees the core reset through a reset synchronizer of its own in
 the ``clk_ring`` domain. In ``scan_mode`` every synchronizer is bypassed, so
 the reset pins control the logic directly.

@@ -769,6 +769,7 @@ class Sequencer;
 
     pass_bits_hold();
     comparators_every_lane();
+    overrun_every_monitor();
   endtask
 
   // Every monitor watches group 280 with a full mask. In round k object k
@@ -844,6 +845,89 @@ class Sequencer;
       for (int m = 0; m < monitors; m++)
         expect_fires(m, fires[m], $sformatf("condition %0d, target %04h", cond[c], target[c]));
     end
+  endtask
+
+  function bit overrun_pending(int m, int top);
+    return (m == top) ? mon_owed[m] < 15 : !mon_overrun[m];
+  endfunction
+
+  function bit overrun_others_pending(int top);
+    for (int m = 0; m < monitors; m++)
+      if (m != top && overrun_pending(m, top))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every monitor but the last (top) watches object 0 of group 282 and top
+  // watches object 1, all with their emitters held. Top stops at 15 owed
+  // fires, takes a clear-overrun write while it has no overrun, and then
+  // overruns too. Each monitor is then read before and after its own
+  // clear-overrun write, so every monitor has seen a clear written to
+  // another one while its overrun was set.
+  task overrun_every_monitor();
+    int        g;
+    int        top;
+    int        rounds;
+    bit [63:0] d;
+    g   = 282;
+    top = monitors - 1;
+    for (int m = 0; m < monitors; m++)
+      if (mon_armed[m])
+        mon_disarm(m);
+    wait_all_idle();
+    core_op(0, 8*g, OP_SET, 0);
+    core_op(1, 8*g + 1, OP_SET, 0);
+    for (int m = 0; m < monitors; m++)
+      mon_config(m, g, (m == top) ? 8'h02 : 8'h01, CND_GE, 1, m % 2, m % 16, 0, 1);
+    pay_mode[0] = 2;
+    pay_mode[1] = 2;
+
+`ifdef CACIQUE_FINAL
+    // re-arm with stride 1, so each add fires again without a ring write
+    for (int m = 0; m < monitors; m++)
+      mon_arm(m, 1'b1);
+`endif
+    rounds = 0;
+    while (overrun_others_pending(top) || overrun_pending(top, top)) begin
+`ifndef CACIQUE_FINAL
+      for (int m = 0; m < monitors; m++)
+        if (overrun_pending(m, top))
+          mon_arm(m);
+`endif
+      if (overrun_others_pending(top))
+        core_op(rounds % PORTS, 8*g, OP_ADD, 1);
+      if (overrun_pending(top, top))
+        core_op((rounds + 1) % PORTS, 8*g + 1, OP_ADD, 1);
+      rounds++;
+      if (rounds > 40) begin
+        fail("bench: monitors not driven to overrun in 40 rounds");
+        return;
+      end
+    end
+    if (mon_overrun[top])
+      fail("bench: the last monitor overran before its clear-overrun write");
+
+    // clear overrun with none set, then the last monitor's own overrun
+    ring_write_expect(a_ctrl(top), FINAL ? 64'h7 : 64'h5, ST_OK);
+    core_op(rounds % PORTS, 8*g + 1, OP_ADD, 1);
+    for (int m = 0; m < monitors; m++)
+      if (!mon_overrun[m])
+        fail($sformatf("bench: monitor %0d not in overrun after %0d rounds", m, rounds));
+
+    // one clear-overrun write for each monitor, in monitor order
+    for (int m = 0; m < monitors; m++) begin
+      ring_read(a_status(m), d);
+      if (!d[12])
+        fail($sformatf("monitor %0d overrun clear before its own MON_CTRL write, after clears of other monitors (specification 6.3, 8.2)", m));
+      ring_write_expect(a_ctrl(m), 64'h4, ST_OK);
+      ring_read(a_status(m), d);
+      if (d[12])
+        fail($sformatf("monitor %0d overrun still set after its clear-overrun write (specification 8.2)", m));
+    end
+    pay_mode[0] = 0;
+    pay_mode[1] = 0;
+    wait_all_idle();
+    check_lists();
   endtask
 
   // ==========================================================================
@@ -1852,6 +1936,8 @@ class Sequencer;
     reread_seen_by_others();
     reread_pending_bit();
     reread_fairness();
+    rearm_rule_every_monitor();
+    reread_every_bank();
 `endif
   endtask
 
@@ -2269,6 +2355,75 @@ class Sequencer;
     expect_fires(0, fires[0] + count, "streaming counter 0");
     expect_fires(1, fires[1] + count, "streaming counter 1");
     expect_fires(2, fires[2] + 3, "monitor two strides past, among streaming re-arms");
+    disarm_all();
+  endtask
+
+  // The re-arm condition rule on every monitor. In round r monitor m takes
+  // case (m + r) mod 6 on group 320 + m, which no other monitor watches. The
+  // first set meets the target and the second meets the advanced one, so a
+  // monitor whose re-arm takes effect fires twice and any other once. Where
+  // re-arm does not take effect, the values agree under the signed and the
+  // unsigned compare. Strides 0 and 0x8000 stay on monitor 5 alone (the
+  // rule case above), which keeps the run short.
+  task rearm_rule_every_monitor();
+    int    cond   [6] = '{CND_EQ, CND_NE, CND_GE, CND_GE, CND_LT, CND_LT};
+    int    stride [6] = '{16'hFFFF, 16'h8001, 16'h7FFF, 16'h8001, 16'h8001, 5};
+    int    first  [6] = '{100, 7, 200, 200, 50, 50};
+    int    second [6] = '{99, 50, 16'h8063, 100, 16'h8064, 50};
+    bit    takes  [6] = '{1, 0, 1, 0, 1, 0};
+    int    fires  [MON_MAX];
+    int    c;
+    string what;
+    disarm_all();
+    for (int r = 0; r < 6; r++) begin
+      for (int m = 0; m < monitors; m++) begin
+        c = (m + r) % 6;
+        mon_config(m, 320 + m, 1 << (m % 8), cond[c], 100, m % 2, m % 16, 0, stride[c]);
+        mon_arm(m, 1'b1);
+        fires[m] = mon_fires[m];
+      end
+
+      tick();
+      for (int m = 0; m < monitors; m++)
+        push_req(m % PORTS, 8*(320 + m) + m % 8, OP_SET, first[(m + r) % 6]);
+      wait_all_idle();
+      for (int m = 0; m < monitors; m++)
+        push_req(m % PORTS, 8*(320 + m) + m % 8, OP_SET, second[(m + r) % 6]);
+      wait_all_idle();
+
+      for (int m = 0; m < monitors; m++) begin
+        c    = (m + r) % 6;
+        what = $sformatf("monitor %0d, condition %0d stride %04h", m, cond[c], stride[c]);
+        expect_fires(m, fires[m] + (takes[c] ? 2 : 1), what);
+        if (mon_armed[m])
+          mon_disarm(m);
+      end
+      wait_all_idle();
+    end
+  endtask
+
+  // Monitors 0 to 3 re-arm on groups 0, 1, 510 and 511 with every object
+  // already at the advanced target, so the second fire needs the re-read of
+  // each object. The groups give every bank each index bit of the re-read
+  // lane set and clear.
+  task reread_every_bank();
+    int groups [4] = '{0, 1, 510, 511};
+    int fires  [4];
+    disarm_all();
+    for (int i = 0; i < 4; i++) begin
+      mon_config(i, groups[i], 8'hFF, CND_GE, 5, i % 2, 4*i, 0, 5);
+      mon_arm(i, 1'b1);
+      fires[i] = mon_fires[i];
+    end
+    tick();
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 8; k++)
+        push_req((i + k) % PORTS, 8*groups[i] + k, OP_SET, 10);
+    wait_all_idle();
+    for (int i = 0; i < 4; i++) begin
+      expect_fires(i, fires[i] + 2, $sformatf("re-reads of group %0d", groups[i]));
+      ring_read_expect(a_cfg(i), cfg_word(groups[i], 8'hFF, CND_GE, 15, i % 2, 4*i, 0, 5));
+    end
     disarm_all();
   endtask
 

@@ -69,8 +69,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Clock gates first, by the same bound as after the tree
+# Clock gates first, by the same bound as after the tree. The sizing step
+# judges later rounds on placement estimates, so the extracted parasitics
+# are read again after it.
 source [file join $::env(FLOW_CTS_DIR) clock_gate_sizing.tcl]
+eco_read_parasitics
 
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
