@@ -14,6 +14,7 @@ all: test
 include model/model.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/views.mk
 include flow/gates.mk
 
 # -----------------------------------------------------------------------------

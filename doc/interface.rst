@@ -292,8 +292,8 @@ edge (edge 5) every monitor whose group equals ``index[11:3]`` sets pass bit
 ``index[2:0]`` if the new value meets the condition against the target and
 clears it otherwise. Updates of objects outside the mask change their pass
 bits too, but those bits are never read by the fire rule. In the final
-revision a ninth lane carries the re-reads of section 6.6 and is matched in
-the same way. Pass bits follow
+revision the re-reads of section 6.6 also set or clear pass bits, in the
+re-arming monitor only. Pass bits follow
 updates whether or not the monitor is armed.
 
 In the base revision, and in the final revision for a monitor whose re-arm
@@ -380,13 +380,22 @@ either side of the target, so a barrier counter may cross 65535 to 0.
 ``equal`` is unchanged.
 
 After each re-arming fire the block reads every masked object of the group
-again through the banks, with no port's credit and no response. The read
-values are put on a ninth update lane, which every monitor on that group
-matches like a port lane (section 6.2), so a monitor other than the
-re-arming one may also be judged by them. An object that already met the new
+again through the banks, with no port's credit and no response. Each value
+read is judged against the re-arming monitor's target of that moment and
+sets or clears that object's pass bit in that monitor alone, as an update
+would. No other monitor sees a re-read. An object that already met the new
 target before the re-arm therefore passes without a further update. A
 counter already k strides past the target gives k fires, one after each
 re-read, and fires that the emitter cannot take go to overrun.
+
+A re-read value applied at the edge where the monitor fires counts for that
+fire. If the monitor fires with re-arm while its re-read runs, or takes a
+``MON_CTRL`` write, every later value of that run is dropped, also those
+still in the bank pipeline, since they were judged for the old target or
+condition. The run ends once they have drained, and the new fire asks for a
+new re-read of every masked object, which may start up to three edges later
+than without the drop. A fire at the edge where the monitor's run is taken
+sets the pending bit, and the take does not clear it.
 
 Re-reads are queued per monitor. A re-arming fire sets the monitor's
 re-read pending bit, and a disarming write clears it, also one at the edge
@@ -398,15 +407,17 @@ monitor, in round-robin order from the last one served, only while no
 object is requested. A run reads the masked objects one at a time, in object
 order, each as the ninth requester of its bank (section 5.2). The next
 object is requested at the edge where the previous one is granted, and each
-value is matched on the ninth lane at the fourth edge after its grant, as a
-port update granted at edge 1 is matched at edge 5. A run whose mask is zero
-ends at once. Without contention a run starts at the edge after the fire,
-its first value is matched six edges after the fire, and each further
-object follows one cycle later. With every bank busy, each object is
-granted within nine cycles of its request, so a run holds the block for at
-most 1 + 8 x 9 = 73 cycles. With every monitor pending, a monitor waits for
-at most ``MONITORS - 1`` other runs, and its run starts at most 1 +
-(``MONITORS`` - 1) x 73 cycles after its fire.
+value is applied to the monitor's pass bit at the fourth edge after its
+grant, as a port update granted at edge 1 is matched at edge 5. A run whose mask is zero
+ends at once. The next monitor is taken only after the last value of the
+run has been applied, so values of one run never meet another monitor.
+Without contention a run starts at the edge after the fire, its first value
+is applied six edges after the fire, and each further object follows one
+cycle later. With every bank busy, each object is granted within nine
+cycles of its request, so a run holds the block for at most 1 + 8 x 9 + 3 =
+76 cycles. With every monitor pending, a monitor waits for at most
+``MONITORS - 1`` other runs, and its run starts at most 1 + (``MONITORS`` -
+1) x 76 cycles after its fire (1,749 cycles with 24 monitors).
 
 A fire that needs a re-read comes later than one completed by a port's own
 update: a barrier whose last object was already past the new target at the

@@ -101,74 +101,61 @@ data into the old word, so it is not used.
 In the final revision a re-arming fire (interface specification, section
 6.6) leaves the monitor armed with a new target and clear pass bits. Each
 masked object of its group is then read again through the banks, and the
-value is judged on a ninth update lane like any other update. The base build
-elaborates none of the logic below, which is all behind ``CACIQUE_FINAL``.
+value is judged for that monitor alone. The base build elaborates none of
+the logic below, which is all behind ``CACIQUE_FINAL``.
 
 The re-read unit (``cs_reread``, inside the monitor array) holds one pending
 bit per monitor. The bit is set at the edge of a re-arming fire and cleared
 by a disarming write, also by one at the edge of a fire. The unit serves the
 pending monitors one at a time in round-robin order from the last one
-served, with the same prefix logic as the emitters' pick, so no monitor that
-re-arms often can hold the others off. It takes a monitor only while it has
-no object requested. At the take it copies the monitor's group and mask into
-its run registers and clears the pending bit, and a run with a zero mask ends
-there. ``MON_STATUS`` bit 15 is set while the monitor's pending bit is set
-and while its run still has an object to be granted.
+served, so no monitor that re-arms often can hold the others off. It takes
+a monitor only while it has no object requested. At the take it copies the
+monitor's number, group and mask into its run registers and clears the
+pending bit, and a run with a zero mask ends there. ``MON_STATUS`` bit 15 is
+set while the monitor's pending bit is set and while its run still has an
+object to be granted.
 
 The eight objects of a group lie in eight different banks, because objects
 are interleaved on ``index[3:0]``. The unit requests one masked object at a
 time, in object order, from a valid and an index register, so each bank sees
 it through the same 4-bit compare as a port head. It is the ninth requester
-of every bank's round robin, in slot 8 after port 7 (``cs_bank_arbiter`` with
-nine slots), and a core reset leaves ``last`` at slot 8. A granted re-read
-enters the bank request register as a read with zero tag and operand, with a
-re-read flag and no port. It passes the bank pipeline like any read, with
-same-object forwarding, so it returns the object's value after every earlier
-operation in that bank. At edge 3 the flag moves the result's valid from the
-port side to the re-read side, so the response crossbar never sees it. At
-edge 4 ``cs_reread_lane`` registers the one re-read result of the cycle as
-the ninth lane, and at edge 5 every monitor matches it together with the
-eight port lanes. The grant loads the next object at the same edge, so
-without contention one object is granted each cycle. At most one re-read
-result then reaches the lane register at each edge, and two lanes never
-carry one object at one edge, because a bank executes one operation a cycle.
+of every bank's round robin, in slot 8 after port 7, and a core reset leaves
+``last`` at slot 8. A granted re-read enters the bank request register as a
+read with no port, tag or operand. It passes the bank pipeline like any
+read, with same-object forwarding, so it returns the object's value after
+every earlier operation in that bank, and the response crossbar never sees
+it.
 
-The timing of a run of ``n`` masked objects without contention is listed
-below, with ``F`` the edge of the re-arming fire.
+The re-read value is judged in the unit, not on a lane. The unit compares
+it with the run's monitor's target by that monitor's condition and re-arm
+bit, with one comparator for the whole array fed by a selection of the 24
+monitors' fields that is fixed for the run, and registers the object number
+and the result. At the next edge the run's monitor alone sets or clears that
+pass bit, at the edge where a port update granted at the same edge would be
+matched. No lane is added, so the port lanes' match logic in every monitor
+is unchanged. A one-hot monitor strobe, the 3-bit object number and the
+result bit reach the monitors.
 
-.. table:: Re-read run without contention
-
-   ==============  ===========================================================
-   Edge            Event
-   ==============  ===========================================================
-   F               target advanced, pass bits cleared, pending bit set
-   F+1             take: run group and mask, first object request, pending
-                   bit cleared
-   F+1+k           object ``k`` (1 to ``n``) granted into its bank request
-                   register
-   F+2+n           earliest take of the next pending monitor
-   F+4+k           object ``k`` in the re-read lane register
-   F+5+k           pass bit of object ``k`` set or cleared in every monitor
-                   of the group
-   F+5+n           earliest fire completed by the re-reads
-   ==============  ===========================================================
+The unit takes the next monitor only after the last value of a run has been
+applied, three edges after its last grant, so a value is always judged and
+applied for the monitor that asked for it (design review, S2a). A value
+applied at the edge where the run's monitor fires counts for that fire. If
+the run's monitor fires with re-arm, or takes a ``MON_CTRL`` write, every
+later value of the run is dropped, also those still in the bank pipeline,
+because they were judged for the old target, condition or re-arm bit, and
+the run ends once they have drained. The fire has set the pending bit again,
+and a fire at the edge of the take keeps it set, so every masked object is
+read once more.
 
 A re-read waits for at most eight grants in its bank, so each object is
 granted within nine cycles of its request, and a run holds the unit for at
-most 1 + 8 x 9 = 73 cycles. A pending monitor waits for at most
-``MONITORS - 1`` other runs, so it is taken within 1 + (``MONITORS`` - 1) x 73
-cycles of its fire, which is 1,680 cycles with 24 monitors.
+most 1 + 8 x 9 + 3 = 76 cycles. A pending monitor waits for at most
+``MONITORS - 1`` other runs.
 
 A re-read takes one slot of its bank, which a port head that wanted the slot
 does not get back. The ports' credits absorb the delay, so no pipeline stage
 stalls, and the latencies of section 2 hold without contention. A core reset
 clears the pending bits and any run in progress.
-
-The monitor applies the re-arm condition rule of the interface specification
-(section 6.6) to its configuration registers, so the rule adds one gate
-after the fire. The signed compare follows the re-arm bit itself. The ninth
-lane adds one input to the OR of each pass bit and no other depth to the
-match path of the port lanes.
 
 The plan was reviewed before its RTL was written. A fire that needs a
 re-read cannot meet the 10-cycle request-to-payload limit for the request
@@ -177,11 +164,12 @@ against the next target would, at about 200 more 16-bit comparisons, more
 than the late change's allowance of about 8% of logic, so it was not built
 and the bound is stated in the interface specification instead.
 
-In a generic Yosys synthesis without a cell library, and without the
-assertion cells, the base has 75,770 cells, the final revision without the
-re-read logic 80,262 and the final revision 87,872. That is 16% above the
-base against the allowance of about 8%. The utilization of sections 9.3 and
-9.4 has not been rechecked with an ASAP7 netlist of the final revision.
+The first build of the re-reads put the values on a ninth update lane that
+every monitor matched. Its ASAP7 netlist had 17% more cell area than the
+base, placed at 50.9% of the frozen core against the 47% planned, and its
+global route ended with overflow at 54.8% usage (run "final, ninth lane").
+Judging in the unit removes the ninth lane's 24 comparators and its wiring
+to every monitor.
 
 3. Clocks
 =========
