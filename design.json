@@ -13,7 +13,6 @@
     "rtl/cs_request_xbar.sv",
     "rtl/cs_bank.sv",
     "rtl/cs_response_xbar.sv",
-    "rtl/cs_reread_lane.sv",
     "rtl/cs_monitor.sv",
     "rtl/cs_reread.sv",
     "rtl/cs_monitor_array.sv",

@@ -142,6 +142,48 @@ each outcome begins with the finding's severity.
          one                                   while armed or busy
    ====  ====================================  ===============================  ==========================
 
+The first build of the re-reads matched them on a ninth update lane in every
+monitor. Its utilization and route overflow changed the plan to judging in
+the re-read unit, and a review of that plan found the cases S2a to S2e. The
+plan change and those findings are listed below.
+
+.. table:: Re-reads judged in the re-read unit
+
+   ====  ====================================  ===============================  ==========================
+   Id    Case                                  Outcome                          Covering test or run
+   ====  ====================================  ===============================  ==========================
+   S2p   Final revision: the ninth-lane build  Plan changed: each re-read       bench ``rearm`` (final
+         had 17% more cell area than the       value is judged in the re-read   revision); synthesis with
+         base, placed at 50.9% of the frozen   unit by one comparator and       hierarchy kept, per-module
+         core against 47%, and its global      applied to the run's monitor     cell counts
+         route overflowed at 54.8% usage       alone; the ninth lane and its
+                                               24 comparators are removed
+   S2a   The next take overwrote the run       Serious. Fixed: the next take    bench ``rearm`` (final
+         while up to three values of the       comes at the earliest at the     revision)
+         previous run were still in the bank   edge where the run's last value
+         pipeline, so they were judged and     is applied, four edges after
+         applied for the wrong monitor         its last grant; bound 76 cycles
+                                               a run, 1,749 cycles to start
+   S2b   The two specifications dropped        Minor. Fixed: one rule by edge   bench ``rearm`` (final
+         different values after a re-arming    in both; a value applied at the  revision)
+         fire of the run's monitor, and no     fire edge counts, every later
+         edge was named                        one is dropped and the run ends
+                                               once they have drained
+   S2c   A MON_CTRL write that cleared         Minor. Fixed: a MON_CTRL write   bench ``rearm`` (final
+         re-arm applied a value judged by the  to the run's monitor drops the   revision)
+         signed rule one edge later, so the    rest of its run as a re-arming
+         monitor fired on an unsigned fail     fire does
+   S2d   A take and a re-arming fire of the    Minor. Fixed: the fire's set of  bench ``rearm`` (final
+         same monitor at one edge left it      the pending bit wins over the    revision)
+         with neither a pending bit nor a run  take's clear, and the run taken
+                                               at that edge goes on with the
+                                               new target
+   S2e   A monitor strobed with one result     Minor. Fixed: the 3-bit object   bench ``rearm`` (final
+         bit could not tell which pass bit to  number is broadcast with the     revision)
+         set                                   result bit and decoded once for
+                                               the array
+   ====  ====================================  ===============================  ==========================
+
 3. Open points from verification
 ================================
 

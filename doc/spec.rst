@@ -109,7 +109,8 @@ bit per monitor. The bit is set at the edge of a re-arming fire and cleared
 by a disarming write, also by one at the edge of a fire. The unit serves the
 pending monitors one at a time in round-robin order from the last one
 served, so no monitor that re-arms often can hold the others off. It takes
-a monitor only while it has no object requested. At the take it copies the
+a monitor only while it has no object requested and no granted value still
+to apply. At the take it copies the
 monitor's number, group and mask into its run registers and clears the
 pending bit, and a run with a zero mask ends there. ``MON_STATUS`` bit 15 is
 set while the monitor's pending bit is set and while its run still has an
@@ -136,16 +137,41 @@ matched. No lane is added, so the port lanes' match logic in every monitor
 is unchanged. A one-hot monitor strobe, the 3-bit object number and the
 result bit reach the monitors.
 
-The unit takes the next monitor only after the last value of a run has been
-applied, three edges after its last grant, so a value is always judged and
-applied for the monitor that asked for it (design review, S2a). A value
-applied at the edge where the run's monitor fires counts for that fire. If
-the run's monitor fires with re-arm, or takes a ``MON_CTRL`` write, every
-later value of the run is dropped, also those still in the bank pipeline,
-because they were judged for the old target, condition or re-arm bit, and
-the run ends once they have drained. The fire has set the pending bit again,
-and a fire at the edge of the take keeps it set, so every masked object is
-read once more.
+The unit carries the number of each granted object alongside the bank
+pipeline. The run's group and that number give the bank that served the
+read, so only that bank's result register is selected. The edges of one
+re-read, counted from its grant at edge g, are listed below.
+
+.. table:: Re-read edges
+
+   =====  ==========================================================
+   Edge   Registers written at the edge
+   =====  ==========================================================
+   g      bank request register; the unit's next object and the
+          granted object number
+   g+1    read-stage register
+   g+2    bank result register
+   g+3    the unit's result register (object number, pass result),
+          judged against the run's monitor's fields of that cycle
+   g+4    the run's monitor's pass bit
+   =====  ==========================================================
+
+The unit takes the next monitor at the earliest at the edge where the last
+value of a run is applied, four edges after its last grant, so a value is
+always judged and applied for the monitor that asked for it (design review,
+S2a). A value applied at the edge where the run's monitor fires counts for
+that fire. The run's monitor may fire with re-arm, or take a ``MON_CTRL``
+write, at an edge where the run still has an object requested or a granted
+value not yet applied. The unit then requests no further object from that
+edge on and drops every value of the run applied after it, also those still
+in the bank pipeline, because they were judged for the old target,
+condition or re-arm bit. The run ends four edges after its last grant,
+which comes at that edge at the latest, so the next take can follow four
+edges after the fire. The fire has set the pending bit again, so every
+masked object is read once more. A fire or a ``MON_CTRL`` write at the edge
+of the take finds no run in progress, so the run taken at that edge goes
+on, and every value it reads is judged with the monitor's fields as they
+are after that edge. Such a fire keeps the pending bit set.
 
 A re-read waits for at most eight grants in its bank, so each object is
 granted within nine cycles of its request, and a run holds the unit for at

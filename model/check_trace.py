@@ -64,8 +64,8 @@ class Checker:
             return
         self.flush()
         if line.kind == "RING":
-            self.ring_edges(line)
-            problems = self.block.ring(bool(line.write), line.addr, line.data, line.status)
+            applied = self.ring_edges(number, line)
+            problems = self.block.ring(bool(line.write), line.addr, line.data, line.status, applied)
             for problem in problems:
                 self.fail(number, problem)
             if not problems:
@@ -79,20 +79,29 @@ class Checker:
         else:
             self.end(number)
 
-    def ring_edges(self, line):
+    def ring_edges(self, number, line):
         """Run the edges up to the frame's answer, which carry no transfer.
 
         A write marked early took effect in the testbench at the edge where
-        the last byte went in, so the model takes it there too.
+        the last byte went in, and one with `applied` after that edge, so the
+        model takes it there too. Either needs the trace to show no transfer
+        after that edge before the frame's line.
         """
         values = line.values
+        applied = None
         if "cycle" not in values:
-            return
+            return applied
         if "opened" in values:
             self.block.advance_to(values["opened"] + 1)
-            if values.get("early") and line.write:
-                self.block.register_write(line.addr, line.data)
+            edge = values.get("applied", values["opened"] if values.get("early") else None)
+            if edge is not None and line.write:
+                if self.block.cycle > edge:
+                    self.fail(number, f"write applied after edge {edge}, but the trace already ran to edge "
+                                      f"{self.block.cycle}")
+                self.block.advance_to(edge + 1)
+                applied = self.block.register_write(line.addr, line.data)
         self.block.advance_to(values["cycle"] + 1)
+        return applied
 
     def flush(self):
         if not self.edge_lines:

@@ -297,7 +297,7 @@ class Rearm(unittest.TestCase):
         self.assertEqual(block.free_at, 2)
         self.assertTrue(block.idle())
 
-    def test_other_monitor_judged_by_reread(self):
+    def test_other_monitor_not_judged_by_reread(self):
         block = rearming_block(AT_LEAST, 1, 1, mask=0x42, group=0)
         block.ring(True, 0x104, config_word(0, 0x02, EQUAL, 5), registers.OK)
         block.edge(1, requests=[(0, 1, SET, 5, 0)])
@@ -305,7 +305,61 @@ class Rearm(unittest.TestCase):
         block.ring(True, 0x105, 1, registers.OK)
         block.edge(11, requests=[(1, 6, SET, 1, 1)])
         run_edges(block, 12, 30)
-        self.assertEqual(block.fires, [(16, 0), (22, 1)])
+        self.assertEqual(block.fires, [(16, 0)])
+        self.assertEqual(block.monitors[1].passes, 0)
+        self.assertEqual(block.monitors[0].passes, 0x02)
+
+    def test_next_run_after_last_value(self):
+        block = Block("final", 4)
+        block.ring(True, 0x100, config_word(0, 0x01, AT_LEAST, 20, stride=1), registers.OK)
+        block.ring(True, 0x104, config_word(1, 0x03, EQUAL, 7, stride=14), registers.OK)
+        block.ring(True, 0x101, 0b11, registers.OK)
+        block.ring(True, 0x105, 0b11, registers.OK)
+        block.edge(1, requests=[(0, 0, SET, 21, 0), (1, 8, SET, 7, 0), (2, 9, SET, 7, 0)])
+        block.edge(2, requests=[(2, 9, SET, 21, 1)])
+        run_edges(block, 3, 40)
+        reads = [(entry[0], entry[2]) for entry in block.executed if entry[1] is None]
+        self.assertEqual(reads, [(8, 0), (13, 8), (14, 9), (19, 0)])
+        self.assertEqual(block.fires, [(6, 0), (6, 1), (12, 0)])
+        self.assertEqual(block.monitors[1].passes & 0x03, 0x02)
+        self.assertEqual(block.monitors[0].target, 22)
+
+    def test_fire_drops_values_of_the_run(self):
+        block = rearming_block(AT_LEAST, 10, 1, mask=0x03, group=0)
+        block.edge(1, requests=[(1, 1, SET, 10, 0)])
+        block.edge(2, requests=[(0, 0, SET, 13, 0)])
+        block.edge(3, requests=[(1, 1, SET, 11, 1)])
+        run_edges(block, 4, 40)
+        self.assertEqual(block.fires, [(7, 0), (13, 0)])
+        self.assertEqual(block.monitors[0].target, 12)
+        self.assertEqual(block.monitors[0].passes & 0x03, 0x01)
+        reads = [entry[0] for entry in block.executed if entry[1] is None]
+        self.assertEqual(reads, [9, 10, 15, 16])
+
+    def test_k_strides_with_drops(self):
+        block = rearming_block(AT_LEAST, 10, 1, mask=0xFF, group=0)
+        streams = {cycle: {"requests": [(port, port, SET, 1000, cycle % 64) for port in range(1, 8)]}
+                   for cycle in range(1, 80)}
+        streams[4]["requests"].append((0, 0, SET, 14, 0))
+        run_edges(block, 1, 120, streams)
+        self.assertEqual(len(block.fires), 5)
+        self.assertEqual(block.monitors[0].target, 15)
+        self.assertIsNone(block.run)
+
+    def test_control_write_drops_run(self):
+        block = rearming_block(AT_LEAST, 10, 1, mask=0xFF, group=0)
+        block.edge(1, requests=[(port, port, SET, 11, 0) for port in range(8)])
+        run_edges(block, 2, 12)
+        self.assertEqual(block.register_write(0x101, 0b11), registers.OK)
+        self.assertEqual(block.register_read(0x102)[1] >> 15 & 1, 0)
+        run_edges(block, 13, 40)
+        self.assertEqual(block.fires, [(6, 0)])
+        self.assertEqual(block.monitors[0].passes, 0)
+        self.assertEqual(block.monitors[0].known, 0xFE)
+        reads = [entry[0] for entry in block.executed if entry[1] is None]
+        self.assertEqual(reads, [8, 9, 10, 11, 12])
+        self.assertIsNone(block.run)
+        self.assertFalse(any(block.pending) or block.rereads)
 
     def test_loose_timing_accepts_an_early_response(self):
         block = Block("final")
@@ -317,6 +371,8 @@ class Rearm(unittest.TestCase):
     def test_trace_fields(self):
         line = trace.parse("TRACE RING cycle=50 write=1 addr=257 data=0 status=1 opened=30 early=1", 1)
         self.assertEqual((line.cycle, line.opened, line.early), (50, 30, 1))
+        line = trace.parse("TRACE RING cycle=50 write=1 addr=257 data=0 status=1 opened=30 applied=41", 1)
+        self.assertEqual(line.applied, 41)
         line = trace.parse("TRACE TIMING cycle=7 loose=1", 2)
         self.assertEqual(line.loose, 1)
         with self.assertRaises(trace.TraceError):

@@ -142,10 +142,6 @@ module cacique_sync #(
   logic [11:0]  reread_index;
   logic         reread_grant;
   logic [15:0]  request_reread;
-  logic [15:0]  bank_reread;
-  logic         reread_lane_valid;
-  logic [11:0]  reread_lane_index;
-  logic [15:0]  reread_lane_value;
 `endif
 
   cs_request_xbar u_request_xbar (
@@ -178,7 +174,6 @@ module cacique_sync #(
       .request_data   (request_data[b*32 +: 32]),
 `ifdef CACIQUE_FINAL
       .request_reread (request_reread[b]),
-      .result_reread  (bank_reread[b]),
 `endif
       .result_valid   (bank_valid[b]),
       .result_port    (bank_port[b*3 +: 3]),
@@ -203,22 +198,6 @@ module cacique_sync #(
     .result_value (result_value)
   );
 
-`ifdef CACIQUE_FINAL
-
-  // ninth update lane, re-read results only
-  cs_reread_lane u_reread_lane (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .bank_reread (bank_reread),
-    .bank_index  (bank_index),
-    .bank_value  (bank_value),
-    .lane_valid  (reread_lane_valid),
-    .lane_index  (reread_lane_index),
-    .lane_value  (reread_lane_value)
-  );
-
-`endif
-
   // ==========================================================================
   // Monitors, emitters and configuration ring
   // ==========================================================================
@@ -237,12 +216,10 @@ module cacique_sync #(
     .lane_index        (lane_index),
     .lane_value        (lane_value),
 `ifdef CACIQUE_FINAL
-    .reread_lane_valid (reread_lane_valid),
-    .reread_lane_index (reread_lane_index),
-    .reread_lane_value (reread_lane_value),
     .reread_valid      (reread_valid),
     .reread_index      (reread_index),
     .reread_grant      (reread_grant),
+    .bank_value        (bank_value),
 `endif
     .pay_valid         (pay_valid),
     .pay_ready         (pay_ready),

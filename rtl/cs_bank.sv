@@ -16,7 +16,6 @@ module cs_bank
   input  logic [31:0] request_data,
 `ifdef CACIQUE_FINAL
   input  logic        request_reread,
-  output logic        result_reread,
 `endif
   output logic        result_valid,
   output logic [2:0]  result_port,
@@ -56,7 +55,6 @@ module cs_bank
   // re-read flag, no port
   logic reread_1;
   logic reread_2;
-  logic reread_3;
 
   always_ff @(posedge clk) begin
     reread_1 <= request_reread;
@@ -163,18 +161,14 @@ module cs_bank
   // result register
 `ifdef CACIQUE_FINAL
 
-  // A re-read result goes to the re-read lane, never to a port.
+  // A re-read result is taken by the re-read unit, never by a port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_3  <= 1'b0;
-      reread_3 <= 1'b0;
+      valid_3 <= 1'b0;
     end else begin
-      valid_3  <= valid_2 & ~reread_2;
-      reread_3 <= valid_2 & reread_2;
+      valid_3 <= valid_2 & ~reread_2;
     end
   end
-
-  assign result_reread = reread_3;
 
 `else
 

@@ -38,6 +38,9 @@ module cs_monitor #(
   // re-read unit
   output logic                   reread_start,
   output logic                   disarm,
+  input  logic                   reread_strobe,
+  input  logic [7:0]             reread_object,
+  input  logic                   reread_pass,
 `endif
 
   // state
@@ -201,11 +204,29 @@ module cs_monitor #(
   end
 
   // next pass bits
+`ifdef CACIQUE_FINAL
+
+  // The re-read unit judged its value already, and it never hits an
+  // object that a lane hits at the same edge.
+  logic [7:0] reread_hit;
+
+  assign reread_hit = reread_object & {8{reread_strobe}};
+
+  for (genvar k = 0; k < 8; k++) begin : g_pass
+    assign updated[k]   = (|hit[k]) | reread_hit[k];
+    assign passed[k]    = (|(hit[k] & meets)) | (reread_hit[k] & reread_pass);
+    assign next_pass[k] = updated[k] ? passed[k] : pass[k];
+  end
+
+`else
+
   for (genvar k = 0; k < 8; k++) begin : g_pass
     assign updated[k]   = |hit[k];
     assign passed[k]    = |(hit[k] & meets);
     assign next_pass[k] = updated[k] ? passed[k] : pass[k];
   end
+
+`endif
 
   // ==========================================================================
   // Fire
@@ -289,5 +310,11 @@ module cs_monitor #(
   end
 
   a_take_owed : assert property (@(posedge clk_core) disable iff (!core_rst_n) !(take & ~owed_nonzero));
+
+`ifdef CACIQUE_FINAL
+  for (genvar k = 0; k < 8; k++) begin : g_reread_check
+    a_reread_alone : assert property (@(posedge clk_core) disable iff (!core_rst_n) !(reread_hit[k] & (|hit[k])));
+  end
+`endif
 
 endmodule

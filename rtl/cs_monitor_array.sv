@@ -29,6 +29,7 @@ module cs_monitor_array #(
   output logic                  reread_valid,
   output logic [11:0]           reread_index,
   input  logic                  reread_grant,
+  input  logic [255:0]          bank_value,
 `endif
 
   // emitters
@@ -92,7 +93,14 @@ module cs_monitor_array #(
   logic [MONITORS-1:0]         disarm;
   logic [MONITORS*9-1:0]       monitor_group;
   logic [MONITORS*8-1:0]       monitor_mask;
+  logic [MONITORS*16-1:0]      monitor_target;
+  logic [MONITORS*2-1:0]       monitor_condition;
+  logic [MONITORS-1:0]         monitor_rearm;
   logic [MONITORS-1:0]         reread_waiting;
+  logic [MONITORS-1:0]         reread_strobe;
+  logic [2:0]                  reread_object;
+  logic [7:0]                  reread_decoded;
+  logic                        reread_pass;
 `endif
 
   // gated configuration registers load zero in reset
@@ -156,6 +164,9 @@ module cs_monitor_array #(
 `ifdef CACIQUE_FINAL
       .reread_start        (reread_start[m]),
       .disarm              (disarm[m]),
+      .reread_strobe       (reread_strobe[m]),
+      .reread_object       (reread_decoded),
+      .reread_pass         (reread_pass),
 `endif
       .group               (group),
       .mask                (mask),
@@ -181,8 +192,11 @@ module cs_monitor_array #(
 `ifdef CACIQUE_FINAL
     assign status_word[m]  = {reread_waiting[m], armed, busy, overrun, owed, pass};
 
-    assign monitor_group[m*9 +: 9] = group;
-    assign monitor_mask[m*8 +: 8]  = mask;
+    assign monitor_group[m*9 +: 9]     = group;
+    assign monitor_mask[m*8 +: 8]      = mask;
+    assign monitor_target[m*16 +: 16]  = target;
+    assign monitor_condition[m*2 +: 2] = condition;
+    assign monitor_rearm[m]            = rearm;
 `else
     assign status_word[m]  = {armed, busy, overrun, owed, pass};
 `endif
@@ -201,13 +215,26 @@ module cs_monitor_array #(
     .core_rst_n    (core_rst_n),
     .rearm_fire    (reread_start),
     .disarm        (disarm),
+    .control       (monitor_select & {MONITORS{control_write}}),
     .group         (monitor_group),
     .mask          (monitor_mask),
+    .target        (monitor_target),
+    .condition     (monitor_condition),
+    .rearm         (monitor_rearm),
     .waiting       (reread_waiting),
     .request_valid (reread_valid),
     .request_index (reread_index),
-    .request_grant (reread_grant)
+    .request_grant (reread_grant),
+    .bank_value    (bank_value),
+    .result_strobe (reread_strobe),
+    .result_object (reread_object),
+    .result_pass   (reread_pass)
   );
+
+  // object decoded once for every monitor
+  for (genvar k = 0; k < 8; k++) begin : g_reread_object
+    assign reread_decoded[k] = reread_object == 3'(k);
+  end
 
 `endif
 

@@ -20,12 +20,10 @@ module cs_notify #(
 `ifdef CACIQUE_FINAL
 
   // re-reads after a re-arm
-  input  logic          reread_lane_valid,
-  input  logic [11:0]   reread_lane_index,
-  input  logic [15:0]   reread_lane_value,
   output logic          reread_valid,
   output logic [11:0]   reread_index,
   input  logic          reread_grant,
+  input  logic [255:0]  bank_value,
 `endif
 
   // payload channels
@@ -117,25 +115,14 @@ module cs_notify #(
 
   cs_monitor_array #(
     .MONITORS (MONITORS),
-`ifdef CACIQUE_FINAL
-    .LANES    (9)
-`else
     .LANES    (8)
-`endif
   ) u_monitor_array (
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
-`ifdef CACIQUE_FINAL
-    // port lanes, then the re-read lane
-    .lane_valid      ({reread_lane_valid, lane_valid}),
-    .lane_index      ({reread_lane_index, lane_index}),
-    .lane_value      ({reread_lane_value, lane_value}),
-`else
     .lane_valid      (lane_valid),
     .lane_index      (lane_index),
     .lane_value      (lane_value),
-`endif
     .monitor_select  (monitor_select),
     .register_select (register_select),
     .config_write    (config_write),
@@ -147,6 +134,7 @@ module cs_notify #(
     .reread_valid    (reread_valid),
     .reread_index    (reread_index),
     .reread_grant    (reread_grant),
+    .bank_value      (bank_value),
 `endif
     .take            (take[0] | take[1]),
     .reading         (reading[0] | reading[1]),

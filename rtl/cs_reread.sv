@@ -8,20 +8,30 @@
 module cs_reread #(
   parameter int MONITORS = 32
 ) (
-  input  logic                  clk_core,
-  input  logic                  core_rst_n,
+  input  logic                   clk_core,
+  input  logic                   core_rst_n,
 
   // monitors
-  input  logic [MONITORS-1:0]   rearm_fire,
-  input  logic [MONITORS-1:0]   disarm,
-  input  logic [MONITORS*9-1:0] group,
-  input  logic [MONITORS*8-1:0] mask,
-  output logic [MONITORS-1:0]   waiting,
+  input  logic [MONITORS-1:0]    rearm_fire,
+  input  logic [MONITORS-1:0]    disarm,
+  input  logic [MONITORS-1:0]    control,
+  input  logic [MONITORS*9-1:0]  group,
+  input  logic [MONITORS*8-1:0]  mask,
+  input  logic [MONITORS*16-1:0] target,
+  input  logic [MONITORS*2-1:0]  condition,
+  input  logic [MONITORS-1:0]    rearm,
+  output logic [MONITORS-1:0]    waiting,
 
   // ninth requester of every bank
-  output logic                  request_valid,
-  output logic [11:0]           request_index,
-  input  logic                  request_grant
+  output logic                   request_valid,
+  output logic [11:0]            request_index,
+  input  logic                   request_grant,
+  input  logic [255:0]           bank_value,
+
+  // judged value for the run's monitor
+  output logic [MONITORS-1:0]    result_strobe,
+  output logic [2:0]             result_object,
+  output logic                   result_pass
 );
 
   // prefix depth, enough for 64 monitors
@@ -39,7 +49,10 @@ module cs_reread #(
   logic [MONITORS-1:0]           last;
   logic [8:0]                    selected_group;
   logic [7:0]                    selected_mask;
+  logic                          run_open;
   logic                          take;
+  logic                          cancel;
+  logic                          dropping;
 
   logic [8:0]                    run_group;
   logic [2:0]                    object;
@@ -49,12 +62,25 @@ module cs_reread #(
   logic [2:0]                    first;
   logic [7:0]                    source_rest;
 
+  logic [2:0]                    granted;
+  logic [2:0][2:0]               granted_object;
+  logic [15:0]                   value;
+  logic [15:0]                   run_target;
+  logic [1:0]                    run_condition;
+  logic                          run_rearm;
+  logic                          value_equal;
+  logic                          low_below;
+  logic                          below;
+  logic                          meets;
+  logic                          result_valid;
+
   // ==========================================================================
   // Pending monitors
   // ==========================================================================
 
   // A fire during a pending or running re-read asks for one more run only.
-  // A disarm at the edge of a fire still clears the bit.
+  // A fire at the edge of the take keeps the bit, and a disarm at the edge
+  // of a fire still clears it.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       pending <= '0;
@@ -100,8 +126,11 @@ module cs_reread #(
     end
   end
 
-  // a monitor is taken only while no object is requested
-  assign take = ~request_valid & pending_any;
+  // A run stays open until its last granted value has reached the result
+  // register, so every value is judged and applied for the monitor that
+  // asked for it.
+  assign run_open = request_valid | (|granted);
+  assign take     = ~run_open & pending_any;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -117,7 +146,7 @@ module cs_reread #(
     end
   end
 
-  // monitor served last, decoded from higher
+  // monitor served last, which is the run's monitor until the next take
   assign last[MONITORS-1] = ~higher[MONITORS-1];
 
   for (genvar m = 0; m < MONITORS - 1; m++) begin : g_last
@@ -127,14 +156,35 @@ module cs_reread #(
   assign waiting = pending | (last & {MONITORS{request_valid}});
 
   // ==========================================================================
+  // Cancel
+  // ==========================================================================
+
+  // A re-arming fire or a MON_CTRL write of the run's monitor makes every
+  // value still to be applied stale. The requests stop at that edge, and
+  // the values in flight drain unapplied before the next take. A fire or a
+  // write at the take edge finds the run closed, so the new run is kept and
+  // reads with the new fields.
+  assign cancel = run_open & (|(last & (rearm_fire | control)));
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      dropping <= 1'b0;
+    end else if (take) begin
+      dropping <= 1'b0;
+    end else if (cancel) begin
+      dropping <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Object requests
   // ==========================================================================
 
   // The next object comes from the copied mask at a take and from the
-  // objects left otherwise. Both are registers, so the bank grant only
+  // objects left at a grant. Both are registers, so the bank grant only
   // enables the load.
-  assign source = request_valid ? later : selected_mask;
-  assign load   = ~request_valid | request_grant;
+  assign source = take ? selected_mask : later;
+  assign load   = take | request_grant;
 
   // lowest object first
   always_comb begin
@@ -151,6 +201,8 @@ module cs_reread #(
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       request_valid <= 1'b0;
+    end else if (cancel) begin
+      request_valid <= 1'b0;
     end else if (load) begin
       request_valid <= |source;
     end
@@ -164,6 +216,67 @@ module cs_reread #(
   end
 
   assign request_index = {run_group, object};
+
+  // ==========================================================================
+  // Granted objects
+  // ==========================================================================
+
+  // in step with the bank request, read and result registers
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      granted <= '0;
+    end else begin
+      granted <= {granted[1:0], request_grant};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    granted_object <= {granted_object[1:0], object};
+  end
+
+  // ==========================================================================
+  // Judge
+  // ==========================================================================
+
+  // Only the bank that served the re-read is selected. The group is fixed
+  // for the run, so the bank is its low bit and the object number.
+  assign value = bank_value[{run_group[0], granted_object[2]}*16 +: 16];
+
+  // The run's monitor is selected live. Its target changes mid-run only at
+  // a re-arming fire and its re-arm bit only at a MON_CTRL write, and both
+  // cancel the run.
+  always_comb begin
+    run_target    = '0;
+    run_condition = '0;
+    run_rearm     = 1'b0;
+    for (int m = 0; m < MONITORS; m++) begin
+      run_target    = run_target | (target[m*16 +: 16] & {16{last[m]}});
+      run_condition = run_condition | (condition[m*2 +: 2] & {2{last[m]}});
+      run_rearm     = run_rearm | (rearm[m] & last[m]);
+    end
+  end
+
+  // same compare as a monitor's lane match
+  assign value_equal = value == run_target;
+  assign low_below   = value[14:0] < run_target[14:0];
+  assign below       = (value[15] ^ run_target[15]) ? (run_rearm ? ~low_below : run_target[15]) : low_below;
+  assign meets       = run_condition[1] ? (below ^ ~run_condition[0]) : (value_equal ^ run_condition[0]);
+
+  // result register, applied at the next edge
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= granted[2];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    result_object <= granted_object[2];
+    result_pass   <= meets;
+  end
+
+  assign result_strobe = last & {MONITORS{result_valid & ~dropping}};
 
   // ==========================================================================
   // Assertions

@@ -210,6 +210,13 @@ module cacique_sync_tb;
   } update_t;
 
   typedef struct {
+    longint    at;
+    int        monitor;
+    int        index;
+    int        value;
+  } reread_t;
+
+  typedef struct {
     bit [63:0] data;
     int        monitor;
     int        entry;
@@ -246,14 +253,21 @@ module cacique_sync_tb;
 
   // re-read unit of the final revision
   bit        rr_pending [MON_MAX];
-  int        rr_mon       = -1;
-  int        rr_group     = 0;
-  bit [7:0]  rr_left      = 8'h00;
-  int        rr_index     = 0;
-  longint    rr_presented = 0;
-  longint    rr_free_at   = 0;
-  int        rr_last      = 0;
-  int        rr_runs      = 0;
+  int        rr_mon        = -1;
+  int        rr_group      = 0;
+  bit [7:0]  rr_left       = 8'h00;
+  int        rr_index      = 0;
+  longint    rr_presented  = 0;
+  longint    rr_last_grant = 0;
+  longint    rr_taken_at   = -1;
+  longint    rr_free_at    = 0;
+  int        rr_last       = 0;
+  int        rr_runs       = 0;
+  int        rr_dropped    = 0;
+  reread_t   rr_values [$];
+  int        rr_applied_mon  = -1;
+  bit [7:0]  rr_applied_bits = 8'h00;
+  longint    rr_applied_cyc  = -1;
 
   // observation history
   bit [7:0]  prev_ready    = 8'h00;
@@ -400,11 +414,11 @@ module cacique_sync_tb;
   endfunction
 
   function automatic bit reread_busy(int m);
-    return rr_pending[m] || rr_mon == m;
+    return rr_pending[m] || (rr_mon == m && rr_left != 8'h00);
   endfunction
 
   function automatic bit rereads_idle();
-    if (rr_mon >= 0)
+    if (rr_mon >= 0 || rr_values.size() != 0)
       return 1'b0;
     for (int m = 0; m < MON_MAX; m++)
       if (rr_pending[m])
@@ -486,6 +500,7 @@ module cacique_sync_tb;
     rr_mon     = -1;
     rr_left    = 8'h00;
     rr_free_at = 0;
+    rr_values.delete();
     rr_last    = (monitors > 0) ? monitors - 1 : 0;
     // fires whose lists the reset drops
     for (int m = 0; m < MON_MAX; m++)
@@ -608,6 +623,13 @@ module cacique_sync_tb;
         mon_rearm[m] = FINAL & d[1];
         if (d[2])
           mon_overrun[m] = 1'b0;
+
+        // a re-read value applied at the write's edge may be kept or not
+        if (FINAL && rr_mon == m) begin
+          reread_drop();
+          if (rr_applied_cyc == cyc && rr_applied_mon == m)
+            mon_known[m] &= ~rr_applied_bits;
+        end
       end
     end
     else if (addr >= 'h1000 && addr < 'h1200) begin
@@ -622,6 +644,22 @@ module cacique_sync_tb;
     end
   endfunction
 
+  // ring master request, posted by the tests
+  localparam int RM_RAW     = 0;
+  localparam int RM_CHECKED = 1;
+
+  bit        rm_go     = 1'b0;
+  bit        rm_busy   = 1'b0;
+  bit        rm_wr     = 1'b0;
+  int        rm_addr   = 0;
+  bit [63:0] rm_wdata  = 64'd0;
+  int        rm_mode   = RM_RAW;
+  int        rm_status = 0;
+  bit [63:0] rm_rdata  = 64'd0;
+  bit        rm_early  = 1'b0;
+  longint    rm_apply_at    = -1;
+  int        rm_apply_state = 0;
+
   // access window: the block performs a ring access at one clk_core edge
   // between the last byte in and the first byte out
   bit        win_open       = 1'b0;
@@ -629,6 +667,8 @@ module cacique_sync_tb;
   int        win_pending    = 0;
   int        win_addr       = 0;
   bit        win_wr         = 1'b0;
+  longint    win_opened     = 0;
+  int        cand_hit       = -1;
   int        cand_status [$];
   bit [63:0] cand_val    [$];
   bit [63:0] cand_mask   [$];
@@ -665,7 +705,8 @@ module cacique_sync_tb;
     cand_status.delete();
     cand_val.delete();
     cand_mask.delete();
-    win_open = 1'b1;
+    win_open   = 1'b1;
+    win_opened = cyc;
     record_candidate();
   endfunction
 
@@ -724,6 +765,7 @@ module cacique_sync_tb;
     int       owed;
     int       g;
     update_t  u;
+    reread_t  rv;
 
     for (int m = 0; m < MON_MAX; m++) begin
       next_pass[m]  = mon_pass[m];
@@ -743,6 +785,18 @@ module cacique_sync_tb;
           next_known[m][u.index & 7] = 1'b1;
         end
       end
+    end
+
+    // re-read values, for the run's monitor alone
+    while (rr_values.size() != 0 && rr_values[0].at <= cyc) begin
+      rv = rr_values.pop_front();
+      if (rv.at != cyc)
+        fail("bench: re-read value missed its edge");
+      next_pass[rv.monitor][rv.index & 7]  = cond_met(rv.monitor, rv.value);
+      next_known[rv.monitor][rv.index & 7] = 1'b1;
+      rr_applied_mon = rv.monitor;
+      rr_applied_bits = 8'h01 << (rv.index & 7);
+      rr_applied_cyc = cyc;
     end
 
     // emitters take fires owed before this edge
@@ -778,6 +832,8 @@ module cacique_sync_tb;
           mon_pass[m]   = 8'h00;
           mon_known[m]  = 8'hFF;
           rr_pending[m] = 1'b1;
+          if (rr_mon == m)
+            reread_drop();
         end
         else begin
           mon_armed[m] = 1'b0;
@@ -796,10 +852,16 @@ module cacique_sync_tb;
 
   // One run at a time, pending monitors in round-robin order from the last
   // one served. The first object is presented at the take edge and competes
-  // at the next edge, so its value is matched six edges after the fire.
+  // at the next edge, so its value is applied six edges after the fire. A run
+  // holds the unit until its last value has been applied.
   function automatic void reread_take();
     int m;
-    if (rr_mon >= 0 || cyc < rr_free_at)
+    if (rr_mon >= 0) begin
+      if (rr_left != 8'h00 || cyc < rr_free_at)
+        return;
+      rr_mon = -1;
+    end
+    if (cyc < rr_free_at)
       return;
     for (int i = 1; i <= monitors; i++) begin
       m = (rr_last + i) % monitors;
@@ -813,11 +875,14 @@ module cacique_sync_tb;
           rr_free_at = cyc + 1;
           return;
         end
-        rr_mon       = m;
-        rr_group     = mon_group[m];
-        rr_left      = mon_mask[m];
-        rr_index     = 8*rr_group + first_object(rr_left);
-        rr_presented = cyc;
+        rr_mon        = m;
+        rr_group      = mon_group[m];
+        rr_left       = mon_mask[m];
+        rr_index      = 8*rr_group + first_object(rr_left);
+        rr_presented  = cyc;
+        rr_last_grant = cyc - 4;
+        rr_free_at    = cyc + 1;
+        rr_taken_at   = cyc;
         return;
       end
     end
@@ -826,14 +891,31 @@ module cacique_sync_tb;
   // next object presented at the grant edge
   function automatic void reread_granted();
     rr_left[rr_index & 7] = 1'b0;
-    if (rr_left == 8'h00) begin
-      rr_mon     = -1;
-      rr_free_at = cyc + 1;
-    end
-    else begin
+    rr_last_grant = cyc;
+    rr_free_at    = cyc + 4;
+    if (rr_left != 8'h00) begin
       rr_index     = 8*rr_group + first_object(rr_left);
       rr_presented = cyc;
     end
+  endfunction
+
+  // A re-arming fire or a MON_CTRL write ends the run of its monitor. Values
+  // not yet applied were judged for the old target and are dropped. A grant
+  // at this edge still belongs to the run. A run taken at this edge reads
+  // with the new fields and goes on.
+  function automatic void reread_drop();
+    if (rr_taken_at == cyc)
+      return;
+    rr_dropped += $countones(rr_left);
+    rr_left = 8'h00;
+    if (rr_free_at < cyc + 1)
+      rr_free_at = cyc + 1;
+    while (rr_values.size() != 0 && rr_values[rr_values.size() - 1].at > cyc) begin
+      void'(rr_values.pop_back());
+      rr_dropped++;
+    end
+    if (debug)
+      $display("DEBUG %0d re-read run of monitor %0d ends, unit free at %0d", cyc, rr_mon, rr_free_at);
   endfunction
 
   function automatic void arbitrate();
@@ -846,6 +928,7 @@ module cacique_sync_tb;
     queued_t q;
     answer_t a;
     update_t u;
+    reread_t r;
 
     // only the heads present before this edge compete, one grant a port
     for (p = 0; p < PORTS; p++)
@@ -856,20 +939,22 @@ module cacique_sync_tb;
       winner = -1;
       for (int i = 1; i <= REQUESTERS; i++) begin
         p = (arb_last[b] + i) % REQUESTERS;
-        if (p < PORTS ? head_bank[p] == b : (rr_mon >= 0 && bank_of(rr_index) == b && rr_presented < cyc)) begin
+        if (p < PORTS ? head_bank[p] == b
+                      : (rr_mon >= 0 && rr_left != 8'h00 && bank_of(rr_index) == b && rr_presented < cyc)) begin
           winner = p;
           break;
         end
       end
       if (winner == PORTS) begin
-        u.index = rr_index;
-        u.value = obj[rr_index];
-        u.at    = cyc + 4;
-        lanes.push_back(u);
+        r.monitor = rr_mon;
+        r.index   = rr_index;
+        r.value   = obj[rr_index];
+        r.at      = cyc + 4;
+        rr_values.push_back(r);
         arb_last[b] = winner;
         winner      = -1;
         if (debug)
-          $display("DEBUG %0d re-read of object %0d granted, value %0d", cyc, u.index, u.value);
+          $display("DEBUG %0d re-read of object %0d granted for monitor %0d, value %0d", cyc, r.index, r.monitor, r.value);
         reread_granted();
       end
       if (winner >= 0) begin
@@ -1082,6 +1167,12 @@ module cacique_sync_tb;
     if (measuring)
       meas_cycles++;
 
+    // a write the test placed at a known edge of its access window
+    if (rm_apply_at == cyc && rm_wr) begin
+      rm_apply_state = (rr_mon >= 0 && rr_mon == ((rm_addr - 'h100) >> 2)) ? $countones(rr_left) + rr_values.size() : -1;
+      reg_apply(rm_addr, rm_wdata);
+    end
+
     if (win_open)
       record_candidate();
   endfunction
@@ -1257,20 +1348,10 @@ module cacique_sync_tb;
 
   // Every frame addressed to the block is sent by this one process. Verilator
   // inlines a task at each call, so callers only post a request here.
-  localparam int RM_RAW     = 0;
-  localparam int RM_CHECKED = 1;
-
-  bit        rm_go     = 1'b0;
-  bit        rm_busy   = 1'b0;
-  bit        rm_wr     = 1'b0;
-  int        rm_addr   = 0;
-  bit [63:0] rm_wdata  = 64'd0;
-  int        rm_mode   = RM_RAW;
-  int        rm_status = 0;
-  bit [63:0] rm_rdata  = 64'd0;
-  bit        rm_early  = 1'b0;
 
   function automatic string ring_when(longint opened);
+    if (rm_apply_at >= 0 && rm_wr)
+      return $sformatf("opened=%0d applied=%0d", opened, rm_apply_at);
     return (rm_early && rm_wr) ? $sformatf("opened=%0d early=1", opened) : $sformatf("opened=%0d", opened);
   endfunction
 
@@ -1359,10 +1440,14 @@ module cacique_sync_tb;
       fail($sformatf("ring %s of %04h got no answer", rm_wr ? "write" : "read", rm_addr));
       return;
     end
-    ok = 1'b0;
+    ok       = 1'b0;
+    cand_hit = -1;
     foreach (cand_status[i])
-      if (cand_status[i] == rm_status && (rm_wr || ((rm_rdata ^ cand_val[i]) & cand_mask[i]) == 64'd0))
+      if (cand_status[i] == rm_status && (rm_wr || ((rm_rdata ^ cand_val[i]) & cand_mask[i]) == 64'd0)) begin
+        if (!ok)
+          cand_hit = i;
         ok = 1'b1;
+      end
     if (alt_val.exists(rm_addr)) begin
       if (!ok && !rm_wr && rm_status == ST_OK && rm_rdata == alt_val[rm_addr]) begin
         reg_apply(rm_addr, rm_rdata);
@@ -1375,7 +1460,7 @@ module cacique_sync_tb;
     else if (!ok)
       fail($sformatf("ring read of %04h: %s %016h, expected %s %016h (mask %016h)", rm_addr, st_name(rm_status),
                      rm_rdata, st_name(cand_status[0]), cand_val[0], cand_mask[0]));
-    else if (rm_wr && rm_status == ST_OK)
+    else if (rm_wr && rm_status == ST_OK && rm_apply_at < 0 && !rm_early)
       reg_apply(rm_addr, rm_wdata);
   endfunction
 

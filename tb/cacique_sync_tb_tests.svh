@@ -1891,11 +1891,15 @@ class Sequencer;
     ring_read_expect(a_status(0), 64'h0001);
     ring_read_expect(a_cfg(0), cfg_word(256, 8'h01, CND_GE, 10, 0, 0, 3, 0));
 `else
-    // stride 1 and 4 on counters that climb every cycle, pay_ready low for 40 cycles
+    // Stride 1 and 4 on counters that climb every cycle. Each port fire ends
+    // the run in progress, and the next take may come up to three edges
+    // later, so port grants are loose and pay_ready stays low until the
+    // counters stop.
     mon_config(0, 256, 8'h01, CND_EQ, 1, 0, 0, 3, 1);
     mon_config(1, 257, 8'h01, CND_EQ, 4, 1, 0, 3, 4);
     ring_write_expect(a_ctrl(0), 64'h3, ST_OK);
     ring_write_expect(a_ctrl(1), 64'h3, ST_OK);
+    set_loose(1'b1);
     pay_mode[0] = 2;
     pay_mode[1] = 2;
     tick();
@@ -1903,7 +1907,9 @@ class Sequencer;
       push_req(0, 8*256, OP_ADD, 1);
       push_req(1, 8*257, OP_ADD, 1);
     end
-    tick(40);
+    wait_rereads();
+    tick(20);
+    set_loose(1'b0);
     pay_mode[0] = 0;
     pay_mode[1] = 0;
     wait_all_idle();
@@ -1933,11 +1939,14 @@ class Sequencer;
     rearm_barrier_ahead();
     rearm_condition_rule();
     rearm_arbitration();
-    reread_seen_by_others();
+    reread_not_seen_by_others();
     reread_pending_bit();
     reread_fairness();
     rearm_rule_every_monitor();
     reread_every_bank();
+    reread_next_run();
+    reread_drop_on_fire();
+    reread_control_write();
 `endif
   endtask
 
@@ -1985,7 +1994,7 @@ class Sequencer;
   endtask
 
   // A counter already k strides past the target: the port update fires, then
-  // one fire after each re-read. Uncontended, each re-read value is matched
+  // one fire after each re-read. Uncontended, each re-read value is applied
   // six edges after the fire, which the payload edges check.
   task rearm_strides_ahead();
     int x;
@@ -2176,9 +2185,10 @@ class Sequencer;
     expect_fires(6, fires + 9, "eight ports after a re-read");
   endtask
 
-  // Monitor 9 (equal 5, no re-arm) was armed after object 1 of group 304 was
-  // last written, so only the re-read of monitor 8 can complete it.
-  task reread_seen_by_others();
+  // Monitor 9 (equal 5, no re-arm) is armed after object 1 of group 304 was
+  // last written. The re-read of monitor 8 sets its own pass bit and must not
+  // judge monitor 9, which only a port's read of the object completes.
+  task reread_not_seen_by_others();
     int fires;
     mon_config(8, 304, 8'h42, CND_GE, 1, 0, 0, 0, 1);
     mon_config(9, 304, 8'h02, CND_EQ, 5, 1, 1, 0, 0);
@@ -2189,8 +2199,13 @@ class Sequencer;
     core_op(1, 8*304 + 6, OP_SET, 1);
     wait_all_idle();
     expect_fires(8, 1, "re-arming monitor on group 304");
-    expect_fires(9, fires + 1, "plain monitor judged by a re-read (specification 6.2, 6.6)");
-    ring_read_expect(a_status(9), 64'h0002);
+    expect_fires(9, fires, "plain monitor on the group of a re-read (specification 6.2, 6.6)");
+    ring_read_expect(a_status(8), 64'h4002);
+    ring_read_expect(a_status(9), 64'h4000);
+
+    core_op(2, 8*304 + 1, OP_READ, 0);
+    wait_all_idle();
+    expect_fires(9, fires + 1, "plain monitor after a port's read (specification 6.3)");
     disarm_all();
   endtask
 
@@ -2247,7 +2262,7 @@ class Sequencer;
       fires[m] = mon_fires[m];
 
     // pending while the queue runs, clear when done; the plain monitor
-    // sees the last monitor's re-read
+    // is not judged by the last monitor's re-read
     reread_queue_start(5, 2);
     expect_reread_bit(top, 1'b1, "re-arming fire queued behind other runs");
     reread_queue_finish();
@@ -2255,14 +2270,13 @@ class Sequencer;
     for (int m = 0; m < plain; m++)
       expect_fires(m, fires[m] + 5, "queue of runs on group 306");
     expect_fires(top, fires[top] + 1, "last monitor");
-    expect_fires(plain, fires[plain] + 1, "plain monitor on the last monitor's group");
+    expect_fires(plain, fires[plain], "plain monitor on the last monitor's group (specification 6.6)");
     pay_mode[0] = 0;
     pay_mode[1] = 0;
     wait_all_idle();
     check_lists();
 
-    // a disarming write clears the pending re-read, so the plain monitor,
-    // armed again, never sees it
+    // a disarming write clears the pending re-read
     mon_arm(plain);
     for (int m = 0; m < monitors; m++)
       fires[m] = mon_fires[m];
@@ -2291,9 +2305,9 @@ class Sequencer;
   // Monitors 0 and 1 re-arm on every add of two streaming counters, so one
   // of them is pending whenever a run ends. Monitor 2 is two strides past its
   // target and needs two re-reads, which round-robin service must give it
-  // within the bound of the interface, section 6.6. The re-reads move port
-  // grants by edges the documents leave open, so response edges are not
-  // checked until the banks are quiet.
+  // within 1 + (MONITORS - 1) x 76 cycles each (interface, section 6.6). The
+  // re-reads move port grants by edges the documents leave open, so response
+  // edges are not checked until the banks are quiet.
   task reread_fairness();
     int        a;
     int        b;
@@ -2317,7 +2331,7 @@ class Sequencer;
 
     for (int m = 0; m < 3; m++)
       fires[m] = mon_fires[m];
-    bound = 2 * (1 + (monitors - 1) * (2 + 8*9) + 13);
+    bound = 2 * (1 + (monitors - 1) * (1 + 8*9 + 3) + 13);
     count = (405 + bound + 400) / 2;
     set_loose(1'b1);
     pay_mode[0] = 2;
@@ -2404,8 +2418,8 @@ class Sequencer;
 
   // Monitors 0 to 3 re-arm on groups 0, 1, 510 and 511 with every object
   // already at the advanced target, so the second fire needs the re-read of
-  // each object. The groups give every bank each index bit of the re-read
-  // lane set and clear.
+  // each object. The groups give every bank each index bit of a re-read set
+  // and clear.
   task reread_every_bank();
     int groups [4] = '{0, 1, 510, 511};
     int fires  [4];
@@ -2424,6 +2438,203 @@ class Sequencer;
       expect_fires(i, fires[i] + 2, $sformatf("re-reads of group %0d", groups[i]));
       ring_read_expect(a_cfg(i), cfg_word(groups[i], 8'hFF, CND_GE, 15, i % 2, 4*i, 0, 5));
     end
+    disarm_all();
+  endtask
+
+  // Monitors a and b fire at one edge and are served in that order. Object 0
+  // is one stride past the new target of a and equals the new target of b,
+  // and object 9 meets b from the edge after the fire. The run of a must end
+  // before b is taken, so its value reaches a alone (specification 2.3).
+  task reread_next_run();
+    int     a;
+    int     b;
+    int     fires_a;
+    int     fires_b;
+    longint t;
+    disarm_all();
+    a = (rr_last + 1) % monitors;
+    b = (rr_last + 2) % monitors;
+    core_op(0, 0, OP_SET, 0);
+    core_op(1, 8, OP_SET, 0);
+    core_op(2, 9, OP_SET, 0);
+    mon_config(a, 0, 8'h01, CND_GE, 20, 0, 0, 0, 1);
+    mon_config(b, 1, 8'h03, CND_EQ, 7, 1, 4, 0, 14);
+    mon_arm(a, 1'b1);
+    mon_arm(b, 1'b1);
+    fires_a = mon_fires[a];
+    fires_b = mon_fires[b];
+
+    tick();
+    t = cyc + 2;
+    push_req(0, 0, OP_SET, 21, t);
+    push_req(1, 8, OP_SET, 7, t);
+    push_req(2, 9, OP_SET, 7, t);
+    push_req(2, 9, OP_SET, 21, t + 1);
+    wait_all_idle();
+    expect_fires(a, fires_a + 2, "monitor a, one stride past");
+    expect_fires(b, fires_b + 1, "monitor b after the run of a (specification 6.6)");
+    ring_read_expect(a_cfg(a), cfg_word(0, 8'h01, CND_GE, 22, 0, 0, 0, 1));
+    ring_read_expect(a_cfg(b), cfg_word(1, 8'h03, CND_EQ, 21, 1, 4, 0, 14));
+    ring_read_expect(a_status(a), 64'h4000);
+    ring_read_expect(a_status(b), 64'h4002);
+    disarm_all();
+  endtask
+
+  // A re-arming fire in the middle of a run drops the values still on their
+  // way. Object 1 of group 310 is re-read at 11, which met the old target of
+  // 11 and misses the new one of 12, so it must not count after the fire.
+  // Then a counter four strides past, whose other seven objects are
+  // refreshed by ports every cycle, fires at each first value of a run and
+  // drops the rest, so it still gives exactly four fires after the port fire.
+  task reread_drop_on_fire();
+    int     m;
+    int     x;
+    int     fires;
+    int     lists;
+    int     dropped;
+    longint t;
+    disarm_all();
+    m = 14;
+    x = 8*310;
+    core_op(0, x, OP_SET, 0);
+    core_op(1, x + 1, OP_SET, 0);
+    mon_config(m, 310, 8'h03, CND_GE, 10, 0, 2, 0, 1);
+    mon_arm(m, 1'b1);
+    fires   = mon_fires[m];
+    dropped = rr_dropped;
+
+    tick();
+    t = cyc + 2;
+    push_req(1, x + 1, OP_SET, 10, t);
+    push_req(0, x, OP_SET, 13, t + 1);
+    push_req(1, x + 1, OP_SET, 11, t + 2);
+    wait_all_idle();
+    expect_fires(m, fires + 2, "value judged for the old target dropped (specification 6.6)");
+    if (rr_dropped == dropped)
+      fail("bench: no re-read value was dropped by the fire");
+    ring_read_expect(a_cfg(m), cfg_word(310, 8'h03, CND_GE, 12, 0, 2, 0, 1));
+    ring_read_expect(a_status(m), 64'h4001);
+    core_op(2, x + 1, OP_SET, 12);
+    wait_all_idle();
+    expect_fires(m, fires + 3, "object 1 updated to the target");
+    mon_disarm(m);
+
+    x = 8*311;
+    core_op(0, x, OP_SET, 0);
+    mon_config(m, 311, 8'hFF, CND_GE, 10, 1, 6, 0, 1);
+    mon_arm(m, 1'b1);
+    fires   = mon_fires[m];
+    lists   = mon_lists[m];
+    dropped = rr_dropped;
+    set_loose(1'b1);
+    pay_mode[1] = 2;
+    tick();
+    t = cyc + 2;
+    for (int i = 0; i < 90; i++)
+      for (int k = 1; k < 8; k++)
+        push_req(k, x + k, OP_SET, 1000, t + i);
+    push_req(0, x, OP_SET, 14, t + 4);
+    wait_rereads();
+    tick(20);
+    set_loose(1'b0);
+    pay_mode[1] = 0;
+    wait_all_idle();
+    expect_fires(m, fires + 5, "counter four strides past, runs cut by fires (specification 6.6)");
+    expect_lists(m, lists + 5, "counter four strides past, runs cut by fires");
+    if (rr_dropped == dropped)
+      fail("bench: no run was cut by a fire");
+    ring_read_expect(a_cfg(m), cfg_word(311, 8'hFF, CND_GE, 15, 1, 6, 0, 1));
+    $display("NOTE runs cut by fires: %0d re-read objects dropped", rr_dropped - dropped);
+    disarm_all();
+  endtask
+
+  // Edges from a clk_ring edge where the master starts a frame to the edge
+  // at which the block performs the access. The pass bits of a disarmed
+  // monitor on group 350 count in binary, one step an edge, so the MON_STATUS
+  // value that a read returns gives its access edge.
+  task access_offset(output int offset);
+    int        m;
+    int        x;
+    longint    t0;
+    longint    e0;
+    longint    at;
+    bit [63:0] d;
+    m = 15;
+    x = 8*350;
+    offset = -1;
+    mon_config(m, 350, 8'hFF, CND_EQ, 1, 0, 0, 0, 0);
+    for (int k = 0; k < 8; k++)
+      push_req(k, x + k, OP_SET, 0, 0);
+    wait_ports_idle();
+
+    @(posedge clk_ring);
+    #0.01;
+    t0 = cyc;
+    e0 = t0 + 90;
+    for (int k = 0; k < 8; k++)
+      for (int e = 0; e < 256; e += 1 << k)
+        push_req(k, x + k, OP_SET, (e >> k) & 1, e0 + e - 5);
+    ring_read(a_status(m), d);
+    at = win_opened + 1 + cand_hit;
+    if (cand_hit < 0 || at < e0 || at > e0 + 255)
+      fail($sformatf("bench: MON_STATUS read gave no access edge (candidate %0d, opened at edge %0d)", cand_hit, win_opened));
+    else
+      offset = int'(at - t0);
+    wait_ports_idle();
+    $display("NOTE ring access %0d clk_core edges after the frame's start, %0d after its last byte",
+             offset, at - win_opened);
+  endtask
+
+  // A MON_CTRL write that arms a re-arming monitor again lands in the middle
+  // of its run of eight objects, at the access edge measured above. The arm
+  // clears the values before it and those after it are dropped, so no pass
+  // bit is left, and the monitor fires only when every object is written
+  // again. The write is put in the middle of the run, so the outcome holds
+  // for an access up to five edges either side.
+  task reread_control_write();
+    int        m;
+    int        x;
+    int        offset;
+    int        fires;
+    longint    t0;
+    longint    w;
+    bit [63:0] d;
+    disarm_all();
+    access_offset(offset);
+    if (offset < 20)
+      return;
+    m = 16;
+    x = 8*312;
+    mon_config(m, 312, 8'hFF, CND_GE, 10, 0, 3, 0, 1);
+    mon_arm(m, 1'b1);
+    fires = mon_fires[m];
+
+    @(posedge clk_ring);
+    #0.01;
+    t0 = cyc;
+    w  = t0 + offset;
+    for (int k = 0; k < 8; k++)
+      push_req(k, x + k, OP_SET, 11, w - 12);
+    rm_apply_at = w;
+    ring_write_expect(a_ctrl(m), 64'h3, ST_OK);
+    rm_apply_at = -1;
+    if (rm_apply_state <= 0 || w <= win_opened)
+      fail($sformatf("bench: MON_CTRL write at edge %0d found %0d objects of the run left (last byte at edge %0d)",
+                     w, rm_apply_state, win_opened));
+    wait_all_idle();
+    expect_fires(m, fires + 1, "MON_CTRL write in the run (specification 6.6)");
+    ring_read(a_status(m), d);
+    if ((d[7:0] & mon_known[m]) != 8'h00 || d[15])
+      fail($sformatf("MON_STATUS %016h after a MON_CTRL write in the run, pass bits and bit 15 expected clear (specification 6.6)", d));
+
+    for (int k = 0; k < 7; k++)
+      push_req(k, x + k, OP_SET, 11, 0);
+    wait_all_idle();
+    expect_fires(m, fires + 1, "seven objects written again");
+    core_op(7, x + 7, OP_SET, 11);
+    wait_all_idle();
+    expect_fires(m, fires + 2, "every object written again");
+    ring_read_expect(a_cfg(m), cfg_word(312, 8'hFF, CND_GE, 12, 0, 3, 0, 1));
     disarm_all();
   endtask
 

@@ -17,9 +17,12 @@ INPUT_DEPTH = 2
 CREDITS = 8
 
 # Edges from the bank grant (edge 1) to the earliest response handshake
-# (edge 5) and to the edge where the monitors match the update (edge 5).
+# (edge 5) and to the edge where the monitors match the update (edge 5). A
+# re-read value reaches its monitor's pass bit after the same delay, and the
+# re-read unit is free again at that edge.
 RESPONSE_DELAY = 4
 LANE_DELAY = 4
+REREAD_DELAY = 4
 
 
 class Request:
@@ -42,6 +45,8 @@ class Run:
         self.left = mask
         self.presented = cycle
         self.index = group * 8 + first_object(mask)
+        self.taken = cycle
+        self.free_at = cycle + 1
 
 
 def first_object(mask):
@@ -82,6 +87,7 @@ class Block:
         self.answers = [deque() for _ in range(PORTS)]
         self.last_grant = [self.requesters - 1] * BANKS
         self.lanes = deque()
+        self.rereads = deque()
         self.pending = [False] * self.monitor_count
         self.run = None
         self.free_at = 0
@@ -90,6 +96,7 @@ class Block:
         for emitter in self.emitters:
             emitter.reset()
         self.uncertain = {}
+        self.applied = (None, None, 0)
         self.fires = []
         self.executed = []
         self.window = {}
@@ -111,7 +118,7 @@ class Block:
         return monitor.owed > 0 or self.emitters[monitor.emitter].reading(number)
 
     def idle(self):
-        if any(self.inputs) or self.lanes or self.run is not None or any(self.pending):
+        if any(self.inputs) or self.lanes or self.rereads or self.run is not None or any(self.pending):
             return False
         return all(emitter.idle(self.monitors) for emitter in self.emitters)
 
@@ -158,6 +165,11 @@ class Block:
         updates = []
         while self.lanes and self.lanes[0][0] <= cycle:
             updates.append(self.lanes.popleft()[1:])
+        own = [[] for _ in range(self.monitor_count)]
+        while self.rereads and self.rereads[0][0] <= cycle:
+            _, number, index, value = self.rereads.popleft()
+            own[number].append((index, value))
+            self.applied = (cycle, number, 1 << (index & 7))
         groups = {index >> 3 for index, _ in updates}
         moving = {number for number, monitor in enumerate(self.monitors)
                   if monitor.group in groups or monitor.owed}
@@ -174,10 +186,11 @@ class Block:
             self._take_reread(cycle)
         for number, monitor in enumerate(self.monitors):
             rearming = monitor.rearm_on(self.final)
-            if monitor.edge(updates, taken[number], self.final):
+            if monitor.edge(updates, taken[number], self.final, own[number]):
                 self.fires.append((cycle, number))
                 if rearming:
                     self.pending[number] = True
+                    self._drop(cycle, number)
         for emitter in self.emitters:
             if emitter.alternates and emitter.idle(self.monitors):
                 emitter.alternates.clear()
@@ -190,6 +203,10 @@ class Block:
         if self.run is not None:
             numbers.add(self.run.monitor)
         return numbers
+
+    def _reread_bit(self, number):
+        run = self.run
+        return self.pending[number] or (run is not None and run.monitor == number and run.left != 0)
 
     def _remember(self, numbers):
         """Keep every value a monitor register held since the last ring frame.
@@ -228,7 +245,7 @@ class Block:
                 slot = (self.last_grant[bank] + step) % self.requesters
                 if slot == PORTS:
                     run = self.run
-                    if run is not None and run.index % BANKS == bank and run.presented < cycle:
+                    if run is not None and run.left and run.index % BANKS == bank and run.presented < cycle:
                         winner = slot
                         break
                     continue
@@ -253,10 +270,16 @@ class Block:
     def _take_reread(self, cycle):
         """Take the next pending monitor in round-robin order from the last served.
 
-        The first object is presented at the take edge and competes at the
-        next one, so it is matched six edges after the fire.
+        A run holds the unit until its last value has been applied, so the
+        take comes at the earliest four edges after the last grant. The first
+        object is presented at the take edge and competes at the next one, so
+        its value is applied six edges after the fire.
         """
-        if self.run is not None or cycle < self.free_at:
+        if self.run is not None:
+            if self.run.left or cycle < self.run.free_at:
+                return
+            self.run = None
+        if cycle < self.free_at:
             return
         for step in range(1, self.monitor_count + 1):
             number = (self.last_served + step) % self.monitor_count
@@ -274,18 +297,31 @@ class Block:
     def _grant_reread(self, cycle, bank):
         run = self.run
         prior, value = self.execute(run.index, operations.READ, 0)
-        self.lanes.append((cycle + LANE_DELAY, run.index, value))
+        self.rereads.append((cycle + REREAD_DELAY, run.monitor, run.index, value))
         self.executed.append((cycle, None, run.index, operations.READ, prior, value))
         self.last_grant[bank] = PORTS
+        run.free_at = cycle + REREAD_DELAY
 
         # the next object is presented at the grant edge
         run.left &= ~(1 << (run.index & 7))
         if run.left:
             run.index = run.group * 8 + first_object(run.left)
             run.presented = cycle
-        else:
-            self.run = None
-            self.free_at = cycle + 1
+
+    def _drop(self, cycle, number):
+        """End the run of `number` after a re-arming fire or a MON_CTRL write.
+
+        Values not yet applied were judged for the old target or condition.
+        A grant at the drop edge still belongs to the run, so the unit is
+        free four edges after it at the latest. A run taken at this edge
+        reads with the new fields and goes on.
+        """
+        run = self.run
+        if run is None or run.monitor != number or run.taken == cycle:
+            return
+        run.left = 0
+        run.free_at = max(run.free_at, cycle + 1)
+        self.rereads = deque(entry for entry in self.rereads if entry[0] <= cycle)
 
     def _response(self, cycle, port, tag, prior):
         if not self.answers[port]:
@@ -351,7 +387,7 @@ class Block:
         value |= int(self.busy(number)) << 13
         value |= int(monitor.armed) << 14
         if self.final:
-            value |= int(number in self._rereading()) << 15
+            value |= int(self._reread_bit(number)) << 15
 
         # pass bits after a configuration write are unspecified until updated
         return registers.OK, value, everything & ~0xFF | monitor.known
@@ -379,19 +415,34 @@ class Block:
                     bool(data >> registers.CLEAR_OVERRUN_BIT & 1), self.final)
         if not monitor.armed:
             self.pending[number] = False
+
+        # A re-read value applied at the write's edge may or may not be kept,
+        # so its pass bit is unknown until the next update.
+        self._drop(self.cycle, number)
+        cycle, applied, bits = self.applied
+        if cycle == self.cycle and applied == number:
+            monitor.known &= ~bits
         return registers.OK
 
-    def ring(self, write, address, data, status):
-        """Check one ring frame that came back; returns a list of problems."""
+    def ring(self, write, address, data, status, applied=None):
+        """Check one ring frame that came back; returns a list of problems.
+
+        `applied` is the status of a write already performed in its window.
+        """
         try:
-            return self._ring(write, address, data, status)
+            return self._ring(write, address, data, status, applied)
         finally:
             self.window = {}
             self.writable = {}
 
-    def _ring(self, write, address, data, status):
+    def _ring(self, write, address, data, status, applied=None):
         problems = []
         kind, number = registers.decode(address, self.monitor_count)
+        if write and applied is not None:
+            if status != applied:
+                problems.append(f"ring write {address:#06x} status {registers.STATUS_NAMES.get(status, status)}, "
+                                f"expected {registers.STATUS_NAMES[applied]}")
+            return problems
 
         # A frame that did not come back, or a payload write answered
         # CORE_RESET, may or may not have taken effect. The write is held as

@@ -66,10 +66,10 @@ class Monitor:
     # One clk_core edge
     # ------------------------------------------------------------------------
 
-    def next_passes(self, updates, final):
+    def next_passes(self, updates, final, own=()):
         passes = self.passes
         known = self.known
-        for index, value in updates:
+        for index, value in list(updates) + list(own):
             if index >> 3 != self.group:
                 continue
             bit = 1 << (index & 7)
@@ -80,13 +80,14 @@ class Monitor:
                 passes &= ~bit
         return passes, known
 
-    def edge(self, updates, taken, final):
+    def edge(self, updates, taken, final, own=()):
         """Match the lanes of one edge and apply the fire rule.
 
-        `taken` is 1 when the emitter takes one of this monitor's owed fires
-        at the same edge. Returns True when the monitor fires.
+        `own` holds the re-read values of this monitor's run applied at this
+        edge. `taken` is 1 when the emitter takes one of this monitor's owed
+        fires at the same edge. Returns True when the monitor fires.
         """
-        passes, known = self.next_passes(updates, final)
+        passes, known = self.next_passes(updates, final, own)
         fire = self.armed and self.mask != 0 and passes & self.mask == self.mask
         owed = self.owed - taken
         self.passes = passes

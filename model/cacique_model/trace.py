@@ -11,7 +11,7 @@ FIELDS = {
     "TIMING": ("loose",),
     "END": (),
 }
-OPTIONAL = {"RING": ("cycle", "opened", "early"), "RESET": ("cycle",), "TIMING": ("cycle",), "END": ("cycle",)}
+OPTIONAL = {"RING": ("cycle", "opened", "early", "applied"), "RESET": ("cycle",), "TIMING": ("cycle",), "END": ("cycle",)}
 LIMITS = {
     "port": 7, "index": 4095, "op": 3, "operand": 0xFFFF, "tag": 63, "prior": 0xFFFF,
     "emitter": 1, "address": 0xFFFFFFFF, "data": (1 << 64) - 1, "write": 1,
