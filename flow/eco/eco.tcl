@@ -27,8 +27,8 @@ proc eco_read_parasitics {} {
 }
 eco_read_parasitics
 
-set report [open $::env(ECO_REPORT) w]
-proc say {text} { puts $::report $text; puts "eco: $text" }
+set eco_report [open $::env(ECO_REPORT) w]
+proc say {text} { puts $::eco_report $text; puts "eco: $text" }
 
 proc eco_figures {label} {
   say [format "%-7s setup %8.1f ps  hold %8.1f ps  slew misses %d  capacitance misses %d" $label \
@@ -90,6 +90,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# A new cell that abuts a flip-flop can leave its D pin with no access point
+# (DRT-1231), so new and resized cells keep one site free on either side.
+if {[llength $changed_cells]} {
+  set padded [lmap inst $changed_cells {sta::find_instance [$inst getName]}]
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -114,11 +121,51 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Nets of the cells around each new or moved cell go too. Kept, their
+# wires block the pin access of the new cells' neighbours, and the router
+# then stops on a pin without an access point (DRT-1231) on a net that the
+# repair never touched.
+proc eco_neighbour_nets {block cells margin touched} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {int($margin * $units)}]
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+      }
+      break
+    }
+  }
+  return $touched
+}
+
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    lappend moved_cells $inst
+  }
+}
+set own_nets [dict size $touched]
+set touched [eco_neighbour_nets $block $moved_cells 2.0 $touched]
+
 set removed 0
 dict for {name cells} $cells_before {
+  if {[string match FILLER* [lindex $cells 0]] || [string match DECAP* [lindex $cells 0]]} continue
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-say "[llength $changed_cells] new or resized cells, $removed removed, [dict size $touched] nets to route again"
+say "[llength $changed_cells] new or resized cells, $removed removed, $own_nets nets changed, [dict size $touched] nets to route again with their neighbours"
 
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -143,4 +190,4 @@ check_placement -verbose
 eco_figures after
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 say "written $::env(ECO_RESULTS)/6_1_fill.odb"
-close $report
+close $eco_report

@@ -142,6 +142,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Its assertion is asynchronous, and at its release the registers behind the
 # gate still hold the port closed, so the path from the synchronizer's last
 # stage to the pin is bounded to one period of its domain with no hold check.
+# The testbench asserts both halves on every run: no handshake output is high
+# at an edge of its clock while its reset pin is low, and req_ready first
+# rises 65 to 73 clk_core edges after rst_core_n rises (design specification,
+# section 4).
 set reset_release  [get_cells *.second_stage*]
 set core_handshake [get_ports {eng_req_ready* eng_rsp_valid* lnk_req_ready* lnk_rsp_valid* pay_valid*}]
 set ring_handshake [get_ports ring_out_valid]
