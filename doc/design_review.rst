@@ -205,10 +205,14 @@ closes it.
                                                        which the slot rule never allows)
    V3    Mutant ``answer_load`` stuck at 1 in the      proved unobservable by a k-induction miter
          ring node survives                            of the node against the mutant
-   V4    With the tool's second mutant draw, a bank    not answered: the first shows nothing at
-         read enable stuck on in ``scan_mode`` and a   the ports that the specification states;
-         clear-overrun fault in one monitor survive    the second needs every monitor driven to
-                                                       overrun
+   V4    With the tool's second mutant draw, a bank    clear-overrun answered: bench ``monitors``
+         read enable stuck on in ``scan_mode`` and a   drives every monitor to overrun and clears
+         clear-overrun fault in one monitor survive;   each by its own write; the re-arm rule and
+         in the final revision a re-arm rule fault     the re-read index by ``rearm`` (final) on
+         in one monitor and a re-read index bit        every monitor and bank; the read enable
+                                                       still survives, since such reads reach no
+                                                       output, and a bench may not reach inside
+                                                       the design to see the macro pin
    V5    The branch of the ring node that holds a      closed: excluded from coverage with that
          frame while the previous acknowledge is       reason; coverage is in ``make test``
          still high is never reached                   (100% lines, 100% branches counted)

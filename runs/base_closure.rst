@@ -6,7 +6,7 @@ The first routed base (run "base, first full pass", layout from 6e3cf2f)
 failed sign-off on four classes: slew on ``scan_mode``, unbuffered scan
 ports of chain 15, hold on ``scan_in[15]`` and clock slew behind clock
 gates. It also carried 5,313 hold buffers and took 191 minutes of detailed
-routing on 8 threads. This run rebuilt the base from synthesis with the
+routing on 8 threads. This run (run "base, closure", flow inputs of eab72f2) rebuilt the base from synthesis with the
 flow changes below, finished it with the scripted ECO stage, and judged
 the result with the whole ``signoff run``. Every stage ran on 12 threads.
 
@@ -131,9 +131,98 @@ tried in this run.
 4. ECO
 ======
 
-To be completed from the ECO stage's report.
+The ECO stage (``make eco``) reads the routed database with sign-off's
+extracted parasitics and repairs what they show. On this layout it read,
+in the flow's own view of the extracted parasitics:
+
+.. code-block:: text
+
+   eco: before  setup     16.4 ps  hold     -1.2 ps  slew misses 62  capacitance misses 0
+   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+
+Three attempts at its incremental routing failed, all in the same way.
+
+.. table:: ECO routing attempts
+
+   ========================================  ============================================
+   Attempt                                   Result
+   ========================================  ============================================
+   the 11 changed nets rerouted              509 violations after the first iteration,
+                                             then DRT-1231 in the third
+   also the nets of every cell within 2 um   3,205 violations after the first, 720 after
+   of a new or moved cell (699 nets)         the second, then DRT-1231 in the third
+   as before, with one free site on each     3,173, then 726, then DRT-1231 in the third
+   side of each new cell (692 nets)
+   ========================================  ============================================
+
+Every attempt stopped on one pin that the ECO did not touch, at the foot of
+the south pin field (x 164.4 um, y 4.05 um):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_port\[3\].u_port.g_slot\[4\].entry\[13\]$_DFF_P_/D does not have access point
+
+So the ECO has not yet written a database, and the sign-off run below judged
+the flow's routed database (``-D layout=base``). Its first attempt also
+counted the removed filler cells among the removed cells in its summary
+line; that count now leaves fill out. The next attempt is to destroy the
+wires of the nets around the pin that the router names and route again, or
+to reroute every net from the kept guides.
 
 5. Sign-off
 ===========
 
-To be completed from the sign-off run.
+The whole ``signoff run`` on the flow's routed database (``--record``,
+``-j 12``, about 14 minutes) gave SIGNOFF OPEN: 26 checks pass, and clocks
+and electrical fail only on items in ``signoff/pending``. The gate
+simulations on the final netlist passed beforehand: scan shift on all 16
+chains, four-state with all 19 control outputs known, and both self-tests
+failing their broken copies as required.
+
+.. table:: Sign-off figures, run "base, closure"
+
+   ==========================================  ================================
+   Figure                                      Value
+   ==========================================  ================================
+   setup slack, func, SS / TT / FF             +16.4 / +194.1 / +234.6 ps
+   hold slack, func and shift, FF / TT / SS    +0.4 / +14.1 / +20.5 ps
+   setup slack, shift, SS                      +1,155 ps
+   clk_core latency at SS (mean)               317 ps
+   clock skew                                  57 ps
+   port registers from the mean                17.5 ps (limit 62.5 ps)
+   clock slew at TT                            66.8 ps at 40 of 6,718 pins
+                                               (limit 60 ps, pending)
+   slew, capacitance                           56 to 60 pins over 0.32 ns on
+                                               two nets (pending); capacitance
+                                               met
+   port buffers                                every switching port
+   static IR drop                              1.37% (9.6 mV)
+   power at TT, workload run                   51.4 mW (40.6 mW of it SRAMs)
+   DRC, LVS                                    0 violations; pass
+   equivalence, RTL, gate simulation           pass; pass; 24 of 24
+   mutants, coverage                           100% and 90%; 100% lines and
+                                               branches
+   ==========================================  ================================
+
+Figures that involve the SRAMs (their paths, power and IR drop) are
+estimates, because the macros have a typical view only. Three of the four
+misses of the first pass are closed: ``scan_mode`` is buffered (its pins
+are no longer among the slew misses), every scan port has a buffer, and
+``scan_in[15]`` meets hold. The two items still open are in
+``signoff/pending`` with their causes:
+
+- clocks, slew: the leaf nets below the monitor configuration clock gates
+  reach 14 registers spread over about 30 x 30 um, and routed on M2 to M4
+  they give 66 to 73 ps. The tree builder models clock wires on M5, and the
+  gate sizing of this run cannot reach a wire-bound slew. The worst pin in
+  the flow's view of the extracted parasitics reads 72.7 ps at SS; its leaf
+  buffer is a BUFx12. Smaller leaf clusters below those gates are the next
+  attempt.
+- electrical, slew: ``net9050`` (a BUFx10 into 100 loads) and one more net,
+  which the flow's repair left after routing; the ECO buffers both.
+
+Hold at FF is +0.4 ps, with no margin left. The flow repaired to 10 ps and
+sign-off reads the worst endpoint 9.6 ps below that, the same difference as
+in the first pass.

@@ -23,10 +23,10 @@ the one whose flow inputs built the layout.
    base, 24 monitors (b)   e1c272a     global placement  -0.9         -0.9         --      --        --     7,304        Base placement at 24 monitors, sec. 4
    base, 24 monitors (c)   2019fce     global placement  +67.3        0            --      --        --     7,332        Base placement at 24 monitors, sec. 5
    base, first full pass   6e3cf2f     GDS, sign-off     +13.1        0            -23.3   0         0      8,349        First full pass of the base revision
-   base, closure           fa62000     GDS, ECO,         see record   see record   see     0         0      7,740        Closure of the base revision
-                                       sign-off                                     record
+   base, closure           eab72f2     GDS, sign-off     +16.4        0            +0.4    0         0      7,740        Closure of the base revision
+                                       (ECO failed)
    final, ninth lane       eab72f2     global route      --           --           --      6         --     8,584        Final revision builds, sec. 1
                                        (overflow)
-   final, unit judge       d93b3ca     see record        --           --           --      see       --     8,480        Final revision builds, sec. 2
-                                                                                            record
+   final, unit judge       d93b3ca     global route      --           --           --      see       --     8,480        Final revision builds, sec. 2
+                                       (running)                                            record
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

@@ -11,91 +11,104 @@ with 18 SRAM macros. Its timing is flat: there is no hardened partition.
 
 ![Routed base revision](runs/base_final.png)
 
-The picture shows the routed base revision (standard-cell density without
-fill and taps in blue, SRAM macros in grey, south edge at the bottom), drawn
-by `make picture-final`.
+The picture shows the routed base revision of run `base, closure`
+(standard-cell density without fill and taps in blue, SRAM macros in grey,
+south edge at the bottom), drawn by `make picture-final`.
 
 The design specification, the interface specification (ports, registers,
-ring frames and every outcome where requests meet) and the design review
-with its covering tests are in `doc/`. The run table and a record of each
-run that decided something are in `runs/`.
+ring frames and every outcome where requests meet), the integration notes
+and the design review with its covering tests are in `doc/`. The run table
+and a record of each run that decided something are in `runs/`.
 
 ## Status
 
-This is the first full pass of the base revision: the frozen RTL taken
-through scan insertion, clock trees, routing and GDS, and
-judged by the whole `signoff run`. The recorded run's verdict is **SIGNOFF
-FAIL** (25 checks passed; slack, clocks and electrical failed), so the block
-is **not signed off**. Every one of its misses now stands in
-`signoff/pending` with its figure and cause; a run of the three failed
-checks with that file in place (`--only slack,clocks,electrical`) reports
-each of them as OPEN. The final revision (monitor re-arm) is not built yet.
+The base revision was rebuilt from synthesis with the causes of the first
+pass's misses fixed in the flow (run `base, closure`, flow inputs of
+eab72f2, record in `runs/base_closure.rst`). The whole `signoff run` on its
+routed database gives **SIGNOFF OPEN**: 26 checks pass, and two items stand
+in `signoff/pending`, clock slew at 40 pins below the monitor configuration
+clock gates (66.8 ps at TT against 60 ps) and slew on two high-fanout nets.
+The block is therefore **not signed off**. The ECO stage (`make eco`)
+repairs the second item but its incremental routing stops on a pin without
+an access point (DRT-1231), so it has not yet written a database and
+`make signoff` stops at it. The sign-off figures below come from the flow's
+routed database (`-D layout=base`).
+
+The final revision (monitor re-arm with re-reads after each re-arm) passes
+every bench run, coverage and mutants, but it is not laid out: its placed
+cells fill 50.2% of the frozen core against the planned 47%, and its global
+route had overflow in the first build (`runs/final_builds.rst`). The
+base's synthesized netlist is unchanged by the final revision's RTL: the
+flow hashes the synthesized netlist without Yosys's source attributes, and
+the base synthesis after each final-revision change gave the hash of the
+frozen base (952b04250b7f7e00), so its layout was kept.
 
 The block is flat, so its timing is flat: every figure below is for the
 whole block in one session, and there is no partition whose views need
 joining.
 
 The targets of the specification are listed below with the figures
-measured so far. "Sign-off" figures come from `make signoff` (run
-`base, first full pass` of the run table); bench, coverage, mutant and
-gate-simulation figures from the same sign-off run.
+measured so far. Sign-off figures of the base come from the `signoff run`
+of run `base, closure`; bench, coverage and mutant figures of the final
+revision from `make test`.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Atomics per cycle | 8 | 8.0 | bench `workload` |
-| Payload writes per cycle | 2 (one per emitter) | 2.0 | bench `workload` |
-| Response latency | at most 7 cycles | 5 | bench `latency` |
-| Request to first payload write | at most 10 cycles | 8 | bench `latency` |
-| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +13.1 ps (estimate: the worst path starts at an SRAM) | sign-off, `func` |
-| Hold at FF, TT and SS | >= 0 | **-23.3 ps at FF, -30.5 ps at SS, one endpoint: `scan_in[15]` into chain 15 (miss)**; every other endpoint +10.1 ps or more | sign-off |
-| Shift at 100 MHz | setup and hold >= 0 | +1,192 ps setup at SS; hold as above | sign-off, `shift` |
-| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 15.0 ps at SS | sign-off, clocks |
-| Clock slew at TT | at most 60 ps | **66.0 ps at 9 of 6,718 pins (miss)** | sign-off, clocks |
-| Slew, capacitance | Liberty's limits | **48 pins over 0.32 ns, on `scan_mode` (miss)**; capacitance met | sign-off, electrical |
-| Port buffers | a buffer at each switching port | **`scan_in[15]`, `scan_out[15]` unbuffered (miss)** | sign-off, electrical |
-| Size | about 50,000 cells as placed | 52,358 cells synthesized; 63,401 placed with taps, hold and repair buffers | sign-off, size |
-| Utilization, base | about 44% | 43.3% at placement, 49.5% routed (hold buffers) | floorplan check; flow report |
-| Outline | about 1.7:1 | 193.32 x 113.94 um of core, 1.70:1, recomputed at freeze | floorplan check |
-| Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6, order as the table | floorplan check |
-| Layers | M1 to M7 signals, M8/M9 power | M2 to M7 routed, supply pins on M9 | sign-off, routing |
-| DRC, LVS | clean | 0 violations; LVS pass (metal and vias to cell pins) | sign-off |
-| SLVT share | at most 32% of cells | 301 of 63,401 cells (0.5%) | final netlist |
-| Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops on 16 chains of 120 to 440; shift simulation passes on every chain | `make scan-shift` |
-| Unknown control outputs after reset | none | none of 19 (four-state simulation) | `make four-state` |
-| Static IR drop | at most 3% per rail | 1.42% VDD, 0.89% VSS (estimate: SRAM power from the specification) | sign-off, ir |
-| Power | | 51.6 mW at TT in the workload run (estimate, 40.6 mW of it SRAMs) | sign-off, power |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off, mutants |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable branch excluded with its reason) | sign-off, coverage |
-| Gate simulation | every run on both netlists | 24 of 24 | sign-off, gatesim |
+| Target | Specification | Base | Final | Source |
+|---|---|---|---|---|
+| Atomics per cycle | 8 | 8.0 | 8.0 | bench `workload` |
+| Payload writes per cycle | 2 (one per emitter) | 2.0 | 2.0 | bench `workload` |
+| Response latency | at most 7 cycles | 5 | 5 | bench `latency` |
+| Request to first payload write | at most 10 cycles | 8 | 8 (a fire that needs a re-read comes later, design review S1a) | bench `latency` |
+| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +16.4 ps (estimate: SRAM paths) | not laid out | sign-off, `func` |
+| Hold at FF, TT and SS | >= 0 | +0.4 ps at FF, +14.1 ps at TT, +20.5 ps at SS | not laid out | sign-off |
+| Shift at 100 MHz | setup and hold >= 0 | +1,155 ps setup at SS; hold as above | not laid out | sign-off, `shift` |
+| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 17.5 ps at SS | not laid out | sign-off, clocks |
+| Clock slew at TT | at most 60 ps | **66.8 ps at 40 of 6,718 pins (miss, pending)** | not laid out | sign-off, clocks |
+| Slew, capacitance | Liberty's limits | **56 to 60 pins over 0.32 ns on two nets (miss, pending)**; capacitance met | not laid out | sign-off, electrical |
+| Port buffers | a buffer at each switching port | every port | not laid out | sign-off, electrical |
+| Size | about 50,000 cells as placed | 52,360 synthesized; 55,052 placed | 61,346 synthesized | sign-off, size; flow report |
+| Utilization | base about 44%, final 47% | 43.5% at placement, 45.9% routed | **50.2% at placement (miss)** | floorplan check |
+| Outline | about 1.7:1, die at most 23,373 um2 | 193.32 x 113.94 um core, 197.64 x 118.26 um die (23,373 um2) | the same outline | sign-off, goals |
+| Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6 | the same table | floorplan check |
+| Layers | M1 to M7 signals, M8/M9 power | M2 to M7 routed, supply pins on M9 | not laid out | sign-off, routing |
+| DRC, LVS | clean | 0 violations; LVS pass | not laid out | sign-off |
+| SLVT share | at most 32% of cells | 276 of 55,052 cells (0.5%) | not laid out | final netlist |
+| Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops on 16 chains; shift simulation passes on every chain | 7,253 of 7,259 at placement | `make scan-shift` |
+| Unknown control outputs after reset | none | none of 19 (four-state simulation) | not laid out | `make four-state` |
+| Static IR drop | at most 3% per rail | 1.37% (estimate: SRAM power from the specification) | not laid out | sign-off, ir |
+| Power | | 51.4 mW at TT in the workload run (estimate, 40.6 mW of it SRAMs) | not laid out | sign-off, power |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | passes both bars | sign-off, mutants |
+| Coverage | 90% lines and branches | 100%, 100% (one unreachable branch excluded with its reason) | passes | sign-off, coverage |
+| Gate simulation | every run on both netlists | 24 of 24 | not laid out | sign-off, gatesim |
 
 The six flip-flops of the reset synchronizers need an asynchronous clear and
-have no scan twin, so they stay out of the chains. The outline was
-recomputed at RTL freeze by the outline rule of the design specification
-(section 9.4): the frozen netlist has 7,341 um2 of scan-inserted cells, the
-rule asks for 22,019 um2 of core at 1.7:1, and the nearest outline on the
-row and site grid is the one already in use (193.32 x 113.94 um, 22,027
-um2), so the layout was not rebuilt.
+have no scan twin, so they stay out of the chains.
 
 ### RTL freeze
 
-The base RTL is frozen with this pass: the RTL of commit bfec4d1, unchanged
-since and laid out here. Later RTL changes need a reason from a report, a
-review or a failing test.
+The base RTL is frozen: the RTL of commit bfec4d1, unchanged in function
+since. The final revision's logic is added behind `CACIQUE_FINAL`, and the
+base's synthesized netlist is checked unchanged by its hash at every flow
+run.
 
 ### Open
 
-- The four layout misses in the table, in `signoff/pending` with their
-  causes: `scan_mode` fans out unbuffered because the flow holds it by
-  case analysis; the scan ports of chain 15 have no buffer because the
-  chains are stitched after the flow buffers its ports; `scan_in[15]`
-  misses hold because the layout was built while it was still timed
-  against `clk_core`; and nine clock pins behind clock gates are at
-  66 ps. Each needs the flow changed and a new layout.
-- The final revision: the re-arm logic is in the RTL behind
-  `CACIQUE_FINAL`, but the re-reads after a re-arm are not built, so the
-  bench's `rearm` run fails in a final build (review R1, R2, S1).
-- Mutants of the tool's second draw (review V4).
-- The hand-off views (LEF, Liberty) are not written yet.
+- Base: clock slew below the monitor configuration clock gates. The leaf
+  nets reach registers spread over about 30 x 30 um and are routed on M2 to
+  M4, while the tree builder models clock wires on M5; sizing the gates
+  (this pass) cannot reach a wire-bound slew. Next: smaller leaf clusters
+  below those gates, which needs a new tree and route.
+- Base: slew on two high-fanout nets, repaired by the ECO stage, whose
+  incremental routing stops on DRT-1231 (three attempts in
+  `runs/base_closure.rst`).
+- Base: hold at FF has +0.4 ps left.
+- Final revision: 50.2% utilization against 47% in two builds
+  (`runs/final_builds.rst`); not routed, so no sign-off; views not built.
+- Two mutants survive and are proved unobservable at the ports (review V2,
+  V3); with the tool's second draw, a bank read enable held on in
+  `scan_mode` survives, since such reads reach no output (review V4).
+- Hand-off views (`make views`) and the pin-position comparison
+  (`scripts/compare_pins.py`) are written but not yet run on routed
+  databases of both revisions.
 
 ## Build and test
 
@@ -106,14 +119,25 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, every bench run again with its trace replayed by the reference model, and the model's unit tests |
-| `make ci` | `make test`, then the flow through global placement with its checks (`make ci-place`) |
-| `make ci-place` | synthesis, floorplan, scan swap, power grid, global placement and scan stitching, then the placement checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its self-test on broken copies of the database |
-| `make final` | the flow to GDS: clock trees, repair, routing, fill and the final netlist |
-| `make signoff` | `make final`, the scan shift and four-state simulations of the final netlist with their self-tests, and the whole `signoff run` (about 4.5 hours from a clean checkout on 8 threads, 3 of them in detailed routing) |
+| `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` for each revision, every bench run again in both builds with its trace replayed by the reference model, and the model's unit tests |
+| `make ci` | `make test` and the flow through global placement with its checks (`make ci-place`), side by side |
+| `make ci-place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and port buffers, then the placement checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its self-test on broken copies of the database |
+| `make final` | the flow to GDS: clock trees, clock gate sizing, scan chains re-ordered by tree leaf, repair, routing, fill and the final netlist |
+| `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics: repair, incremental routing, reports, netlist and GDS of the ECO variant |
+| `make signoff` | `make eco`, the scan shift and four-state simulations of its netlist with their self-tests, and the whole `signoff run` |
+| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF per corner and the SDC of both modes, from the ECO stage's database |
 | `make clock-report` | clock arrivals after the tree: registers, port registers and SRAM clock pins against the mean |
 | `make picture`, `make picture-final` | the layout pictures, from the placed and the routed database |
 | `make model` | both Murphi models, the planted faults they must catch, and the model's unit tests (outside CI) |
+
+`FLOW_VARIANT=final` selects the final revision (its design description
+`design_final.json` and its sign-off configuration
+`signoff/cacique_sync_final.toml`, whose `[frozen]` table keeps the base's
+pins, pin order and outline); `FLOW_THREADS` sets the thread count (8 by
+default; run `base, closure` used 12). `scripts/compare_pins.py` reads two
+routed databases and tables the die, the core and every pin shape of both,
+ending with the count of differences; with `--self-test` it moves one pin
+and must find it.
 
 Each flow stage is redone only when the content of its inputs changes. The
 scan shift and four-state simulations (`make scan-shift`, `make four-state`)
@@ -121,5 +145,7 @@ take a `NETLIST=` argument and run on any stitched gate netlist.
 
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
-`build/` and runs `make ci`, which took 35 to 36 minutes on 8 threads at commits
-6e3cf2f and dda0e8c.
+`build/` and runs `make -j4 ci`. On a clean clone with an empty HOME it took
+28 minutes at 30aa45b, on a machine that was running a sign-off run and an
+ECO stage beside it; the run before these changes took 35 to 36 minutes.
+
