@@ -69,8 +69,9 @@ the re-arm logic of the 24 monitors (about 180 cells each) and the unit
    ==================================  ============
 
 The placed area fell by 104 um2 only, so the utilization target of 47% is
-still missed by 3.2 points. Its global route was still running when this
-record was written, again with extra iterations to remove overflow.
+still missed by 3.2 points. Its global route needed extra iterations to
+remove overflow, as in the first build, and had reached the 26th of 30 in
+its first pass when this record was written; its outcome is not known.
 
 3. Status
 =========

@@ -28,5 +28,5 @@ the one whose flow inputs built the layout.
    final, ninth lane       eab72f2     global route      --           --           --      6         --     8,584        Final revision builds, sec. 1
                                        (overflow)
    final, unit judge       d93b3ca     global route      --           --           --      see       --     8,480        Final revision builds, sec. 2
-                                       (running)                                            record
+                                       (not finished)                                       record
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

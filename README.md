@@ -146,6 +146,7 @@ take a `NETLIST=` argument and run on any stitched gate netlist.
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
 `build/` and runs `make -j4 ci`. On a clean clone with an empty HOME it took
-28 minutes at 30aa45b, on a machine that was running a sign-off run and an
-ECO stage beside it; the run before these changes took 35 to 36 minutes.
+17.9 minutes at 98f71b0 (28 minutes at 30aa45b on a machine that was running
+a sign-off run and an ECO stage beside it); the runs before the function
+checks and the flow ran side by side took 35 to 36 minutes.
 
