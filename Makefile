@@ -7,7 +7,7 @@ PYTHON   ?= /usr/bin/python3
 VARIANT  ?= base
 CONFIG   := signoff/cacique_sync.toml
 
-.PHONY: all test test-function test-function-final test-trace test-trace-base test-trace-final test-model ci signoff picture picture-final clean
+.PHONY: all test test-function test-function-final test-trace test-trace-base test-trace-final test-model ci signoff signoff-base signoff-final compare-pins picture picture-final clean
 
 all: test
 
@@ -80,11 +80,34 @@ ci: test ci-place
 # Sign-off: the routed block, its gate simulations and every check
 # -----------------------------------------------------------------------------
 
-# The gate simulations and their self-tests run first, since a failing
-# sign-off verdict stops make.
-signoff: eco
+# Both revisions, each from its own ECO database. The gate simulations and
+# their self-tests run first, since a failing sign-off verdict stops make.
+# The final revision's pins and outline are compared with the base's.
+BASE_ECO_ODB  = build/flow/base_eco/results/asap7/cacique_sync/base_eco/6_final.odb
+FINAL_ECO_ODB = build/flow/final_eco/results/asap7/cacique_sync/final_eco/6_final.odb
+FINAL_NETLIST = build/flow/final_eco/results/asap7/cacique_sync/final_eco/6_final.v
+
+signoff: signoff-base signoff-final
+
+signoff-base:
+	$(MAKE) eco FLOW_VARIANT=base
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
-	signoff run $(CONFIG) -j 8 --out build/signoff/full
+	signoff run signoff/cacique_sync.toml -j 8 --out build/signoff/full
+
+signoff-final: signoff-base
+	$(MAKE) eco FLOW_VARIANT=final
+	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest NETLIST=$(FINAL_NETLIST)
+	$(MAKE) compare-pins
+	signoff run signoff/cacique_sync_final.toml -j 8 --out build/signoff/full_final
+
+# pins, die and core of the two routed revisions, and the script's self-test
+compare-pins:
+	@mkdir -p build/pins
+	openroad -python -exit scripts/compare_pins.py $(BASE_ECO_ODB) $(FINAL_ECO_ODB) \
+	  --out build/pins/compare.txt > build/pins/compare.log 2>&1 || { tail -5 build/pins/compare.log; exit 1; }
+	@if openroad -python -exit scripts/compare_pins.py $(BASE_ECO_ODB) $(FINAL_ECO_ODB) --self-test \
+	  > build/pins/selftest.log 2>&1; then echo "compare-pins: self-test found no difference"; exit 1; fi
+	@tail -1 build/pins/compare.log
 
 # layout picture of the placed base for the README
 PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef \

@@ -224,6 +224,14 @@ tree, each behind its own clock gate, and the port registers stay within
 30 ps of the mean arrival. ``clk_ring`` has its own small tree at the west
 edge.
 
+The tree builder puts each leaf buffer on a branch point of its H-tree.
+Below a clock gate whose registers lie far apart, such as a monitor's
+configuration registers, that point stood up to 45 um from the registers it
+drove, and the leaf wire gave 67 ps of clock slew at TT against sign-off's
+60 ps. Once the tree is built, every leaf buffer more than 8 um from the
+centre of its registers is moved to that centre with the tree's dummy loads
+(83 of 628 leaf buffers in the tree of run "base, closure").
+
 The only crossing between the clocks is the ring access: a four-phase
 request/acknowledge handshake through two-flop synchronizers. The request's
 command, address and data are held in registers while the request is high,

@@ -85,6 +85,11 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place/global_place_post.tcl
 export SKIP_REPORT_METRICS    = 1
 
+# Repair keeps slew 20% under the library's 320 ps. Sign-off's extracted
+# wires read a BUFx10 into 100 loads at 393 ps (SS) and 415 ps (FF) where
+# the flow's estimate saw it within the limit (run "base, closure").
+export SLEW_MARGIN            = 20
+
 # Settings from the clock tree on, kept apart so that a change to them
 # reruns only those stages
 include $(FLOW_DIR)/config_late.mk

@@ -30,6 +30,14 @@ FLOW_PLACED    = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_FLOORPLAN_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/sdc/*.sdc) \
   flow/pins/pin_order.csv $(wildcard flow/floorplan/*.tcl) flow/scan/scan_swap.tcl
 FLOW_PLACE_FILES     = $(wildcard flow/place/*.tcl) flow/scan/scan_stitch.tcl
+
+# The final revision's own placement settings, passed on ORFS's command line
+# so that they override the shared configuration
+ifeq ($(FLOW_VARIANT),final)
+include flow/place/final.mk
+FLOW_PLACE_FILES    += flow/place/final.mk
+FLOW_VARIANT_ARGS    = PLACE_DENSITY_LB_ADDON=$(FINAL_PLACE_DENSITY_LB_ADDON)
+endif
 FLOW_CTS_FILES       = flow/config_late.mk $(wildcard flow/cts/*.tcl flow/cts/*.sdc) flow/scan/scan_reorder.tcl
 FLOW_ROUTE_FILES     = flow/config_route.mk $(wildcard flow/route/*.tcl)
 FLOW_FINAL           = $(FLOW_RESULTS)/6_final.odb
@@ -41,7 +49,8 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
-  VERILOG_DEFINES="$(RTL_DEFINES)"
+  VERILOG_DEFINES="$(RTL_DEFINES)" \
+  $(FLOW_VARIANT_ARGS)
 
 .PHONY: synth synth-odb floorplan place cts clock-report grt route final place-checks place-early floorplan-check ci-place
 
@@ -85,8 +94,11 @@ synth:
 	else mv $(FLOW_NETLIST_HASH).new $(FLOW_NETLIST_HASH); fi
 	@echo "synth: netlist $$(cat $(FLOW_NETLIST_HASH))"
 
+# A new synthesis run clears 1_synth.odb even where the netlist came out
+# the same, so the database is written again whenever it is missing.
 synth-odb: synth
 	@cp flow/sdc/cacique_sync_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	@[ -f $(FLOW_RESULTS)/1_synth.odb ] || rm -f $(FLOW_WORK)/synth_odb.hash
 	$(call flow_stage,synth_odb,$(FLOW_SDC_FILES),$(FLOW_NETLIST_HASH),do-1_synth,$(FLOW_DONT_USE))
 
 floorplan: synth-odb

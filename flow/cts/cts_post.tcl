@@ -10,7 +10,9 @@ read_sdc [file join $::env(FLOW_SDC_DIR) cacique_sync_flow.sdc]
 read_sdc [file join $::env(FLOW_CTS_DIR) cacique_sync_tree.sdc]
 estimate_parasitics -placement
 
-# Clock gates, then the chains along the tree's leaves
+# Leaf buffers, clock gates, then the chains along the tree's leaves
+source [file join $::env(FLOW_CTS_DIR) leaf_buffer_placement.tcl]
+estimate_parasitics -placement
 source [file join $::env(FLOW_CTS_DIR) clock_gate_sizing.tcl]
 source [file join $::env(FLOW_SCAN_DIR) scan_reorder.tcl]
 estimate_parasitics -placement

@@ -157,15 +157,36 @@ foreach inst [$block getInsts] {
     lappend moved_cells $inst
   }
 }
+# Pins that an earlier attempt's router found without an access point
+# (DRT-1231): their cells' nets and their neighbours' are routed again too
+set access_cells {}
+if {[file exists $::env(ECO_ACCESS_PINS)]} {
+  set pin_file [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [split [string trim [read $pin_file]] "\n"] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
+    lappend access_cells $inst
+  }
+  close $pin_file
+}
+
 set own_nets [dict size $touched]
-set touched [eco_neighbour_nets $block $moved_cells 2.0 $touched]
+set touched [eco_neighbour_nets $block [concat $moved_cells $access_cells] 2.0 $touched]
+
+# Last attempt: every signal wire goes, and the router starts again from
+# the kept global routes
+if {$::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
 
 set removed 0
 dict for {name cells} $cells_before {
   if {[string match FILLER* [lindex $cells 0]] || [string match DECAP* [lindex $cells 0]]} continue
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-say "[llength $changed_cells] new or resized cells, $removed removed, $own_nets nets changed, [dict size $touched] nets to route again with their neighbours"
+say "[llength $changed_cells] new or resized cells, $removed removed, $own_nets nets changed, [llength $access_cells] cells named by the router, [dict size $touched] nets to route again"
 
 dict for {name net} $touched {
   set wire [$net getWire]
