@@ -30,14 +30,6 @@ FLOW_PLACED    = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_FLOORPLAN_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/sdc/*.sdc) \
   flow/pins/pin_order.csv $(wildcard flow/floorplan/*.tcl) flow/scan/scan_swap.tcl
 FLOW_PLACE_FILES     = $(wildcard flow/place/*.tcl) flow/scan/scan_stitch.tcl
-
-# The final revision's own placement settings, passed on ORFS's command line
-# so that they override the shared configuration
-ifeq ($(FLOW_VARIANT),final)
-include flow/place/final.mk
-FLOW_PLACE_FILES    += flow/place/final.mk
-FLOW_VARIANT_ARGS    = PLACE_DENSITY_LB_ADDON=$(FINAL_PLACE_DENSITY_LB_ADDON)
-endif
 FLOW_CTS_FILES       = flow/config_late.mk $(wildcard flow/cts/*.tcl flow/cts/*.sdc) flow/scan/scan_reorder.tcl
 FLOW_ROUTE_FILES     = flow/config_route.mk $(wildcard flow/route/*.tcl)
 FLOW_FINAL           = $(FLOW_RESULTS)/6_final.odb
@@ -49,8 +41,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
-  VERILOG_DEFINES="$(RTL_DEFINES)" \
-  $(FLOW_VARIANT_ARGS)
+  VERILOG_DEFINES="$(RTL_DEFINES)"
 
 .PHONY: synth synth-odb floorplan place cts clock-report grt route final place-checks place-early floorplan-check ci-place
 

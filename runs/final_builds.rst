@@ -73,11 +73,57 @@ still missed by 3.2 points. Its global route needed extra iterations to
 remove overflow, as in the first build, and had reached the 26th of 30 in
 its first pass when this record was written; its outcome is not known.
 
-3. Status
+3. Lower placement density (run "final, spread", e86c16e)
+==========================================================
+
+The unit-judge build's global route did not converge. When it was stopped,
+its second round of extra iterations reported more congested edges than
+the first (3,077 at iteration 5, 5,192 at iteration 25 of the second
+round), most of them in the south-east, between the link ports and the east
+payload SRAM. Its 20 um bins there held 62 to 70% cells after the tree,
+where the base's held 55 to 60%.
+
+This build, with the flow scripts of e86c16e (leaf clock buffers moved to
+their registers, 20% slew margin in repair), lowered the final revision's
+density addon from 0.20 to 0.05. The placer's target density fell from
+0.66 to 0.59 (0.62 after its timing-driven step):
+
+.. code-block:: text
+
+   Placement density is 0.592..., computed from PLACE_DENSITY_LB_ADDON  0.05
+   [INFO GPL-0110] Timing-driven: new target density: 0.6187247
+
+The densest bins fell only from 280 to 263 um2 of 400, since the north half
+is mostly macros, while the logic spread east and north-east. Global
+routing then reported 20,000 congested edges (the report's limit) with a
+total overflow of 67,574 after five extra iterations, spread over the whole
+east half, against 3,077 edges for the earlier build, and was stopped
+there. The overflowing nets were those of the request and response
+crossbars, from the port heads to the bank request registers and from the
+bank result registers to the ports' response entries and lanes: spreading
+made these long nets longer. The setting was taken out again.
+
+.. table:: Final revision after the tree
+
+   ==================================  ============  ============
+   Figure                              unit judge    spread
+   ==================================  ============  ============
+   target density                      0.66 (0.68)   0.59 (0.62)
+   hold buffers after the tree         1,930         1,421
+   setup after the tree (flow view)    +0.3 ps       +0.1 ps
+   leaf buffers moved                  --            155
+   congested edges, iteration 5        3,077         20,000 or
+                                                     more
+   ==================================  ============  ============
+
+4. Status
 =========
 
 The final revision misses the 47% utilization of its outline in both
-builds, and neither has been routed. This stands open with its figures in
-the README. Two attempts are recorded here; the next is to find further
-savings in the monitors' re-arm logic, whose cost is set by the function
-that the interface specification states.
+logic builds, and none of the three layouts routes globally. The cause is
+the size of the final-only logic: at 50.2% the crossbars behind the south
+pin edge, which the plan names as the block's main routing risk, no longer
+fit, and spreading the cells makes their nets longer. The remedy has to
+come from the logic. The next attempt reduces the final-only area, for
+which the re-arm logic of the 24 monitors and the re-read unit's selects
+are the largest parts.

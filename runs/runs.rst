@@ -29,4 +29,6 @@ the one whose flow inputs built the layout.
                                        (overflow)
    final, unit judge       d93b3ca     global route      --           --           --      see       --     8,480        Final revision builds, sec. 2
                                        (not finished)                                       record
+   final, spread           e86c16e     global route      --           --           --      67,574    --     8,480        Final revision builds, sec. 3
+                                       (stopped)                                            at it. 5
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================
