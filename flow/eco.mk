@@ -14,9 +14,10 @@ ECO_FILES    = flow/eco.mk $(wildcard flow/eco/*.tcl) flow/cts/clock_gate_sizing
 ECO_HOLD_MARGIN = 3
 
 # The incremental route can stop on a pin that lost its access point
-# (DRT-1231) on a cell the repair never touched. Each retry routes that
-# cell's nets and its neighbours' again; the last one routes every signal
-# net again from the kept global routes.
+# (DRT-1231) on a cell the repair never touched. The ECO script itself
+# retries with that cell's nets and its neighbours' routed again. Should the
+# session fail, the next attempt starts with every pin named so far, and the
+# last one routes every signal net again from the kept global routes.
 ECO_ATTEMPTS = 1 2 3
 ECO_LOG      = $(FLOW_WORK)/logs/asap7/cacique_sync/$(FLOW_VARIANT)/7_eco.log
 
@@ -51,10 +52,10 @@ eco: final
 	    ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_ACCESS_PINS=$(ECO_WORK)/access_pins.txt ECO_REROUTE_ALL=$$reroute_all && break; \
 	  cp $(ECO_LOG) $(ECO_WORK)/7_eco_attempt$$attempt.log; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG) | head -1); \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG) | tail -1); \
 	  [ -n "$$pin" ] && [ $$attempt != $(lastword $(ECO_ATTEMPTS)) ] || exit 1; \
 	  echo "eco: attempt $$attempt stopped on $$pin without an access point; routing its nets again"; \
-	  echo "$$pin" >> $(ECO_WORK)/access_pins.txt; \
+	  grep -qxF "$$pin" $(ECO_WORK)/access_pins.txt 2>/dev/null || echo "$$pin" >> $(ECO_WORK)/access_pins.txt; \
 	done; \
 	grep -q "^eco: written" $(ECO_LOG); \
 	[ -f $(ECO_RESULTS)/6_1_fill.odb ]; \

@@ -198,8 +198,32 @@ global_route -end_incremental
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
 
+# A stop on a pin without an access point (DRT-1231) names the pin before
+# any wire is written. That cell's nets and its neighbours' lose their
+# wires too, and the router runs again, three times at most in a session.
+# The pins go to ECO_ACCESS_PINS, so that a later attempt starts with them.
 if {[dict size $touched]} {
-  detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+  set access_stops 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [incr access_stops] > 3} {
+      error $message
+    }
+    set pin_file [open $::env(ECO_ACCESS_PINS) a]
+    puts $pin_file $pin
+    close $pin_file
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
+    set again [eco_neighbour_nets $block [list $inst] 2.0 [dict create]]
+    say "detailed route stopped on $pin without an access point; [dict size $again] nets around it lose their wires"
+    dict for {name net} $again {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
   set violations [detailed_route_num_drvs]
   say "detailed route: $violations violations"
   if {$violations > 0} { error "eco: $violations routing violations left" }
