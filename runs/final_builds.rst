@@ -116,14 +116,66 @@ made these long nets longer. The setting was taken out again.
                                                      more
    ==================================  ============  ============
 
-4. Status
+4. Area study of the final-only logic (9c8310b)
+===============================================
+
+The third attempt at the 47% looked for restructurings of the final-only
+logic that keep every behaviour the interface specification states. Both
+revisions were synthesized with the flow's mapping, once with hierarchy
+kept to attribute the area and once flat as the flow runs it, and four
+restructurings were prototyped in copies of the RTL. The figures are
+synthesized standard-cell areas; none of the prototypes was placed.
+
+The flat synthesis matched the flow's reports within 1% (6,797 and
+7,885 um2 against 6,850 and 7,909 um2, flops exactly). With hierarchy kept,
+the final-only area lies in the following parts.
+
+.. table:: Final-only area by part (hierarchy kept)
+
+   ========================================  ===========  ===========
+   Part                                      Area (um2)   Flops
+   ========================================  ===========  ===========
+   monitors, 24 (stride, re-arm bit,         +574         +408
+   target advance, signed compare, re-read
+   hit)
+   re-read unit                              +229         +85
+   banks, re-read flags                      +42          +32
+   bank arbiters, ninth slot                 +33          +16
+   request crossbar select                   +17          0
+   ========================================  ===========  ===========
+
+A single flat run moves by up to 75 um2 when a generate loop is merely
+reversed, so the prototypes were judged by the mean of four such runs.
+
+.. table:: Restructurings, flat synthesis, mean of four runs
+
+   ==============================================  ============  ==========
+   Restructuring                                   Saved (um2)   Projected
+                                                                 placed
+   ==============================================  ============  ==========
+   judge table per monitor for the lane compare    98            49.7%
+   (formally equivalent for the monitor)
+   and the run's monitor fields read through the   177           49.2%
+   register read select
+   and the re-arm rule kept as a flag              no gain       --
+   ==============================================  ============  ==========
+
+Every prototype left the base netlist unchanged and passed the 12 bench
+runs of the final revision with every trace accepted by the reference
+model. Mutants and coverage were not run on them. The remaining 370 um2
+can only come from changes of function (re-arm on some monitors only, or
+the unsigned compare for re-arming monitors) or of the flow (an
+area-oriented mapping estimated its own delay at 3.6 ns against 1.25 ns).
+
+5. Status
 =========
 
 The final revision misses the 47% utilization of its outline in both
-logic builds, and none of the three layouts routes globally. The cause is
-the size of the final-only logic: at 50.2% the crossbars behind the south
-pin edge, which the plan names as the block's main routing risk, no longer
-fit, and spreading the cells makes their nets longer. The remedy has to
-come from the logic. The next attempt reduces the final-only area, for
-which the re-arm logic of the 24 monitors and the re-read unit's selects
-are the largest parts.
+logic builds (best 50.2% placed), and the area study projects 49.2% at
+best for a restructuring that keeps the specified function. None of the
+three layouts routes globally: at 50.2% the crossbars behind the south pin
+edge, which the plan names as the block's main routing risk, no longer
+fit, and spreading the cells makes their nets longer. The target stands in
+``signoff/pending`` with these figures. The two measured restructurings
+and a 16-bit bank value bus formed at the banks are the next changes to
+build, so that the final revision can be routed at about 49%.
