@@ -426,10 +426,10 @@ first synthesis gave 59,747 cells at 32 monitors, and each monitor costs
 about 950 cells, so the block is built with 24 monitors (51,416 cells
 placed, 7,332 um2). That is the lowest value allowed.
 
-The repairs after placement add to the area. In run "base, closure" the tree
-stage added 1,889 hold buffers and global routing 376 more, and the routed
-base holds 7,740 um2 of standard cells, 45.9% of the core outside the
-macros. Most hold buffers are on SRAM inputs and on shift paths that cross
+The repairs after placement add to the area. In run "base, sign-off" the
+tree stage added 1,834 hold buffers and global routing 217 more, and the
+routed base holds 7,735 um2 of standard cells, 45.8% of the core outside
+the macros. Most hold buffers are on SRAM inputs and on shift paths that cross
 from one leaf of the clock tree to another. The flow repairs hold to a 10 ps
 margin, the difference sign-off showed to the flow on the first routed
 base.
@@ -437,8 +437,10 @@ base.
 The final revision measured 15.5% more placed cell area than the base (run
 "final, unit judge": 8,480 um2, 50.2% of the frozen core), against the 8%
 this section planned. The re-arm fields, adders and compare of the 24
-monitors and the re-read unit make up the difference, so the final revision
-misses its planned 47%.
+monitors (about 574 um2 with hierarchy kept) and the re-read unit (about
+229 um2) make up most of the difference, so the final revision misses its
+planned 47%. Restructurings that keep the specified function were
+estimated from synthesis to reach 49.2% at best.
 
 9.4 Outline
 -----------

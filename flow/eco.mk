@@ -42,7 +42,8 @@ eco: final
 	  echo "eco: inputs unchanged ($$hash), kept"; exit 0; \
 	fi; \
 	set -e; rm -f $(ECO_WORK)/eco.hash $(ECO_RESULTS)/6_1_fill.odb; mkdir -p $(ECO_RESULTS); \
-	signoff run $(ECO_CONFIG) -D layout=$(FLOW_VARIANT) --only parasitics -j 8 --out $(ECO_EXTRACT); \
+	signoff run $(ECO_CONFIG) -D layout=$(FLOW_VARIANT) --only parasitics,slack -j 8 --out $(ECO_EXTRACT); \
+	slack_met=$$($(PYTHON) -c 'import json, sys; sys.stdout.write(str(int(json.load(open("$(ECO_EXTRACT)/report.json"))["checks"]["slack"]["status"] == "pass")))'); \
 	rm -f $(ECO_WORK)/access_pins.txt; \
 	for attempt in $(ECO_ATTEMPTS); do \
 	  reroute_all=$$([ $$attempt = $(lastword $(ECO_ATTEMPTS)) ] && echo 1 || echo 0); \
@@ -50,7 +51,7 @@ eco: final
 	    ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_RESULTS=$(ECO_RESULTS) \
 	    ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_ACCESS_PINS=$(ECO_WORK)/access_pins.txt ECO_REROUTE_ALL=$$reroute_all && break; \
+	    ECO_ACCESS_PINS=$(ECO_WORK)/access_pins.txt ECO_REROUTE_ALL=$$reroute_all ECO_SLACK_MET=$$slack_met && break; \
 	  cp $(ECO_LOG) $(ECO_WORK)/7_eco_attempt$$attempt.log; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG) | tail -1); \
 	  [ -n "$$pin" ] && [ $$attempt != $(lastword $(ECO_ATTEMPTS)) ] || exit 1; \

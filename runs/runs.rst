@@ -31,4 +31,7 @@ the one whose flow inputs built the layout.
                                        (not finished)                                       record
    final, spread           e86c16e     global route      --           --           --      67,574    --     8,480        Final revision builds, sec. 3
                                        (stopped)                                            at it. 5
+   base, sign-off          e86c16e     GDS, sign-off     +21.1        0            +2.2    0         0      7,735        Sign-off of the base revision
+                                       (flow database;
+                                       ECO routing)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

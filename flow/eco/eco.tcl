@@ -63,6 +63,79 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# A driver whose net misses the slew limit is first given the SLVT twin of
+# its cell. The twin has the same footprint and pins, so the wires stay.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)" [string trim $line]]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_swap_to_slvt {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF|ICG)} $master] || ![string match *_ASAP7_75t_L $master]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $twin
+  return 1
+}
+
+# Where the driver is already SLVT, the cell driving its input is swapped
+# next, since the driver's input slew adds to its output slew.
+set swapped 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach pin [eco_slew_pins] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[eco_swap_to_slvt $cell]} {
+        incr changed
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        foreach upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          incr changed [eco_swap_to_slvt [get_cells -of_objects $upstream]]
+        }
+      }
+    }
+  }
+  if {$changed == 0} break
+  incr swapped $changed
+}
+say "$swapped cells on nets with slew misses swapped to SLVT"
+eco_figures swapped
+
+# Sign-off's own slack check (ECO_SLACK_MET) judges setup and hold. Where it
+# passes and the swaps left no slew or capacitance miss, nothing needs new
+# wires, and the database is written as it is. The flow's own hold view is
+# not used for that choice: its port budgets count from another reference
+# than sign-off's mean arrival, and it read -2.5 ps at FF on an input where
+# sign-off read a pass.
+if {$::env(ECO_SLACK_MET) && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  say "no wires changed"
+  say "written $::env(ECO_RESULTS)/6_1_fill.odb"
+  close $eco_report
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -75,9 +148,12 @@ global_route -start_incremental
 source [file join $::env(FLOW_CTS_DIR) clock_gate_sizing.tcl]
 eco_read_parasitics
 
+# Timing is repaired only where sign-off's slack check failed
 repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+if {!$::env(ECO_SLACK_MET)} {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+}
 
 # Only new and resized cells move in legalisation
 set changed_cells {}
@@ -121,10 +197,8 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# Nets of the cells around each new or moved cell go too. Kept, their
-# wires block the pin access of the new cells' neighbours, and the router
-# then stops on a pin without an access point (DRT-1231) on a net that the
-# repair never touched.
+# Nets of the cells around a cell whose pin the router found without an
+# access point (DRT-1231) go too.
 proc eco_neighbour_nets {block cells margin touched} {
   set units [$block getDbUnitsPerMicron]
   set reach [expr {int($margin * $units)}]
@@ -149,14 +223,6 @@ proc eco_neighbour_nets {block cells margin touched} {
   return $touched
 }
 
-set moved_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-    lappend moved_cells $inst
-  }
-}
 # Pins that an earlier attempt's router found without an access point
 # (DRT-1231): their cells' nets and their neighbours' are routed again too
 set access_cells {}
@@ -171,7 +237,7 @@ if {[file exists $::env(ECO_ACCESS_PINS)]} {
 }
 
 set own_nets [dict size $touched]
-set touched [eco_neighbour_nets $block [concat $moved_cells $access_cells] 2.0 $touched]
+set touched [eco_neighbour_nets $block $access_cells 2.0 $touched]
 
 # Last attempt: every signal wire goes, and the router starts again from
 # the kept global routes

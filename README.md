@@ -11,7 +11,7 @@ with 18 SRAM macros. Its timing is flat: there is no hardened partition.
 
 ![Routed base revision](runs/base_final.png)
 
-The picture shows the routed base revision of run `base, closure`
+The picture shows the routed base revision of run `base, sign-off`
 (standard-cell density without fill and taps in blue, SRAM macros in grey,
 south edge at the bottom), drawn by `make picture-final`.
 
@@ -22,26 +22,27 @@ and a record of each run that decided something are in `runs/`.
 
 ## Status
 
-The base revision was rebuilt from synthesis with the causes of the first
-pass's misses fixed in the flow (run `base, closure`, flow inputs of
-eab72f2, record in `runs/base_closure.rst`). The whole `signoff run` on its
-routed database gives **SIGNOFF OPEN**: 26 checks pass, and two items stand
-in `signoff/pending`, clock slew at 40 pins below the monitor configuration
-clock gates (66.8 ps at TT against 60 ps) and slew on two high-fanout nets.
-The block is therefore **not signed off**. The ECO stage (`make eco`)
-repairs the second item but its incremental routing stops on a pin without
-an access point (DRT-1231), so it has not yet written a database and
-`make signoff` stops at it. The sign-off figures below come from the flow's
-routed database (`-D layout=base`).
+The base revision was rebuilt from its placement with the clock-slew and
+slew causes of run `base, closure` fixed in the flow (run `base, sign-off`,
+flow inputs of e86c16e, record in `runs/base_signoff.rst`). On the flow's
+routed database the whole `signoff run` passes 27 checks: clock slew is
+48.1 ps at TT (was 66.8 ps at 40 pins), setup +21.1 ps at SS and hold
++2.2 ps at FF. One item is left, slew at 4 pins of one net at FF (0.3228 ns
+against 0.32 ns), which stands in `signoff/pending`. The ECO stage on that database swaps the
+net's driver and the cell before it to SLVT and splits the net with three
+buffers; it was routing at this landing, so its database has not been
+judged by sign-off, and the block is **not signed off**.
 
 The final revision (monitor re-arm with re-reads after each re-arm) passes
 every bench run, coverage and mutants, but it is not laid out: its placed
-cells fill 50.2% of the frozen core against the planned 47%, and its global
-route had overflow in the first build (`runs/final_builds.rst`). The
-base's synthesized netlist is unchanged by the final revision's RTL: the
-flow hashes the synthesized netlist without Yosys's source attributes, and
-the base synthesis after each final-revision change gave the hash of the
-frozen base (952b04250b7f7e00), so its layout was kept.
+cells fill 50.2% of the frozen core against the planned 47%, three
+attempts at that target have missed it, and at 50.2% the request and
+response crossbars behind the south pin edge overflow global routing
+(`runs/final_builds.rst`). It has no routed database, sign-off run, pin
+comparison or views, so it is **not signed off**. The base's synthesized
+netlist is unchanged by the final revision's RTL: the flow hashes the
+synthesized netlist without Yosys's source attributes, and every base
+synthesis gave the hash of the frozen base (952b04250b7f7e00).
 
 The block is flat, so its timing is flat: every figure below is for the
 whole block in one session, and there is no partition whose views need
@@ -49,8 +50,9 @@ joining.
 
 The targets of the specification are listed below with the figures
 measured so far. Sign-off figures of the base come from the `signoff run`
-of run `base, closure`; bench, coverage and mutant figures of the final
-revision from `make test`.
+of run `base, sign-off` on the flow's routed database
+(`build/signoff/base_flowdb`); bench, coverage and mutant figures of the
+final revision from `make test`.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -58,23 +60,23 @@ revision from `make test`.
 | Payload writes per cycle | 2 (one per emitter) | 2.0 | 2.0 | bench `workload` |
 | Response latency | at most 7 cycles | 5 | 5 | bench `latency` |
 | Request to first payload write | at most 10 cycles | 8 | 8 (a fire that needs a re-read comes later, design review S1a) | bench `latency` |
-| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +16.4 ps (estimate: SRAM paths) | not laid out | sign-off, `func` |
-| Hold at FF, TT and SS | >= 0 | +0.4 ps at FF, +14.1 ps at TT, +20.5 ps at SS | not laid out | sign-off |
-| Shift at 100 MHz | setup and hold >= 0 | +1,155 ps setup at SS; hold as above | not laid out | sign-off, `shift` |
-| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 17.5 ps at SS | not laid out | sign-off, clocks |
-| Clock slew at TT | at most 60 ps | **66.8 ps at 40 of 6,718 pins (miss, pending)** | not laid out | sign-off, clocks |
-| Slew, capacitance | Liberty's limits | **56 to 60 pins over 0.32 ns on two nets (miss, pending)**; capacitance met | not laid out | sign-off, electrical |
+| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +21.1 ps (estimate: SRAM paths) | not laid out | sign-off, `func` |
+| Hold at FF, TT and SS | >= 0 | +2.2 ps at FF, +10.4 ps at TT, +13.2 ps at SS | not laid out | sign-off |
+| Shift at 100 MHz | setup and hold >= 0 | +1,153 ps setup at SS; hold +2.4 ps at FF | not laid out | sign-off, `shift` |
+| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 22.4 ps at SS | not laid out | sign-off, clocks |
+| Clock slew at TT | at most 60 ps | 48.1 ps | not laid out | sign-off, clocks |
+| Slew, capacitance | Liberty's limits | **4 pins at FF up to 0.3228 ns against 0.32 ns on one net (miss, pending)**; met at SS and TT; capacitance met | not laid out | sign-off, electrical |
 | Port buffers | a buffer at each switching port | every port | not laid out | sign-off, electrical |
-| Size | about 50,000 cells as placed | 52,360 synthesized; 55,052 placed | 61,346 synthesized | sign-off, size; flow report |
-| Utilization | base about 44%, final 47% | 43.5% at placement, 45.9% routed | **50.2% at placement (miss)** | floorplan check |
+| Size | about 50,000 cells as placed | 52,360 synthesized; 54,886 placed | 61,346 synthesized | sign-off, size; flow report |
+| Utilization | base about 44%, final 47% | 43.5% at placement, 45.8% routed | **50.2% at placement (miss after three attempts, pending)** | floorplan check |
 | Outline | about 1.7:1, die at most 23,373 um2 | 193.32 x 113.94 um core, 197.64 x 118.26 um die (23,373 um2) | the same outline | sign-off, goals |
 | Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6 | the same table | floorplan check |
 | Layers | M1 to M7 signals, M8/M9 power | M2 to M7 routed, supply pins on M9 | not laid out | sign-off, routing |
 | DRC, LVS | clean | 0 violations; LVS pass | not laid out | sign-off |
-| SLVT share | at most 32% of cells | 276 of 55,052 cells (0.5%) | not laid out | final netlist |
+| SLVT share | at most 32% of cells | 287 of 54,886 cells (0.5%) | not laid out | final netlist |
 | Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops on 16 chains; shift simulation passes on every chain | 7,253 of 7,259 at placement | `make scan-shift` |
 | Unknown control outputs after reset | none | none of 19 (four-state simulation) | not laid out | `make four-state` |
-| Static IR drop | at most 3% per rail | 1.37% (estimate: SRAM power from the specification) | not laid out | sign-off, ir |
+| Static IR drop | at most 3% per rail | 1.40% (estimate: SRAM power from the specification) | not laid out | sign-off, ir |
 | Power | | 51.4 mW at TT in the workload run (estimate, 40.6 mW of it SRAMs) | not laid out | sign-off, power |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | passes both bars | sign-off, mutants |
 | Coverage | 90% lines and branches | 100%, 100% (one unreachable branch excluded with its reason) | passes | sign-off, coverage |
@@ -92,23 +94,27 @@ run.
 
 ### Open
 
-- Base: clock slew below the monitor configuration clock gates. The leaf
-  nets reach registers spread over about 30 x 30 um and are routed on M2 to
-  M4, while the tree builder models clock wires on M5; sizing the gates
-  (this pass) cannot reach a wire-bound slew. Next: smaller leaf clusters
-  below those gates, which needs a new tree and route.
-- Base: slew on two high-fanout nets, repaired by the ECO stage, whose
-  incremental routing stops on DRT-1231 (three attempts in
-  `runs/base_closure.rst`).
-- Base: hold at FF has +0.4 ps left.
-- Final revision: 50.2% utilization against 47% in two builds
-  (`runs/final_builds.rst`); not routed, so no sign-off; views not built.
+- Base: slew at 4 pins of one net at FF (a BUFx10 into 64 loads, 0.3228 ns
+  against 0.32 ns). The ECO stage repairs it, and its incremental route of
+  8 nets was running at this landing. Earlier forms of the ECO, which routed
+  1,296 nets again, stopped on pins without an access point (DRT-1231)
+  after whole-die router iterations (`runs/base_signoff.rst`).
+- Base: detailed routing took 118 minutes on 8 threads, above the 90
+  minutes aimed at; its first iteration still ends with about 34,000
+  violations in the dense band between the bank rows and the south pin
+  field, which was not changed.
+- Final revision: 50.2% utilization against 47%, missed by three attempts
+  (two builds and an area study, `runs/final_builds.rst`); not routed, so
+  no ECO, sign-off, pin comparison or views. The study's two measured
+  restructurings (about 49.2%) and a 16-bit bank value bus are the next
+  changes.
 - Two mutants survive and are proved unobservable at the ports (review V2,
   V3); with the tool's second draw, a bank read enable held on in
   `scan_mode` survives, since such reads reach no output (review V4).
-- Hand-off views (`make views`) and the pin-position comparison
-  (`scripts/compare_pins.py`) are written but not yet run on routed
-  databases of both revisions.
+- Hand-off views (`make views`): only the Liberty and abstract LEF step
+  was tried, once, on the routed base of run `base, closure`; the views of
+  this run's database were not written. The pin comparison
+  (`make compare-pins`) needs the final revision's routed database.
 
 ## Build and test
 
@@ -122,9 +128,10 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 | `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` for each revision, every bench run again in both builds with its trace replayed by the reference model, and the model's unit tests |
 | `make ci` | `make test` and the flow through global placement with its checks (`make ci-place`), side by side |
 | `make ci-place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and port buffers, then the placement checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its self-test on broken copies of the database |
-| `make final` | the flow to GDS: clock trees, clock gate sizing, scan chains re-ordered by tree leaf, repair, routing, fill and the final netlist |
-| `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics: repair, incremental routing, reports, netlist and GDS of the ECO variant |
-| `make signoff` | `make eco`, the scan shift and four-state simulations of its netlist with their self-tests, and the whole `signoff run` |
+| `make final` | the flow to GDS: clock trees, leaf clock buffers moved to their registers, clock gate sizing, scan chains re-ordered by tree leaf, repair, routing, fill and the final netlist |
+| `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics: repair, incremental routing (a stop on a pin without an access point is routed again with the nets around that pin), reports, netlist and GDS of the ECO variant |
+| `make signoff` | both revisions: for each, `make eco`, the scan shift and four-state simulations of its netlist with their self-tests, and the whole `signoff run`; for the final revision also the pin comparison with the base (`make compare-pins`) |
+| `make signoff-base`, `make signoff-final` | one revision each; the final's needs the base's ECO database for its frozen pins and outline |
 | `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF per corner and the SDC of both modes, from the ECO stage's database |
 | `make clock-report` | clock arrivals after the tree: registers, port registers and SRAM clock pins against the mean |
 | `make picture`, `make picture-final` | the layout pictures, from the placed and the routed database |
@@ -134,7 +141,7 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 `design_final.json` and its sign-off configuration
 `signoff/cacique_sync_final.toml`, whose `[frozen]` table keeps the base's
 pins, pin order and outline); `FLOW_THREADS` sets the thread count (8 by
-default; run `base, closure` used 12). `scripts/compare_pins.py` reads two
+default; run `base, closure` used 12 and run `base, sign-off` 8). `scripts/compare_pins.py` reads two
 routed databases and tables the die, the core and every pin shape of both,
 ending with the count of differences; with `--self-test` it moves one pin
 and must find it.
@@ -146,7 +153,7 @@ take a `NETLIST=` argument and run on any stitched gate netlist.
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
 `build/` and runs `make -j4 ci`. On a clean clone with an empty HOME it took
-17.9 minutes at 98f71b0 (28 minutes at 30aa45b on a machine that was running
+17.1 minutes at a1ef07f and 17.9 minutes at 98f71b0 (28 minutes at 30aa45b on a machine that was running
 a sign-off run and an ECO stage beside it); the runs before the function
 checks and the flow ran side by side took 35 to 36 minutes.
 
