@@ -103,13 +103,16 @@ Three forms of the stage were run.
    as above, threshold-voltage swaps first         1 driver swapped, 2 pins still over; stopped
                                                    before routing
    swaps of the driver and the cell before it,     2 cells swapped, 3 buffers in 2 nets, 8 nets
-   then slew repair alone, since sign-off's slack  routed again; routing when this record was
-                                                   written
-   check passed, and only the changed nets
-   routed again
+   then slew repair alone, since sign-off's slack  routed again; DRT-1231 again on
+   check passed, and only the changed nets         ``g_monitor[5].u_monitor.target[15]/SE`` in
+   routed again                                    the first iteration, 18 minutes in; the
+                                                   in-session retry (262 more nets) was routing
+                                                   when this record was written
    ==============================================  ==============================================
 
-The in-session retry itself worked as written: the router's message names
+The same pin lost its access point in both forms, although neither touched
+its cell or its neighbours, so the stop does not follow from the nets the
+ECO changes. The in-session retry itself worked as written: the router's message names
 the pin, and the second call of the router ran from its first iteration.
 Each DRT-1231 stop, however, came after one or more iterations of the
 whole die and lost them. On the layout of run "base, closure" the retry

@@ -30,8 +30,10 @@ routed database the whole `signoff run` passes 27 checks: clock slew is
 +2.2 ps at FF. One item is left, slew at 4 pins of one net at FF (0.3228 ns
 against 0.32 ns), which stands in `signoff/pending`. The ECO stage on that database swaps the
 net's driver and the cell before it to SLVT and splits the net with three
-buffers; it was routing at this landing, so its database has not been
-judged by sign-off, and the block is **not signed off**.
+buffers, but its incremental route stops on a pin without an access point
+(DRT-1231) on a cell it never touched, and its retry was routing at this
+landing. Its database has not been judged by sign-off, and the block is
+**not signed off**.
 
 The final revision (monitor re-arm with re-reads after each re-arm) passes
 every bench run, coverage and mutants, but it is not laid out: its placed
@@ -95,10 +97,12 @@ run.
 ### Open
 
 - Base: slew at 4 pins of one net at FF (a BUFx10 into 64 loads, 0.3228 ns
-  against 0.32 ns). The ECO stage repairs it, and its incremental route of
-  8 nets was running at this landing. Earlier forms of the ECO, which routed
-  1,296 nets again, stopped on pins without an access point (DRT-1231)
-  after whole-die router iterations (`runs/base_signoff.rst`).
+  against 0.32 ns). The ECO stage repairs it with two SLVT swaps and three
+  buffers, but its incremental route of the 8 changed nets stopped on a
+  pin without an access point (DRT-1231) on a monitor flip-flop that it
+  never touched, the same pin as in an earlier form of the ECO that routed
+  1,296 nets again; its retry with the nets around that pin was running at
+  this landing (`runs/base_signoff.rst`).
 - Base: detailed routing took 118 minutes on 8 threads, above the 90
   minutes aimed at; its first iteration still ends with about 34,000
   violations in the dense band between the bank rows and the south pin
@@ -153,7 +157,7 @@ take a `NETLIST=` argument and run on any stitched gate netlist.
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
 `build/` and runs `make -j4 ci`. On a clean clone with an empty HOME it took
-17.1 minutes at a1ef07f and 17.9 minutes at 98f71b0 (28 minutes at 30aa45b on a machine that was running
+17.8 minutes at 82ec7e6, 17.1 minutes at a1ef07f and 17.9 minutes at 98f71b0 (28 minutes at 30aa45b on a machine that was running
 a sign-off run and an ECO stage beside it); the runs before the function
 checks and the flow ran side by side took 35 to 36 minutes.
 
