@@ -106,13 +106,23 @@ Three forms of the stage were run.
    then slew repair alone, since sign-off's slack  routed again; DRT-1231 again on
    check passed, and only the changed nets         ``g_monitor[5].u_monitor.target[15]/SE`` in
    routed again                                    the first iteration, 18 minutes in; the
-                                                   in-session retry (262 more nets) was routing
-                                                   when this record was written
+                                                   in-session retry (262 more nets) went 2,526
+                                                   and 1,039 violations and stopped on DRT-1231
+                                                   in its third iteration on
+                                                   ``g_port[1].u_port.g_slot[0].entry[4]/D``,
+                                                   again as in the first form; a second retry
+                                                   (157 more nets) was routing at the session's
+                                                   end
    ==============================================  ==============================================
 
-The same pin lost its access point in both forms, although neither touched
-its cell or its neighbours, so the stop does not follow from the nets the
-ECO changes. The in-session retry itself worked as written: the router's message names
+The same two pins lost their access points, in the same order, in both
+forms, although neither form touched their cells or their neighbours, so
+the stops do not follow from the nets the ECO changes. Both cells are
+registers behind clock gates (a monitor's target register and a response
+FIFO entry). Why their pins lose their access points in an incremental
+route was not examined. Since the pins repeat, the next form of the stage should find every pin
+without an access point before routing, and free them all at once, rather
+than lose whole-die iterations to one stop after another. The in-session retry itself worked as written: the router's message names
 the pin, and the second call of the router ran from its first iteration.
 Each DRT-1231 stop, however, came after one or more iterations of the
 whole die and lost them. On the layout of run "base, closure" the retry

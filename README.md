@@ -30,10 +30,10 @@ routed database the whole `signoff run` passes 27 checks: clock slew is
 +2.2 ps at FF. One item is left, slew at 4 pins of one net at FF (0.3228 ns
 against 0.32 ns), which stands in `signoff/pending`. The ECO stage on that database swaps the
 net's driver and the cell before it to SLVT and splits the net with three
-buffers, but its incremental route stops on a pin without an access point
-(DRT-1231) on a cell it never touched, and its retry was routing at this
-landing. Its database has not been judged by sign-off, and the block is
-**not signed off**.
+buffers, but its incremental route stops on pins without an access point
+(DRT-1231) on cells it never touched, one after another, and each stop
+loses whole-die router iterations. It wrote no database this session, so
+the block is **not signed off**.
 
 The final revision (monitor re-arm with re-reads after each re-arm) passes
 every bench run, coverage and mutants, but it is not laid out: its placed
@@ -100,9 +100,10 @@ run.
   against 0.32 ns). The ECO stage repairs it with two SLVT swaps and three
   buffers, but its incremental route of the 8 changed nets stopped on a
   pin without an access point (DRT-1231) on a monitor flip-flop that it
-  never touched, the same pin as in an earlier form of the ECO that routed
-  1,296 nets again; its retry with the nets around that pin was running at
-  this landing (`runs/base_signoff.rst`).
+  never touched, and its retry on a second such pin, the same two pins and
+  in the same order as an earlier form of the ECO that routed 1,296 nets
+  again (`runs/base_signoff.rst`). Next: find every such pin before
+  routing and free them at once.
 - Base: detailed routing took 118 minutes on 8 threads, above the 90
   minutes aimed at; its first iteration still ends with about 34,000
   violations in the dense band between the bank rows and the south pin
