@@ -5,7 +5,7 @@ Sign-off of the base revision
 Run "base, closure" left two classes open in sign-off: clock slew at 40
 register clock pins below the monitor configuration clock gates, and slew on
 two high-fanout nets, which the ECO stage repaired but could not route. This
-run (run "base, sign-off") rebuilt the base from its placement with the
+run (run "base, sign-off") rebuilt the base from its floorplan with the
 flow inputs of e86c16e, finished it with the ECO stage of 1b41880, and
 judged it with the whole ``signoff run``. Every flow stage ran on 8 threads.
 

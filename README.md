@@ -22,7 +22,7 @@ and a record of each run that decided something are in `runs/`.
 
 ## Status
 
-The base revision was rebuilt from its placement with the clock-slew and
+The base revision was rebuilt from its floorplan with the clock-slew and
 slew causes of run `base, closure` fixed in the flow (run `base, sign-off`,
 flow inputs of e86c16e, record in `runs/base_signoff.rst`). On the flow's
 routed database the whole `signoff run` passes 27 checks: clock slew is
