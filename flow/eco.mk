@@ -13,12 +13,9 @@ ECO_FILES    = flow/eco.mk $(wildcard flow/eco/*.tcl) flow/cts/clock_gate_sizing
 # Hold is repaired to this margin over sign-off's own parasitics
 ECO_HOLD_MARGIN = 3
 
-# The incremental route can stop on a pin that lost its access point
-# (DRT-1231) on a cell the repair never touched. The ECO script itself
-# retries with that cell's nets and its neighbours' routed again. Should the
-# session fail, the next attempt starts with every pin named so far, and the
-# last one routes every signal net again from the kept global routes.
-ECO_ATTEMPTS = 1 2 3
+# The ECO routes every signal net again, so it gets the threads of a
+# detailed route
+ECO_THREADS  = 12
 ECO_LOG      = $(FLOW_WORK)/logs/asap7/cacique_sync/$(FLOW_VARIANT)/7_eco.log
 
 ORFS_ECO = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
@@ -44,20 +41,10 @@ eco: final
 	set -e; rm -f $(ECO_WORK)/eco.hash $(ECO_RESULTS)/6_1_fill.odb; mkdir -p $(ECO_RESULTS); \
 	signoff run $(ECO_CONFIG) -D layout=$(FLOW_VARIANT) --only parasitics,slack -j 8 --out $(ECO_EXTRACT); \
 	slack_met=$$($(PYTHON) -c 'import json, sys; sys.stdout.write(str(int(json.load(open("$(ECO_EXTRACT)/report.json"))["checks"]["slack"]["status"] == "pass")))'); \
-	rm -f $(ECO_WORK)/access_pins.txt; \
-	for attempt in $(ECO_ATTEMPTS); do \
-	  reroute_all=$$([ $$attempt = $(lastword $(ECO_ATTEMPTS)) ] && echo 1 || echo 0); \
-	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	    ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
-	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_RESULTS=$(ECO_RESULTS) \
-	    ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_ACCESS_PINS=$(ECO_WORK)/access_pins.txt ECO_REROUTE_ALL=$$reroute_all ECO_SLACK_MET=$$slack_met && break; \
-	  cp $(ECO_LOG) $(ECO_WORK)/7_eco_attempt$$attempt.log; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG) | tail -1); \
-	  [ -n "$$pin" ] && [ $$attempt != $(lastword $(ECO_ATTEMPTS)) ] || exit 1; \
-	  echo "eco: attempt $$attempt stopped on $$pin without an access point; routing its nets again"; \
-	  grep -qxF "$$pin" $(ECO_WORK)/access_pins.txt 2>/dev/null || echo "$$pin" >> $(ECO_WORK)/access_pins.txt; \
-	done; \
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met; \
 	grep -q "^eco: written" $(ECO_LOG); \
 	[ -f $(ECO_RESULTS)/6_1_fill.odb ]; \
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/; \

@@ -179,7 +179,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets whose pins changed, or whose cells moved, lose their wires
+# Nets whose pins changed, or whose cells moved
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -197,103 +197,36 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# Nets of the cells around a cell whose pin the router found without an
-# access point (DRT-1231) go too.
-proc eco_neighbour_nets {block cells margin touched} {
-  set units [$block getDbUnitsPerMicron]
-  set reach [expr {int($margin * $units)}]
-  set boxes {}
-  foreach inst $cells {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-      }
-      break
-    }
-  }
-  return $touched
-}
-
-# Pins that an earlier attempt's router found without an access point
-# (DRT-1231): their cells' nets and their neighbours' are routed again too
-set access_cells {}
-if {[file exists $::env(ECO_ACCESS_PINS)]} {
-  set pin_file [open $::env(ECO_ACCESS_PINS)]
-  foreach pin [split [string trim [read $pin_file]] "\n"] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
-    lappend access_cells $inst
-  }
-  close $pin_file
-}
-
 set own_nets [dict size $touched]
-set touched [eco_neighbour_nets $block $access_cells 2.0 $touched]
-
-# Last attempt: every signal wire goes, and the router starts again from
-# the kept global routes
-if {$::env(ECO_REROUTE_ALL)} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-
 set removed 0
 dict for {name cells} $cells_before {
   if {[string match FILLER* [lindex $cells 0]] || [string match DECAP* [lindex $cells 0]]} continue
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-say "[llength $changed_cells] new or resized cells, $removed removed, $own_nets nets changed, [llength $access_cells] cells named by the router, [dict size $touched] nets to route again"
 
-dict for {name net} $touched {
+# Every signal net is routed again from the kept global routes. A route of
+# the changed nets alone, over the wires read back from the database, stopped
+# on pins without an access point (DRT-1231) on flip-flops 65 to 90 um from
+# any changed cell, so the router starts from the same state as the flow's
+# own detailed route.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr signal_nets
 }
+say "[llength $changed_cells] new or resized cells, $removed removed, $own_nets nets changed, $signal_nets signal nets to route again"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
 
-# A stop on a pin without an access point (DRT-1231) names the pin before
-# any wire is written. That cell's nets and its neighbours' lose their
-# wires too, and the router runs again, three times at most in a session.
-# The pins go to ECO_ACCESS_PINS, so that a later attempt starts with them.
-if {[dict size $touched]} {
-  set access_stops 0
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [incr access_stops] > 3} {
-      error $message
-    }
-    set pin_file [open $::env(ECO_ACCESS_PINS) a]
-    puts $pin_file $pin
-    close $pin_file
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
-    set again [eco_neighbour_nets $block [list $inst] 2.0 [dict create]]
-    say "detailed route stopped on $pin without an access point; [dict size $again] nets around it lose their wires"
-    dict for {name net} $again {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  set violations [detailed_route_num_drvs]
-  say "detailed route: $violations violations"
-  if {$violations > 0} { error "eco: $violations routing violations left" }
-}
+detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+set violations [detailed_route_num_drvs]
+say "detailed route: $violations violations"
+if {$violations > 0} { error "eco: $violations routing violations left" }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
