@@ -615,6 +615,15 @@ The fields of ``MON_STATUS`` are listed below. A write is refused.
 A register access takes effect at one ``clk_core`` edge. A ring read returns
 the register's value as it was before that edge.
 
+In the final revision the re-reads of section 6.6 share the read path of
+the monitor registers. A ring read of ``MON_CFG`` or ``MON_CTRL``, or a read
+answered ``NO_REGISTER``, can therefore take effect up to 8 + ``MONITORS``
+``clk_core`` edges later than in the base revision (32 edges with 24
+monitors, 40 ns at 800 MHz). The wait adds to the time from the last byte
+in to the first byte out and stays well within the master's time-out.
+Writes and reads of ``BLOCK_ID``, ``MON_STATUS`` and the payload entries
+never wait.
+
 9. Resets and modes
 ===================
 

@@ -129,18 +129,29 @@ it.
 
 The re-read value is judged in the unit, not on a lane. The unit compares
 it with the run's monitor's target by that monitor's condition and re-arm
-bit, with one comparator for the whole array fed by a selection of the 24
-monitors' fields that is fixed for the run, and registers the object number
-and the result. At the next edge the run's monitor alone sets or clears that
-pass bit, at the edge where a port update granted at the same edge would be
-matched. No lane is added, so the port lanes' match logic in every monitor
-is unchanged. A one-hot monitor strobe, the 3-bit object number and the
-result bit reach the monitors.
+bit, with one comparator for the whole array, and registers the object
+number and the result. At the next edge the run's monitor alone sets or
+clears that pass bit, at the edge where a port update granted at the same
+edge would be matched. No lane is added to the monitors. A one-hot monitor
+strobe, the 3-bit object number and the result bit reach the monitors.
 
-The unit carries the number of each granted object alongside the bank
-pipeline. The run's group and that number give the bank that served the
-read, so only that bank's result register is selected. The edges of one
-re-read, counted from its grant at edge g, are listed below.
+The unit has no field selects of its own. It reads a monitor's fields
+through the monitor array's read select of the ``MON_CFG`` and ``MON_CTRL``
+words, which it takes over from the ring target in two kinds of cycle. A
+take needs a closed run, so the two never coincide:
+
+* at a take, for the chosen monitor's group and mask,
+* while a granted value is judged, for the run's monitor's target,
+  condition and re-arm bit.
+
+Each bank has a third re-read flag in step with its result register and
+gates its result onto a shared 16-bit re-read value bus, which is the OR of
+the 16 gated results. A re-read is granted by one bank at most in a cycle,
+so only the bank that served the read drives the bus, and 16 wires reach
+the unit from the bank rows instead of the 256 result bits. The unit
+carries the number of each granted object alongside the bank pipeline for
+its result register. The edges of one re-read, counted from its grant at
+edge g, are listed below.
 
 .. table:: Re-read edges
 
@@ -150,7 +161,7 @@ re-read, counted from its grant at edge g, are listed below.
    g      bank request register; the unit's next object and the
           granted object number
    g+1    read-stage register
-   g+2    bank result register
+   g+2    bank result register and its re-read flag
    g+3    the unit's result register (object number, pass result),
           judged against the run's monitor's fields of that cycle
    g+4    the run's monitor's pass bit
@@ -177,6 +188,21 @@ A re-read waits for at most eight grants in its bank, so each object is
 granted within nine cycles of its request, and a run holds the unit for at
 most 1 + 8 x 9 + 3 = 76 cycles. A pending monitor waits for at most
 ``MONITORS - 1`` other runs.
+
+While the unit holds the array's read select, a ring read that would take
+the ``MON_CFG`` or ``MON_CTRL`` word waits, and it starts at the first edge
+after the unit lets go. This includes reads answered ``NO_REGISTER`` at
+addresses whose two low bits are 0 or 1, which must return zero. Writes,
+and reads of ``BLOCK_ID``, ``MON_STATUS`` and the payload entries, never
+wait. The select is held for at most eight judged values in a row, one for
+each object of a run granted back to back, and for the take that follows
+at once. A take with a non-zero mask leaves the select free for the next
+three cycles, until its first value is judged. Only takes of zero-mask
+runs follow one another directly, and each pending monitor is taken once,
+so the longest hold is 8 + ``MONITORS`` cycles (32 with 24 monitors).
+Without a pending monitor whose mask was written to zero after its
+re-arming fire, the hold is at most nine cycles. The interface
+specification, section 8.2, states the bound.
 
 A re-read takes one slot of its bank, which a port head that wanted the slot
 does not get back. The ports' credits absorb the delay, so no pipeline stage

@@ -142,6 +142,8 @@ module cacique_sync #(
   logic [11:0]  reread_index;
   logic         reread_grant;
   logic [15:0]  request_reread;
+  logic [255:0] bank_reread_value;
+  logic [15:0]  reread_value;
 `endif
 
   cs_request_xbar u_request_xbar (
@@ -174,6 +176,7 @@ module cacique_sync #(
       .request_data   (request_data[b*32 +: 32]),
 `ifdef CACIQUE_FINAL
       .request_reread (request_reread[b]),
+      .reread_value   (bank_reread_value[b*16 +: 16]),
 `endif
       .result_valid   (bank_valid[b]),
       .result_port    (bank_port[b*3 +: 3]),
@@ -183,6 +186,23 @@ module cacique_sync #(
       .result_value   (bank_value[b*16 +: 16])
     );
   end
+
+`ifdef CACIQUE_FINAL
+
+  // Re-read value bus. One bank at most flags a re-read result in a cycle,
+  // so an OR of the gated results replaces a select of 256 result bits at
+  // the re-read unit.
+  always_comb begin
+    reread_value = 16'b0;
+    for (int b = 0; b < 16; b++) begin
+      reread_value = reread_value | bank_reread_value[b*16 +: 16];
+    end
+  end
+
+  a_reread_onehot : assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    (request_reread & (request_reread - 1'b1)) == '0);
+
+`endif
 
   cs_response_xbar u_response_xbar (
     .bank_valid   (bank_valid),
@@ -219,7 +239,7 @@ module cacique_sync #(
     .reread_valid      (reread_valid),
     .reread_index      (reread_index),
     .reread_grant      (reread_grant),
-    .bank_value        (bank_value),
+    .reread_value      (reread_value),
 `endif
     .pay_valid         (pay_valid),
     .pay_ready         (pay_ready),

@@ -16,6 +16,7 @@ module cs_bank
   input  logic [31:0] request_data,
 `ifdef CACIQUE_FINAL
   input  logic        request_reread,
+  output logic [15:0] reread_value,
 `endif
   output logic        result_valid,
   output logic [2:0]  result_port,
@@ -162,6 +163,8 @@ module cs_bank
 `ifdef CACIQUE_FINAL
 
   // A re-read result is taken by the re-read unit, never by a port.
+  logic reread_3;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
@@ -169,6 +172,16 @@ module cs_bank
       valid_3 <= valid_2 & ~reread_2;
     end
   end
+
+  always_ff @(posedge clk) begin
+    reread_3 <= reread_2;
+  end
+
+  // The banks' gated results are ORed onto one bus, so only the bank that
+  // served the unit's read may drive it. The flags have no reset. They run
+  // empty within four edges of a core reset, long before the first re-read
+  // can be granted.
+  assign reread_value = value_3 & {16{reread_3}};
 
 `else
 

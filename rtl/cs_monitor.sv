@@ -71,7 +71,9 @@ module cs_monitor #(
   logic [LANES-1:0] group_equal;
   logic [LANES-1:0] value_equal;
   logic [LANES-1:0] low_below;
+`ifndef CACIQUE_FINAL
   logic [LANES-1:0] below;
+`endif
   logic [LANES-1:0] meets;
 
   logic [7:0][LANES-1:0] hit;
@@ -182,6 +184,26 @@ module cs_monitor #(
   // Lane match
   // ==========================================================================
 
+`ifdef CACIQUE_FINAL
+
+  // An unequal value meets the condition by its bit 15 and its low-bit
+  // order alone. The table holds that outcome for each pair, formed once
+  // from the condition, the re-arm bit and target bit 15, so the signed and
+  // the unsigned order cost each lane the same logic.
+  logic [3:0] judge;
+
+  for (genvar i = 0; i < 4; i++) begin : g_judge
+    localparam logic HIGH  = 1'(i >> 1);
+    localparam logic LOWER = 1'(i & 1);
+
+    logic below_unequal;
+
+    assign below_unequal = rearm ? (HIGH ^ target[15] ^ LOWER) : ((HIGH ^ target[15]) ? target[15] : LOWER);
+    assign judge[i]      = condition[1] ? (below_unequal ^ ~condition[0]) : condition[0];
+  end
+
+`endif
+
   // The low 15 bits are compared once. Bit 15 then gives both the unsigned
   // order and the sign of value - target used by a re-arming monitor.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -190,13 +212,14 @@ module cs_monitor #(
     assign low_below[l]   = lane_value[l][14:0] < target[14:0];
 
 `ifdef CACIQUE_FINAL
-    assign below[l] = (lane_value[l][15] ^ target[15]) ? (rearm ? ~low_below[l] : target[15]) : low_below[l];
+    // an equal value meets equal and at least under either order
+    assign meets[l] = value_equal[l] ? ~condition[0] : judge[{lane_value[l][15], low_below[l]}];
 `else
     assign below[l] = (lane_value[l][15] ^ target[15]) ? target[15] : low_below[l];
-`endif
 
     // equal, not equal, at least, below
     assign meets[l] = condition[1] ? (below[l] ^ ~condition[0]) : (value_equal[l] ^ condition[0]);
+`endif
 
     for (genvar k = 0; k < 8; k++) begin : g_object
       assign hit[k][l] = group_equal[l] & lane_object[l][k];

@@ -24,12 +24,13 @@ module cs_monitor_array #(
   output logic [63:0]           read_data,
   output logic                  config_writable,
 `ifdef CACIQUE_FINAL
+  output logic                  field_hold,
 
   // ninth bank requester
   output logic                  reread_valid,
   output logic [11:0]           reread_index,
   input  logic                  reread_grant,
-  input  logic [255:0]          bank_value,
+  input  logic [15:0]           reread_value,
 `endif
 
   // emitters
@@ -91,11 +92,8 @@ module cs_monitor_array #(
 `ifdef CACIQUE_FINAL
   logic [MONITORS-1:0]         reread_start;
   logic [MONITORS-1:0]         disarm;
-  logic [MONITORS*9-1:0]       monitor_group;
-  logic [MONITORS*8-1:0]       monitor_mask;
-  logic [MONITORS*16-1:0]      monitor_target;
-  logic [MONITORS*2-1:0]       monitor_condition;
-  logic [MONITORS-1:0]         monitor_rearm;
+  logic [MONITORS-1:0]         field_select;
+  logic [MONITORS-1:0]         word_select;
   logic [MONITORS-1:0]         reread_waiting;
   logic [MONITORS-1:0]         reread_strobe;
   logic [2:0]                  reread_object;
@@ -191,12 +189,6 @@ module cs_monitor_array #(
     assign control_word[m] = {rearm, armed};
 `ifdef CACIQUE_FINAL
     assign status_word[m]  = {reread_waiting[m], armed, busy, overrun, owed, pass};
-
-    assign monitor_group[m*9 +: 9]     = group;
-    assign monitor_mask[m*8 +: 8]      = mask;
-    assign monitor_target[m*16 +: 16]  = target;
-    assign monitor_condition[m*2 +: 2] = condition;
-    assign monitor_rearm[m]            = rearm;
 `else
     assign status_word[m]  = {armed, busy, overrun, owed, pass};
 `endif
@@ -211,24 +203,26 @@ module cs_monitor_array #(
   cs_reread #(
     .MONITORS (MONITORS)
   ) u_reread (
-    .clk_core      (clk_core),
-    .core_rst_n    (core_rst_n),
-    .rearm_fire    (reread_start),
-    .disarm        (disarm),
-    .control       (monitor_select & {MONITORS{control_write}}),
-    .group         (monitor_group),
-    .mask          (monitor_mask),
-    .target        (monitor_target),
-    .condition     (monitor_condition),
-    .rearm         (monitor_rearm),
-    .waiting       (reread_waiting),
-    .request_valid (reread_valid),
-    .request_index (reread_index),
-    .request_grant (reread_grant),
-    .bank_value    (bank_value),
-    .result_strobe (reread_strobe),
-    .result_object (reread_object),
-    .result_pass   (reread_pass)
+    .clk_core        (clk_core),
+    .core_rst_n      (core_rst_n),
+    .rearm_fire      (reread_start),
+    .disarm          (disarm),
+    .control         (monitor_select & {MONITORS{control_write}}),
+    .waiting         (reread_waiting),
+    .field_hold      (field_hold),
+    .field_select    (field_select),
+    .field_group     (selected_config[GROUP_LSB +: 9]),
+    .field_mask      (selected_config[MASK_LSB +: 8]),
+    .field_target    (selected_config[TARGET_LSB +: 16]),
+    .field_condition (selected_config[CONDITION_LSB +: 2]),
+    .field_rearm     (selected_control[REARM_BIT]),
+    .request_valid   (reread_valid),
+    .request_index   (reread_index),
+    .request_grant   (reread_grant),
+    .bank_value      (reread_value),
+    .result_strobe   (reread_strobe),
+    .result_object   (reread_object),
+    .result_pass     (reread_pass)
   );
 
   // object decoded once for every monitor
@@ -242,17 +236,29 @@ module cs_monitor_array #(
   // Register read
   // ==========================================================================
 
+`ifdef CACIQUE_FINAL
+
+  // The re-read unit takes the configuration and control select while it
+  // reads a monitor's fields, and the ring target holds back reads of those
+  // two registers meanwhile. Status and the write check keep the ring's
+  // select.
+  assign word_select = field_hold ? field_select : monitor_select;
+
+`endif
+
   always_comb begin
     selected_config  = '0;
     selected_control = '0;
     selected_status  = '0;
     config_writable  = 1'b0;
     for (int m = 0; m < MONITORS; m++) begin
-      selected_config  = selected_config | (config_word[m] & {64{monitor_select[m]}});
-      selected_control = selected_control | (control_word[m] & {2{monitor_select[m]}});
 `ifdef CACIQUE_FINAL
+      selected_config  = selected_config | (config_word[m] & {64{word_select[m]}});
+      selected_control = selected_control | (control_word[m] & {2{word_select[m]}});
       selected_status  = selected_status | (status_word[m] & {16{monitor_select[m]}});
 `else
+      selected_config  = selected_config | (config_word[m] & {64{monitor_select[m]}});
+      selected_control = selected_control | (control_word[m] & {2{monitor_select[m]}});
       selected_status  = selected_status | (status_word[m] & {15{monitor_select[m]}});
 `endif
       config_writable  = config_writable | (writable[m] & monitor_select[m]);

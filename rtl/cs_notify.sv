@@ -23,7 +23,7 @@ module cs_notify #(
   output logic          reread_valid,
   output logic [11:0]   reread_index,
   input  logic          reread_grant,
-  input  logic [255:0]  bank_value,
+  input  logic [15:0]   reread_value,
 `endif
 
   // payload channels
@@ -54,6 +54,9 @@ module cs_notify #(
   logic                  control_write;
   logic [63:0]           monitor_data;
   logic                  config_writable;
+`ifdef CACIQUE_FINAL
+  logic                  field_hold;
+`endif
   logic [1:0]            pay_enable;
   logic [1:0][63:0]      pay_read_data;
 
@@ -108,6 +111,9 @@ module cs_notify #(
     .control_write   (control_write),
     .monitor_data    (monitor_data),
     .config_writable (config_writable),
+`ifdef CACIQUE_FINAL
+    .field_hold      (field_hold),
+`endif
     .pay_enable      (pay_enable),
     .pay_read_data0  (pay_read_data[0]),
     .pay_read_data1  (pay_read_data[1])
@@ -131,10 +137,11 @@ module cs_notify #(
     .read_data       (monitor_data),
     .config_writable (config_writable),
 `ifdef CACIQUE_FINAL
+    .field_hold      (field_hold),
     .reread_valid    (reread_valid),
     .reread_index    (reread_index),
     .reread_grant    (reread_grant),
-    .bank_value      (bank_value),
+    .reread_value    (reread_value),
 `endif
     .take            (take[0] | take[1]),
     .reading         (reading[0] | reading[1]),

@@ -15,18 +15,22 @@ module cs_reread #(
   input  logic [MONITORS-1:0]    rearm_fire,
   input  logic [MONITORS-1:0]    disarm,
   input  logic [MONITORS-1:0]    control,
-  input  logic [MONITORS*9-1:0]  group,
-  input  logic [MONITORS*8-1:0]  mask,
-  input  logic [MONITORS*16-1:0] target,
-  input  logic [MONITORS*2-1:0]  condition,
-  input  logic [MONITORS-1:0]    rearm,
   output logic [MONITORS-1:0]    waiting,
+
+  // one monitor's fields through the array's register read select
+  output logic                   field_hold,
+  output logic [MONITORS-1:0]    field_select,
+  input  logic [8:0]             field_group,
+  input  logic [7:0]             field_mask,
+  input  logic [15:0]            field_target,
+  input  logic [1:0]             field_condition,
+  input  logic                   field_rearm,
 
   // ninth requester of every bank
   output logic                   request_valid,
   output logic [11:0]            request_index,
   input  logic                   request_grant,
-  input  logic [255:0]           bank_value,
+  input  logic [15:0]            bank_value,
 
   // judged value for the run's monitor
   output logic [MONITORS-1:0]    result_strobe,
@@ -47,8 +51,6 @@ module cs_reread #(
   logic [MONITORS-1:0]           higher;
   logic [MONITORS-1:0]           higher_next;
   logic [MONITORS-1:0]           last;
-  logic [8:0]                    selected_group;
-  logic [7:0]                    selected_mask;
   logic                          run_open;
   logic                          take;
   logic                          cancel;
@@ -64,10 +66,6 @@ module cs_reread #(
 
   logic [2:0]                    granted;
   logic [2:0][2:0]               granted_object;
-  logic [15:0]                   value;
-  logic [15:0]                   run_target;
-  logic [1:0]                    run_condition;
-  logic                          run_rearm;
   logic                          value_equal;
   logic                          low_below;
   logic                          below;
@@ -116,16 +114,6 @@ module cs_reread #(
   assign chosen      = masked_any ? (masked & ~below_masked[STAGES]) : (pending & ~below_pending[STAGES]);
   assign higher_next = masked_any ? below_masked[STAGES] : below_pending[STAGES];
 
-  // group and mask of the chosen monitor
-  always_comb begin
-    selected_group = '0;
-    selected_mask  = '0;
-    for (int m = 0; m < MONITORS; m++) begin
-      selected_group = selected_group | (group[m*9 +: 9] & {9{chosen[m]}});
-      selected_mask  = selected_mask | (mask[m*8 +: 8] & {8{chosen[m]}});
-    end
-  end
-
   // A run stays open until its last granted value has reached the result
   // register, so every value is judged and applied for the monitor that
   // asked for it.
@@ -142,7 +130,7 @@ module cs_reread #(
 
   always_ff @(posedge clk_core) begin
     if (take) begin
-      run_group <= selected_group;
+      run_group <= field_group;
     end
   end
 
@@ -183,7 +171,7 @@ module cs_reread #(
   // The next object comes from the copied mask at a take and from the
   // objects left at a grant. Both are registers, so the bank grant only
   // enables the load.
-  assign source = take ? selected_mask : later;
+  assign source = take ? field_mask : later;
   assign load   = take | request_grant;
 
   // lowest object first
@@ -235,32 +223,28 @@ module cs_reread #(
   end
 
   // ==========================================================================
+  // Field select
+  // ==========================================================================
+
+  // The array's register read select shows the chosen monitor at a take
+  // and the run's monitor while a granted value is judged. A take needs a
+  // closed run, so the two never meet. The ring target holds back reads of
+  // MON_CFG and MON_CTRL in those cycles.
+  assign field_hold   = take | granted[2];
+  assign field_select = run_open ? last : chosen;
+
+  // ==========================================================================
   // Judge
   // ==========================================================================
 
-  // Only the bank that served the re-read is selected. The group is fixed
-  // for the run, so the bank is its low bit and the object number.
-  assign value = bank_value[{run_group[0], granted_object[2]}*16 +: 16];
-
-  // The run's monitor is selected live. Its target changes mid-run only at
-  // a re-arming fire and its re-arm bit only at a MON_CTRL write, and both
-  // cancel the run.
-  always_comb begin
-    run_target    = '0;
-    run_condition = '0;
-    run_rearm     = 1'b0;
-    for (int m = 0; m < MONITORS; m++) begin
-      run_target    = run_target | (target[m*16 +: 16] & {16{last[m]}});
-      run_condition = run_condition | (condition[m*2 +: 2] & {2{last[m]}});
-      run_rearm     = run_rearm | (rearm[m] & last[m]);
-    end
-  end
-
-  // same compare as a monitor's lane match
-  assign value_equal = value == run_target;
-  assign low_below   = value[14:0] < run_target[14:0];
-  assign below       = (value[15] ^ run_target[15]) ? (run_rearm ? ~low_below : run_target[15]) : low_below;
-  assign meets       = run_condition[1] ? (below ^ ~run_condition[0]) : (value_equal ^ run_condition[0]);
+  // While granted[2] is set, only the bank that served the read drives the
+  // value bus. The fields of the run's monitor are read live. Its target
+  // changes mid-run only at a re-arming fire and its re-arm bit only at a
+  // MON_CTRL write, and both cancel the run.
+  assign value_equal = bank_value == field_target;
+  assign low_below   = bank_value[14:0] < field_target[14:0];
+  assign below       = (bank_value[15] ^ field_target[15]) ? (field_rearm ? ~low_below : field_target[15]) : low_below;
+  assign meets       = field_condition[1] ? (below ^ ~field_condition[0]) : (value_equal ^ field_condition[0]);
 
   // result register, applied at the next edge
   always_ff @(posedge clk_core) begin
@@ -285,6 +269,8 @@ module cs_reread #(
   a_grant_requested : assert property (@(posedge clk_core) disable iff (!core_rst_n) !(request_grant & ~request_valid));
 
   a_chosen_onehot : assert property (@(posedge clk_core) disable iff (!core_rst_n) (chosen & (chosen - 1'b1)) == '0);
+
+  a_fields_once : assert property (@(posedge clk_core) disable iff (!core_rst_n) !(take & granted[2]));
 
 endmodule
 `endif

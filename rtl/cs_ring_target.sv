@@ -25,6 +25,9 @@ module cs_ring_target #(
   output logic                control_write,
   input  logic [63:0]         monitor_data,
   input  logic                config_writable,
+`ifdef CACIQUE_FINAL
+  input  logic                field_hold,
+`endif
 
   // payload entries
   output logic [1:0]          pay_enable,
@@ -53,6 +56,10 @@ module cs_ring_target #(
   logic       request_before;
   logic       start;
   logic       finish;
+`ifdef CACIQUE_FINAL
+  logic       field_read;
+  logic       field_wait;
+`endif
 
   logic       block_id;
   logic       monitor_page;
@@ -78,7 +85,24 @@ module cs_ring_target #(
 
   // Only a request seen low and then high starts an access. The history
   // resets high, so a request left over from before a core reset is skipped.
+`ifdef CACIQUE_FINAL
+  assign start = request_sync & ~request_before & ~field_wait;
+`else
   assign start = request_sync & ~request_before;
+`endif
+
+`ifdef CACIQUE_FINAL
+
+  // A read that takes the array's MON_CFG or MON_CTRL word waits while the
+  // re-read unit holds the array's register select. That includes reads
+  // answered NO_REGISTER outside the monitor page, which must return zero.
+  // The history stays low meanwhile, so the read starts at the first edge
+  // after the unit lets go.
+  assign field_read = ~write & ~block_id & ~pay_page0 & ~pay_page1
+                    & ((register_select == REGISTER_CONFIG) | (register_select == REGISTER_CONTROL));
+  assign field_wait = request_sync & ~request_before & field_hold & field_read;
+
+`endif
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -86,7 +110,11 @@ module cs_ring_target #(
       finish         <= 1'b0;
       acknowledge    <= 1'b0;
     end else begin
+`ifdef CACIQUE_FINAL
+      request_before <= request_sync & ~field_wait;
+`else
       request_before <= request_sync;
+`endif
       finish         <= start;
       acknowledge    <= finish | (acknowledge & request_sync);
     end
