@@ -1947,6 +1947,7 @@ class Sequencer;
     reread_next_run();
     reread_drop_on_fire();
     reread_control_write();
+    reread_meets_ring_accesses();
 `endif
   endtask
 
@@ -2635,6 +2636,239 @@ class Sequencer;
     wait_all_idle();
     expect_fires(m, fires + 2, "every object written again");
     ring_read_expect(a_cfg(m), cfg_word(312, 8'hFF, CND_GE, 12, 0, 3, 0, 1));
+    disarm_all();
+  endtask
+
+  // ==========================================================================
+  // rearm: ring accesses while re-read runs fill the core cycles
+  // ==========================================================================
+  int        run_mon   [4];
+  int        run_group [4];
+  int        run_port  [4];
+  int        run_cond  [4];
+  bit        run_chain [4];
+  bit [15:0] run_count [4];
+  int        run_adds  [4];
+  bit        accesses_on;
+  bit        accesses_done;
+  int        busy_edges;
+  int        stretch_edges;
+
+  // fires still owed to the counter on object 0, counting adds not yet executed
+  function int fires_ahead(int i);
+    bit [15:0] diff;
+    int        m;
+    m = run_mon[i];
+    if (run_cond[i] == CND_GE)
+      diff = run_count[i] - mon_target[m] + 16'd1;
+    else
+      diff = mon_target[m] - run_count[i];
+    return diff[15] ? 0 : int'(diff);
+  endfunction
+
+  // A chain monitor is kept two fires ahead, so it is pending again at the
+  // end of each of its runs. A port monitor gets its next add only once the
+  // run after its last fire has set pass bits 1 to 7, so that add fires it
+  // through the update lane and never during its own run.
+  task feed_runs();
+    int m;
+    bit push;
+    while (!accesses_done) begin
+      for (int i = 0; i < 4; i++) begin
+        m = run_mon[i];
+        if (stim[run_port[i]].size() != 0)
+          continue;
+        if (run_chain[i])
+          push = fires_ahead(i) < 2;
+        else
+          push = fires_ahead(i) == 0 && !rr_pending[m] && (mon_pass[m] | 8'h01) == 8'hFF;
+        if (push) begin
+          run_count[i] = (run_cond[i] == CND_GE) ? run_count[i] + 16'd1 : run_count[i] - 16'd1;
+          run_adds[i]++;
+          push_req(run_port[i], 8*run_group[i], OP_ADD, (run_cond[i] == CND_GE) ? 16'h0001 : 16'hFFFF, 0);
+        end
+      end
+      tick();
+    end
+  endtask
+
+  // edges where the re-read unit takes a run or judges a returned value
+  task count_busy_edges();
+    busy_edges    = 0;
+    stretch_edges = 0;
+    while (!accesses_done) begin
+      tick();
+      if (!accesses_on)
+        continue;
+      stretch_edges++;
+      if (rr_taken_at == cyc || (rr_values.size() != 0 && rr_values[0].at == cyc + 1))
+        busy_edges++;
+    end
+  endtask
+
+  function bit [63:0] quiet_cfg();
+    return cfg_word(400 + $urandom_range(63), $urandom_range(255), $urandom_range(3), $urandom_range(16'hFFFF),
+                    $urandom_range(1), $urandom_range(255), $urandom_range(15), $urandom_range(16'hFFFF));
+  endfunction
+
+  // Four monitors re-arm on groups 360 to 363 with every object masked.
+  // Objects 1 to 7 stay past every target, and object 0 is a counter that
+  // the ports step towards each target, so a monitor fires only at the port
+  // add or at the last value of its own run and no run is ever cut. Runs
+  // then follow each other without a gap while the ring master sends, back
+  // to back, accesses to monitors 9 and 10 on quiet groups and to addresses
+  // without a register. Every answer is judged by the register model, and
+  // each run monitor must end with one fire for each add.
+  task reread_meets_ring_accesses();
+    int        mons   [4] = '{5, 3, 14, 12};
+    int        conds  [4] = '{CND_GE, CND_GE, CND_LT, CND_GE};
+    bit        chains [4] = '{1, 0, 1, 0};
+    int        fires  [4];
+    int        start  [4];
+    int        base   [4];
+    int        lenf   [4];
+    int        kinds  [$];
+    int        unmapped [$];
+    int        stray  [$];
+    int        runs;
+    int        m;
+    int        next_unmapped;
+    int        next_stray;
+    bit        armed_plain;
+    bit [15:0] target;
+    bit [63:0] cfg_plain;
+    bit [63:0] cfg_idle;
+    bit [63:0] d;
+    longint    began;
+    if (monitors < 15) begin
+      fail("bench: the ring access case during re-reads needs 15 monitors");
+      return;
+    end
+    disarm_all();
+
+    // run monitors, overrun cleared at the arm, and their objects
+    for (int i = 0; i < 4; i++) begin
+      run_mon[i]   = mons[i];
+      run_group[i] = 360 + i;
+      run_port[i]  = i;
+      run_cond[i]  = conds[i];
+      run_chain[i] = chains[i];
+      run_adds[i]  = 0;
+      start[i]     = (conds[i] == CND_GE) ? 100 + 10*i : 16'h8000 + 10*i;
+      run_count[i] = (conds[i] == CND_GE) ? start[i] - 1 : start[i];
+      base[i]      = $urandom_range(14);
+      lenf[i]      = $urandom_range(1);
+      mon_config(mons[i], run_group[i], 8'hFF, conds[i], start[i], i % 2, base[i], lenf[i],
+                 (conds[i] == CND_GE) ? 16'h0001 : 16'hFFFF);
+      ring_write_expect(a_ctrl(mons[i]), 64'h7, ST_OK);
+      fires[i] = mon_fires[mons[i]];
+    end
+    for (int i = 0; i < 4; i++) begin
+      push_req(i, 8*run_group[i], OP_SET, run_count[i], 0);
+      for (int k = 1; k < 8; k++)
+        push_req(4 + k % 4, 8*run_group[i] + k, OP_SET, 16'h4000, 0);
+    end
+    wait_ports_idle();
+
+    // plain and idle monitors on quiet groups
+    cfg_plain = cfg_word(470, 8'h3C, CND_EQ, 16'h1234, 1, 200, 5, 16'h0000);
+    cfg_idle  = quiet_cfg();
+    ring_write_expect(a_cfg(9), cfg_plain, ST_OK);
+    ring_write_expect(a_cfg(10), cfg_idle, ST_OK);
+    mon_arm(9);
+    armed_plain = 1'b1;
+
+    // addresses without a register, those beside the run monitors included
+    unmapped = '{16'h0001, 16'h0200, 16'h00FF, 16'h01FF, 16'h1200, 16'hFFFF};
+    if (monitors < 64) begin
+      unmapped.push_back(a_cfg(monitors));
+      unmapped.push_back(a_ctrl(monitors));
+      unmapped.push_back(a_status(monitors));
+    end
+    for (int i = 0; i < 4; i++)
+      unmapped.push_back(16'h0103 + 4*mons[i]);
+    unmapped.push_back(16'h0103 + 4*9);
+    stray = '{16'h0200, 16'h0001, 16'h0103 + 4*mons[0], 16'h0103 + 4*mons[2]};
+    if (monitors < 64)
+      stray.push_back(a_cfg(monitors));
+    next_unmapped = 0;
+    next_stray    = 0;
+
+    // runs under way
+    accesses_on   = 1'b0;
+    accesses_done = 1'b0;
+    runs = rr_runs;
+    fork
+      feed_runs();
+      count_busy_edges();
+      begin
+        while (rr_runs < runs + 8)
+          tick();
+        began       = cyc;
+        runs        = rr_runs;
+        accesses_on = 1'b1;
+        for (int round = 0; round < 8; round++) begin
+          kinds = '{0, 1, 2, 3, 4, 5, 6, 6, 7, 8};
+          kinds.shuffle();
+          foreach (kinds[j]) begin
+            m = $urandom_range(1) ? 9 : 10;
+            case (kinds[j])
+              0: begin
+                armed_plain = !armed_plain;
+                ring_write_expect(a_ctrl(9), {$urandom, 29'($urandom), $urandom_range(1) == 1, 1'b0, armed_plain},
+                                  ST_OK);
+              end
+              1: begin
+                cfg_idle = quiet_cfg();
+                ring_write_expect(a_cfg(10), cfg_idle, ST_OK);
+              end
+              2: ring_read(a_status(m), d);
+              3: ring_read(a_cfg(m), d);
+              4: ring_read(a_ctrl(m), d);
+              5: ring_read($urandom_range(1) ? a_cfg(mons[round % 4]) : a_ctrl(mons[round % 4]), d);
+              6: begin
+                ring_read(unmapped[next_unmapped], d);
+                next_unmapped = (next_unmapped + 1) % unmapped.size();
+              end
+              7: begin
+                ring_write_expect(stray[next_stray], {$urandom, $urandom}, ST_NO_REGISTER);
+                next_stray = (next_stray + 1) % stray.size();
+              end
+              default: ring_read(a_status(m == 9 ? 10 : 9), d);
+            endcase
+          end
+        end
+        accesses_done = 1'b1;
+      end
+    join
+    $display("NOTE ring accesses during re-reads: %0d edges from edge %0d, %0d re-read runs, take or judged value at %0d edges (%0d%%)",
+             stretch_edges, began, rr_runs - runs, busy_edges, 100 * busy_edges / (stretch_edges > 0 ? stretch_edges : 1));
+    if (100 * busy_edges < 60 * stretch_edges)
+      fail($sformatf("bench: re-read runs took or judged at %0d of %0d edges of the ring accesses, expected 60%% or more",
+                     busy_edges, stretch_edges));
+
+    // the run monitors are untouched
+    wait_rereads();
+    wait_all_idle();
+    for (int i = 0; i < 4; i++) begin
+      m      = mons[i];
+      target = (conds[i] == CND_GE) ? start[i] + run_adds[i] : start[i] - run_adds[i];
+      if (run_adds[i] < 20)
+        fail($sformatf("bench: monitor %0d got %0d adds during the ring accesses, too few", m, run_adds[i]));
+      expect_fires(m, fires[i] + run_adds[i], $sformatf("monitor %0d re-arming during ring accesses", m));
+      ring_read_expect(a_cfg(m), cfg_word(run_group[i], 8'hFF, conds[i], target, i % 2, base[i], lenf[i],
+                                          (conds[i] == CND_GE) ? 16'h0001 : 16'hFFFF));
+      ring_read_expect(a_ctrl(m), 64'h3);
+      ring_read_expect(a_status(m), 64'h40FE);
+      $display("NOTE monitor %0d: %0d adds to its counter, %0d fires, target %04h", m, run_adds[i],
+               mon_fires[m] - fires[i], target);
+    end
+    ring_read_expect(a_cfg(9), cfg_plain);
+    ring_read_expect(a_ctrl(9), {63'd0, armed_plain});
+    ring_read_expect(a_status(9), armed_plain ? 64'h4000 : 64'h0000);
+    ring_read_expect(a_cfg(10), cfg_idle);
+    ring_read_expect(a_ctrl(10), 64'h0);
+    check_lists();
     disarm_all();
   endtask
 
