@@ -184,6 +184,38 @@ plan change and those findings are listed below.
                                                the array
    ====  ====================================  ===============================  ==========================
 
+The final revision was then restructured to save area and wiring, and a
+review of the restructured re-read path found the cases S3a and S3b. The
+change and the findings are listed below.
+
+.. table:: Re-read path restructured for area
+
+   ====  ====================================  ===============================  ==========================
+   Id    Case                                  Outcome                          Covering test or run
+   ====  ====================================  ===============================  ==========================
+   S3p   Final revision: 50.2% of the frozen   Plan changed: each monitor       bench ``rearm`` (final
+         core, and the global route            judges its lanes by a            revision); flat synthesis
+         overflowed on the crossbars and       four-entry table; the re-read    61,346 to 58,561 cells,
+         the 256 bank result branches into     unit reads the run's fields      7,909 to 7,648 um2; base
+         the re-read unit                      through the array's register     netlist unchanged
+                                               read select; the banks form a
+                                               16-bit re-read value bus
+   S3a   A shared select let a write to        Serious. Fixed: the unit drives  bench ``rearm`` (final
+         another monitor, a ``MON_STATUS``     a separate word select for the   revision), 80 ring
+         read or the write check act on the    ``MON_CFG`` and ``MON_CTRL``     accesses to other monitors
+         run's monitor while the unit held     words only; writes, status and   and unmapped addresses
+         it (a disarm of monitor 9 disarmed    the write check keep the ring's  while the unit takes or
+         monitor 5)                            select                           judges at 74% of the
+                                                                                edges; a copy with the
+                                                                                shared select fails it
+                                                                                (``REFUSED`` for ``OK``)
+   S3b   A read of an unmapped address in a    Minor. Fixed: every read that    as S3a; it fails on the
+         held cycle returned the run           takes the array's word waits     prototype that did not
+         monitor's word with ``NO_REGISTER``   while the unit holds the         hold these reads
+                                               select, unmapped ones included;
+                                               bound 8 + ``MONITORS`` edges
+   ====  ====================================  ===============================  ==========================
+
 3. Open points from verification
 ================================
 
@@ -223,4 +255,11 @@ closes it.
          only from class tasks, so the reset bypass    reproduces the fault, and Icarus
          gate kept its value after ``scan_mode``       simulates it correctly
          rose
+   V7    Review S1e holds that a zero mask cannot      open: the wait bound of ring reads
+         reach a take. A sequence was found by         (section 8.2 of the interface
+         reasoning that may reach it: a ``MON_CTRL``   specification) allows for it, 8 +
+         write that keeps the monitor armed and        ``MONITORS`` edges against 9 without it;
+         clears re-arm while a re-read is pending, a   no test drives the sequence
+         plain fire, and a ``MON_CFG`` write with
+         mask 0 once the list is read
    ====  ============================================  ==========================================

@@ -519,8 +519,9 @@ run shorter than 13 bytes that is addressed to the node is dropped without
 an answer. Bytes after the thirteenth in one run are dropped, also in a
 forwarded run. An answer's header is always 0xC0 (start and done set, hop
 count zero), and its command byte is returned as received; only bit 0 of the
-command is decoded. The data bytes of an answer other than an ``OK`` read
-are the data bytes as received.
+command is decoded. The data bytes of a ``NO_REGISTER`` read are zero, and
+those of any other answer than an ``OK`` read are the data bytes as
+received.
 
 .. table:: Status codes
 
