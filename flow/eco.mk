@@ -13,6 +13,11 @@ ECO_FILES    = flow/eco.mk $(wildcard flow/eco/*.tcl) flow/cts/clock_gate_sizing
 # Hold is repaired to this margin over sign-off's own parasitics
 ECO_HOLD_MARGIN = 3
 
+# Wide nets that miss the slew limit are split into groups of this many
+# loads at most, each behind one buffer
+ECO_SPLIT_LOADS  = 16
+ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
+
 # The ECO routes every signal net again, so it gets the threads of a
 # detailed route
 ECO_THREADS  = 12
@@ -44,7 +49,8 @@ eco: final
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_RESULTS=$(ECO_RESULTS) \
-	  ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met; \
+	  ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met \
+	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER); \
 	grep -q "^eco: written" $(ECO_LOG); \
 	[ -f $(ECO_RESULTS)/6_1_fill.odb ]; \
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/; \

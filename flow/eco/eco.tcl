@@ -148,8 +148,78 @@ global_route -start_incremental
 source [file join $::env(FLOW_CTS_DIR) clock_gate_sizing.tcl]
 eco_read_parasitics
 
+# ----------------------------------------------------------------------------
+# Split of wide nets that miss the slew limit
+# ----------------------------------------------------------------------------
+
+# A net with many loads that misses the slew limit at its far loads is
+# bound by its own wire: sign-off read 17 ps at a BUFx10's output and
+# 319 ps at loads 23 um away (net9170, 64 loads). A stronger driver does
+# not help, and repair_design, which sees no parasitics on the wires it
+# creates, put 58 of the 64 loads behind one BUFx8 (342 ps after routing).
+# The loads are therefore split by place into groups of at most
+# ECO_SPLIT_LOADS, halving along the longer side each time, and each group
+# is driven by its own buffer at its centre.
+proc eco_group_loads {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_group_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [eco_group_loads [lrange $sorted $half end] $limit]]
+}
+
+set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
+set split_count 0
+set split_nets [lsort -unique [lmap pin [eco_slew_pins] {get_full_name [get_nets -of_objects [get_pins $pin]]}]]
+foreach name $split_nets {
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] <= $::env(ECO_SPLIT_LOADS)} continue
+  set groups [eco_group_loads $loads $::env(ECO_SPLIT_LOADS)]
+  foreach group $groups {
+    incr split_count
+    set buffer [odb::dbInst_create $block $split_master eco_split_buffer_$split_count]
+    set group_net [odb::dbNet_create $block eco_split_net_$split_count]
+    $group_net setSigType SIGNAL
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    set x 0
+    set y 0
+    foreach load $group {
+      lassign $load iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $group_net
+      incr x $load_x
+      incr y $load_y
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  say "$name: [llength $loads] loads split into [llength $groups] groups behind $::env(ECO_SPLIT_BUFFER)"
+}
+say "$split_count split buffers"
+
+# The split nets keep sign-off's parasitics of the unsplit net, so their
+# misses are left out here, and repair_design runs only for other misses.
+set other_misses 0
+foreach pin [eco_slew_pins] {
+  set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  if {$name ni $split_nets && ![string match eco_split_net_* $name]} { incr other_misses }
+}
+if {$split_count == 0 || $other_misses > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
+
 # Timing is repaired only where sign-off's slack check failed
-repair_design
 if {!$::env(ECO_SLACK_MET)} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
