@@ -29,10 +29,13 @@ FLOW_PLACED    = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 FLOW_FLOORPLAN_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/sdc/*.sdc) \
   flow/pins/pin_order.csv $(wildcard flow/floorplan/*.tcl) flow/scan/scan_swap.tcl
-FLOW_PLACE_FILES     = $(wildcard flow/place/*.tcl) flow/scan/scan_stitch.tcl
+FLOW_VARIANT_CONFIG  = $(if $(filter final,$(FLOW_VARIANT)),flow/config_final.mk)
+FLOW_PLACE_FILES     = $(wildcard flow/place/*.tcl) flow/scan/scan_stitch.tcl $(FLOW_VARIANT_CONFIG)
 FLOW_CTS_FILES       = flow/config_late.mk $(wildcard flow/cts/*.tcl flow/cts/*.sdc) flow/scan/scan_reorder.tcl
 FLOW_ROUTE_FILES     = flow/config_route.mk $(wildcard flow/route/*.tcl)
 FLOW_FINAL           = $(FLOW_RESULTS)/6_final.odb
+
+include $(CURDIR)/flow/config_final.mk
 
 ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -41,7 +44,8 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
-  VERILOG_DEFINES="$(RTL_DEFINES)"
+  VERILOG_DEFINES="$(RTL_DEFINES)" \
+  $(if $(FLOW_VARIANT_CONFIG),PLACE_DENSITY_LB_ADDON=$(FINAL_PLACE_DENSITY_LB_ADDON))
 
 .PHONY: synth synth-odb floorplan place cts clock-report grt route final place-checks place-early floorplan-check ci-place
 

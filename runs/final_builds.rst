@@ -167,7 +167,101 @@ can only come from changes of function (re-arm on some monitors only, or
 the unsigned compare for re-arming monitors) or of the flow (an
 area-oriented mapping estimated its own delay at 3.6 ns against 1.25 ns).
 
-5. Status
+5. Restructured re-read path (run "final, restructured", 3c0ff7c)
+=================================================================
+
+The study's two measured restructurings were built, with a third that it
+had only reasoned: each monitor judges its lanes by a four-entry table, the
+re-read unit reads the run's monitor fields through the array's register
+read select, and the banks put the re-read value on a 16-bit bus instead of
+sending all 256 result bits to the unit. A review of the change found two
+faults before the build (design review, S3a and S3b), both fixed, and the
+bench's ``rearm`` run gained a case that fails on the faulty form. The
+base's synthesized netlist kept its hash (952b04250b7f7e00). The flow
+scripts were those of e86c16e, with the base's settings, on 3 threads.
+
+.. table:: Restructured final against the unit-judge build
+
+   ==================================  ============  ============
+   Figure                              unit judge    restructured
+   ==================================  ============  ============
+   synthesized cells                   61,346        58,561
+   synthesized standard-cell area      7,909 um2     7,648 um2
+   placed utilization (floorplan       50.2%         48.7%
+   check)                              (8,480 um2)   (8,224 um2)
+   target density                      0.66 (0.68)   0.64 (0.67)
+   setup after the tree (flow view)    +0.3 ps       +0.3 ps
+   hold buffers after the tree         1,930         1,730
+   ==================================  ============  ============
+
+Placement met setup apart from the reset-to-output path through the scan
+bypass that the base shows at this stage too, which the flow bounds by the
+shift period after the tree. Global routing needed extra iterations again,
+and its report after the fifth showed 18,562 congested edges with a total
+overflow of 71,089. The overflow per 20 um bin shows where:
+
+.. code-block:: text
+
+   y\x    20    40    60    80   100   120   140   160   180
+   100     0     0     0    10    13   197  1898     2     0
+    80     0     4  1416    10    30   336  2422   220    34
+    60     0    50   151    60    69   502  3743  2105   768
+    40     0    43   157    46    36   264  3377  9524  6463
+    20     0    57   205    11     1     4  2975 11761  9280
+     0    11   115   290    36     1    17  2310  6648  3417
+
+Most of it lies south-east of x = 140 um and south of y = 60 um, behind
+the link ports and the east payload channel, where the final's cells after
+the tree fill 1,983 um2 against the base's 1,545 um2. The strip east of
+x = 180 um, nearly empty in the base (20 to 118 um2 a bin), holds 127 to
+201 um2 a bin. The overflowing nets are those of the crossbars (bank
+request data, tags and priors, port result fields), the response FIFO
+clock gates' trees and the payload pins, and the region holds 160 um2 of
+repair buffers for long wires and slew that the base has none of there.
+The run was stopped after the fifth extra iteration.
+
+6. Denser placement (run "final, dense", a17b109 with the final's addon)
+=========================================================================
+
+The restructured build's overflow lay on long crossbar and payload nets,
+and the spread build had shown that lower density makes those nets longer
+and the overflow larger. The final revision was therefore placed denser:
+its density addon went from 0.20 to 0.35 (``flow/config_final.mk``, read
+for the final revision alone, so the base's stages keep their hashes). The
+netlist, floorplan and every script are those of the restructured build.
+
+.. code-block:: text
+
+   Placement density is 0.711, computed from PLACE_DENSITY_LB_ADDON  0.35 and lower bound 0.540
+   [INFO GPL-0110] Timing-driven: new target density: 0.7339833
+
+Global routing then ended without overflow after seven extra iterations:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Total          2875926       1142360           39.72%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 795537 um
+
+.. table:: Final revision, restructured and dense, on 3 threads
+
+   ==================================  ============  ============
+   Figure                              restructured  dense
+   ==================================  ============  ============
+   target density (timing-driven)      0.64 (0.67)   0.71 (0.73)
+   leaf clock buffers moved            164           76
+   hold buffers after the tree         1,730         1,853
+   setup after the tree (flow view)    +0.3 ps       +3.3 ps
+   overflow after the fifth extra      71,089 on     7 on 7
+   iteration                           18,562 edges  edges
+   global route usage, wirelength      --            39.7%,
+                                                     796 mm
+   setup after global route repair     --            +1.0 ps
+   (flow view)
+   hold buffers after global route     --            488
+   ==================================  ============  ============
+
+7. Status
 =========
 
 The final revision misses the 47% utilization of its outline in both
