@@ -220,8 +220,8 @@ clock gates' trees and the payload pins, and the region holds 160 um2 of
 repair buffers for long wires and slew that the base has none of there.
 The run was stopped after the fifth extra iteration.
 
-6. Denser placement (run "final, dense", a17b109 with the final's addon)
-=========================================================================
+6. Denser placement (run "final, dense", 7dbba42)
+==================================================
 
 The restructured build's overflow lay on long crossbar and payload nets,
 and the spread build had shown that lower density makes those nets longer
