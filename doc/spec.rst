@@ -465,8 +465,13 @@ The final revision measured 15.5% more placed cell area than the base (run
 this section planned. The re-arm fields, adders and compare of the 24
 monitors (about 574 um2 with hierarchy kept) and the re-read unit (about
 229 um2) make up most of the difference, so the final revision misses its
-planned 47%. Restructurings that keep the specified function were
-estimated from synthesis to reach 49.2% at best.
+planned 47%. With the re-read path restructured (lane compare by a
+per-monitor table, the run's fields read through the array's register read
+select, a 16-bit re-read value bus) the final revision places 8,224 um2,
+48.7% of the core (run "final, restructured"), still above 47%. At that
+utilization the final revision is placed at a higher density than the base
+(density addon 0.35 against 0.20), which keeps the crossbar and payload
+nets in the south-east short enough to route (run "final, dense").
 
 9.4 Outline
 -----------

@@ -5,17 +5,22 @@
 VIEWS_DIR     = build/views/$(FLOW_VARIANT)
 VIEWS_EXTRACT = build/signoff/views_$(FLOW_VARIANT)
 
+# The ECO stage's database by default; VIEWS_LAYOUT=$(FLOW_VARIANT) takes
+# the flow's routed database where the revision has no ECO database
+VIEWS_LAYOUT  ?= $(ECO_VARIANT)
+VIEWS_RESULTS  = build/flow/$(VIEWS_LAYOUT)/results/asap7/cacique_sync/$(VIEWS_LAYOUT)
+
 # corner name in sign-off, ORFS corner, its Liberty list
 VIEWS_CORNERS = SS:slow:WC FF:fast:BC TT:typ:TC
 
 .PHONY: views
 
 # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and
-# the SDC of both modes, from the ECO stage's database. Each Liberty model
+# the SDC of both modes, from the routed database. Each Liberty model
 # is written in a session of its own, with that corner alone loaded.
-views: eco
+views: $(if $(filter $(ECO_VARIANT),$(VIEWS_LAYOUT)),eco,final)
 	@set -e; rm -rf $(VIEWS_DIR); mkdir -p $(VIEWS_DIR); \
-	signoff run $(ECO_CONFIG) --only parasitics -j 8 --out $(VIEWS_EXTRACT); \
+	signoff run $(ECO_CONFIG) -D layout=$(VIEWS_LAYOUT) --only parasitics -j 8 --out $(VIEWS_EXTRACT); \
 	for entry in $(VIEWS_CORNERS); do \
 	  IFS=: read corner orfs kit <<< "$$entry"; \
 	  upper=$$(echo $$orfs | tr a-z A-Z); \
@@ -23,18 +28,18 @@ views: eco
 	  $(ORFS_ECO) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/views/write_views.tcl \
 	    RUN_LOG_NAME_STEM=8_views_$$corner CORNERS=$$orfs \
 	    "$${upper}_LIB_FILES=\$$($${kit}_NLDM_LIB_FILES) \$$(ADDITIONAL_LIBS)" \
-	    VIEW_ODB=$(ECO_FINAL) VIEW_SPEF=$(CURDIR)/$(VIEWS_EXTRACT)/parasitics/$$corner.spef \
+	    VIEW_ODB=$(CURDIR)/$(VIEWS_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(VIEWS_EXTRACT)/parasitics/$$corner.spef \
 	    VIEW_CORNER=$$corner VIEW_LIB=$(CURDIR)/$(VIEWS_DIR)/cacique_sync_$$corner.lib VIEW_LEF=$$lef; \
 	  [ -s $(VIEWS_DIR)/cacique_sync_$$corner.lib ] || { echo "views: no Liberty model at $$corner"; exit 1; }; \
 	  cp $(VIEWS_EXTRACT)/parasitics/$$corner.spef $(VIEWS_DIR)/cacique_sync_$$corner.spef; \
 	done; \
 	[ -s $(VIEWS_DIR)/cacique_sync.lef ] || { echo "views: no abstract LEF"; exit 1; }; \
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/cacique_sync.gds; \
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/cacique_sync.v; \
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/cacique_sync.gds; \
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/cacique_sync.v; \
 	for mode in func shift; do \
 	  $(ORFS_ECO) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/views/write_sdc.tcl \
 	    RUN_LOG_NAME_STEM=8_views_sdc_$$mode CORNERS=slow \
-	    VIEW_ODB=$(ECO_FINAL) VIEW_SPEF=$(CURDIR)/$(VIEWS_EXTRACT)/parasitics/SS.spef \
+	    VIEW_ODB=$(CURDIR)/$(VIEWS_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(VIEWS_EXTRACT)/parasitics/SS.spef \
 	    VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/$(VIEWS_DIR)/cacique_sync_$$mode.sdc; \
 	  [ -s $(VIEWS_DIR)/cacique_sync_$$mode.sdc ] || { echo "views: no $$mode constraints"; exit 1; }; \
 	done; \

@@ -134,7 +134,7 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 | `make ci` | `make test` and the flow through global placement with its checks (`make ci-place`), side by side |
 | `make ci-place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and port buffers, then the placement checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its self-test on broken copies of the database |
 | `make final` | the flow to GDS: clock trees, leaf clock buffers moved to their registers, clock gate sizing, scan chains re-ordered by tree leaf, repair, routing, fill and the final netlist |
-| `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics: repair, incremental routing (a stop on a pin without an access point is routed again with the nets around that pin), reports, netlist and GDS of the ECO variant |
+| `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics: SLVT swaps, wide nets that miss the slew limit split by place behind one buffer per group of 16 loads, repair where sign-off's checks failed, then every signal net routed again from the kept global routes on 12 threads; reports, netlist and GDS of the ECO variant |
 | `make signoff` | both revisions: for each, `make eco`, the scan shift and four-state simulations of its netlist with their self-tests, and the whole `signoff run`; for the final revision also the pin comparison with the base (`make compare-pins`) |
 | `make signoff-base`, `make signoff-final` | one revision each; the final's needs the base's ECO database for its frozen pins and outline |
 | `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF per corner and the SDC of both modes, from the ECO stage's database |
