@@ -82,7 +82,9 @@ ci: test ci-place
 
 # Both revisions, each from its own ECO database. The gate simulations and
 # their self-tests run first, since a failing sign-off verdict stops make.
-# The final revision's pins and outline are compared with the base's.
+# The final revision's pins and outline are compared with the base's. Each
+# sign-off run writes its figures to runs/signoff.csv, which the next run's
+# record check compares with.
 BASE_ECO_ODB  = build/flow/base_eco/results/asap7/cacique_sync/base_eco/6_final.odb
 FINAL_ECO_ODB = build/flow/final_eco/results/asap7/cacique_sync/final_eco/6_final.odb
 FINAL_NETLIST = build/flow/final_eco/results/asap7/cacique_sync/final_eco/6_final.v
@@ -92,13 +94,13 @@ signoff: signoff-base signoff-final
 signoff-base:
 	$(MAKE) eco FLOW_VARIANT=base
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
-	signoff run signoff/cacique_sync.toml -j 8 --out build/signoff/full
+	signoff run signoff/cacique_sync.toml -j 8 --record --out build/signoff/full
 
 signoff-final: signoff-base
 	$(MAKE) eco FLOW_VARIANT=final
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest NETLIST=$(FINAL_NETLIST)
 	$(MAKE) compare-pins
-	signoff run signoff/cacique_sync_final.toml -j 8 --out build/signoff/full_final
+	signoff run signoff/cacique_sync_final.toml -j 8 --record --out build/signoff/full_final
 
 # pins, die and core of the two routed revisions, and the script's self-test
 compare-pins:
