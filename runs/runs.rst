@@ -34,4 +34,11 @@ the one whose flow inputs built the layout.
    base, sign-off          e86c16e     GDS, sign-off     +21.1        0            +2.2    0         0      7,735        Sign-off of the base revision
                                        (flow database;
                                        ECO routing)
+   base, ECO reroute       ef47583     ECO, sign-off     met          0            met     0         0      --           ECO of the base revision, sec. 2
+                                       (slew open)
+   final, restructured     3c0ff7c     global route      --           --           --      71,089    --     8,224        Final revision builds, sec. 5
+                                       (stopped)                                            at it. 5
+   final, dense            7dbba42     global route      +1.0         0            --      0         --     8,164        Final revision builds, sec. 6
+                                                         (flow)
+   base, ECO split         a17b109     ECO, sign-off     +22.4        0            +2.9    0         0      7,736        ECO of the base revision, sec. 3
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================
