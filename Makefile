@@ -119,11 +119,15 @@ picture: place
 	PICTURE_ODB=$(FLOW_PLACED) PICTURE_DEF=$(FLOW_WORK)/placed.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture.log 2>&1
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/placed.def $(addprefix --lef ,$(PICTURE_LEFS)) --png runs/base_place.png
 
-# layout picture of the routed base
-picture-final: final
-	PICTURE_ODB=$(FLOW_FINAL) PICTURE_DEF=$(FLOW_WORK)/final.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture_final.log 2>&1
+# layout picture of the routed revision, from its ECO database unless
+# PICTURE_LAYOUT names the flow's (PICTURE_LAYOUT=$(FLOW_VARIANT))
+PICTURE_LAYOUT ?= $(ECO_VARIANT)
+PICTURE_FINAL   = build/flow/$(PICTURE_LAYOUT)/results/asap7/cacique_sync/$(PICTURE_LAYOUT)/6_final.odb
+
+picture-final: $(if $(filter $(ECO_VARIANT),$(PICTURE_LAYOUT)),eco,final)
+	PICTURE_ODB=$(PICTURE_FINAL) PICTURE_DEF=$(FLOW_WORK)/final.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture_final.log 2>&1
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --skip '(FILLER|DECAP|TAPCELL)' --png runs/base_final.png
+	  --skip '(FILLER|DECAP|TAPCELL)' --png runs/$(FLOW_VARIANT)_final.png
 
 clean:
 	rm -rf build/trace build/trace_final build/signoff build/flow build/model build/gates

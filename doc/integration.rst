@@ -474,6 +474,10 @@ the top takes either. What differs is listed below.
    ``MON_CTRL[1]``          reads 0              re-arm
    ``MON_STATUS[15]``       reads 0              re-read pending or running
    bank requesters          8 ports              8 ports and the re-read
+   ring reads of            never held           may wait up to 8 +
+   ``MON_CFG``,                                  ``MONITORS`` core cycles
+   ``MON_CTRL``, unmapped                        behind a re-read (interface
+                                                 specification, section 8.2)
    views                    base layout          own layout, netlist, Liberty
                                                  and SPEF
    =======================  ===================  ==============================

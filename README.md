@@ -22,39 +22,31 @@ and a record of each run that decided something are in `runs/`.
 
 ## Status
 
-The base revision was rebuilt from its floorplan with the clock-slew and
-slew causes of run `base, closure` fixed in the flow (run `base, sign-off`,
-flow inputs of e86c16e, record in `runs/base_signoff.rst`). On the flow's
-routed database the whole `signoff run` passes 27 checks: clock slew is
-48.1 ps at TT (was 66.8 ps at 40 pins), setup +21.1 ps at SS and hold
-+2.2 ps at FF. One item is left, slew at 4 pins of one net at FF (0.3228 ns
-against 0.32 ns), which stands in `signoff/pending`. The ECO stage on that database swaps the
-net's driver and the cell before it to SLVT and splits the net with three
-buffers, but its incremental route stops on pins without an access point
-(DRT-1231) on cells it never touched, one after another, and each stop
-loses whole-die router iterations. It wrote no database this session, so
-the block is **not signed off**.
+**Base revision: SIGNOFF PASS** at commit c3c5499 (run `base, ECO split`,
+record in `runs/base_eco.rst`). The flow's routed base (flow inputs of
+e86c16e, run `base, sign-off`) missed slew at four load pins of one wide
+net at FF. The ECO stage on that database split the net into four groups
+of 16 loads, each behind its own buffer, and routed every signal net again
+from the kept global routes. `make signoff-base` on the result passed the
+scan shift simulation on all 16 chains, the four-state simulation (all 19
+control outputs known) and both self-tests, and the whole `signoff run`
+gave `SIGNOFF PASS cacique_sync-base: 28 passed`.
 
-The final revision (monitor re-arm with re-reads after each re-arm) passes
-every bench run, coverage and mutants, but it is not laid out: its placed
-cells fill 50.2% of the frozen core against the planned 47%, three
-attempts at that target have missed it, and at 50.2% the request and
-response crossbars behind the south pin edge overflow global routing
-(`runs/final_builds.rst`). It has no routed database, sign-off run, pin
-comparison or views, so it is **not signed off**. The base's synthesized
-netlist is unchanged by the final revision's RTL: the flow hashes the
-synthesized netlist without Yosys's source attributes, and every base
-synthesis gave the hash of the frozen base (952b04250b7f7e00).
+**Final revision: not signed off.** FINAL_STATUS
+
+The base's synthesized netlist is unchanged by the final revision's RTL:
+the flow hashes the synthesized netlist without Yosys's source attributes,
+and every base synthesis gave the hash of the frozen base
+(952b04250b7f7e00), the last at c3c5499.
 
 The block is flat, so its timing is flat: every figure below is for the
 whole block in one session, and there is no partition whose views need
 joining.
 
 The targets of the specification are listed below with the figures
-measured so far. Sign-off figures of the base come from the `signoff run`
-of run `base, sign-off` on the flow's routed database
-(`build/signoff/base_flowdb`); bench, coverage and mutant figures of the
-final revision from `make test`.
+measured so far. Base figures come from the `signoff run` of run `base, ECO
+split` on the ECO database (`build/signoff/full`); final figures from
+FINAL_SOURCE.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -62,27 +54,27 @@ final revision from `make test`.
 | Payload writes per cycle | 2 (one per emitter) | 2.0 | 2.0 | bench `workload` |
 | Response latency | at most 7 cycles | 5 | 5 | bench `latency` |
 | Request to first payload write | at most 10 cycles | 8 | 8 (a fire that needs a re-read comes later, design review S1a) | bench `latency` |
-| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +21.1 ps (estimate: SRAM paths) | not laid out | sign-off, `func` |
-| Hold at FF, TT and SS | >= 0 | +2.2 ps at FF, +10.4 ps at TT, +13.2 ps at SS | not laid out | sign-off |
-| Shift at 100 MHz | setup and hold >= 0 | +1,153 ps setup at SS; hold +2.4 ps at FF | not laid out | sign-off, `shift` |
-| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 22.4 ps at SS | not laid out | sign-off, clocks |
-| Clock slew at TT | at most 60 ps | 48.1 ps | not laid out | sign-off, clocks |
-| Slew, capacitance | Liberty's limits | **4 pins at FF up to 0.3228 ns against 0.32 ns on one net (miss, pending)**; met at SS and TT; capacitance met | not laid out | sign-off, electrical |
-| Port buffers | a buffer at each switching port | every port | not laid out | sign-off, electrical |
-| Size | about 50,000 cells as placed | 52,360 synthesized; 54,886 placed | 61,346 synthesized | sign-off, size; flow report |
-| Utilization | base about 44%, final 47% | 43.5% at placement, 45.8% routed | **50.2% at placement (miss after three attempts, pending)** | floorplan check |
+| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +22.4 ps (estimate: SRAM paths) | not routed | sign-off, `func` |
+| Hold at FF, TT and SS | >= 0 | +2.9 ps at FF, +11.3 ps at TT, +12.8 ps at SS | not routed | sign-off |
+| Shift at 100 MHz | setup and hold >= 0 | +1,159 ps setup at SS (to an output); hold +3.2 ps at FF | not routed | sign-off, `shift` |
+| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 21.7 ps at SS | not routed | sign-off, clocks |
+| Clock slew at TT | at most 60 ps | 51.0 ps | not routed | sign-off, clocks |
+| Slew, capacitance | Liberty's limits | met at every corner, worst 0.2882 ns at SS and 0.2515 ns at FF against 0.32 ns | not routed | sign-off, electrical |
+| Port buffers | a buffer at each switching port | every port | not routed | sign-off, electrical |
+| Size | about 50,000 cells as placed | 52,360 synthesized; 54,890 routed | 58,561 synthesized; 57,219 placed | sign-off, size; flow report |
+| Utilization | base about 44%, final 47% | 43.5% at placement, 45.8% routed | **48.4% at placement (miss after four attempts, pending)** | floorplan check |
 | Outline | about 1.7:1, die at most 23,373 um2 | 193.32 x 113.94 um core, 197.64 x 118.26 um die (23,373 um2) | the same outline | sign-off, goals |
-| Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6 | the same table | floorplan check |
-| Layers | M1 to M7 signals, M8/M9 power | M2 to M7 routed, supply pins on M9 | not laid out | sign-off, routing |
-| DRC, LVS | clean | 0 violations; LVS pass | not laid out | sign-off |
-| SLVT share | at most 32% of cells | 287 of 54,886 cells (0.5%) | not laid out | final netlist |
-| Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops on 16 chains; shift simulation passes on every chain | 7,253 of 7,259 at placement | `make scan-shift` |
-| Unknown control outputs after reset | none | none of 19 (four-state simulation) | not laid out | `make four-state` |
-| Static IR drop | at most 3% per rail | 1.40% (estimate: SRAM power from the specification) | not laid out | sign-off, ir |
-| Power | | 51.4 mW at TT in the workload run (estimate, 40.6 mW of it SRAMs) | not laid out | sign-off, power |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | passes both bars | sign-off, mutants |
-| Coverage | 90% lines and branches | 100%, 100% (one unreachable branch excluded with its reason) | passes | sign-off, coverage |
-| Gate simulation | every run on both netlists | 24 of 24 | not laid out | sign-off, gatesim |
+| Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6 | the same table | floorplan check; pin comparison |
+| Layers | M1 to M7 signals, M8/M9 power | M2 to M7 routed, supply pins on M9 | not routed | sign-off, routing |
+| DRC, LVS | clean | 0 violations; LVS pass | not routed | sign-off |
+| SLVT share | at most 32% of cells | 289 of 54,890 cells (0.5%) | not routed | final netlist |
+| Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops on 16 chains; shift simulation passes on every chain | 7,269 of 7,275 at placement | `make scan-shift` |
+| Unknown control outputs after reset | none | none of 19 (four-state simulation) | not routed | `make four-state` |
+| Static IR drop | at most 3% per rail | 1.40% (estimate: SRAM power from the specification) | not routed | sign-off, ir |
+| Power |  | 51.4 mW at TT in the workload run (estimate, 40.6 mW of it SRAMs) | not routed | sign-off, power |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | sign-off, mutants |
+| Coverage | 90% lines and branches | 100%, 100% (one unreachable branch excluded with its reason) | 100%, 100% | sign-off, coverage |
+| Gate simulation | every run on both netlists | 24 of 24 | not routed | sign-off, gatesim |
 
 The six flip-flops of the reset synchronizers need an asynchronous clear and
 have no scan twin, so they stay out of the chains.
