@@ -46,6 +46,14 @@ the timing of paths that start or end at a macro, the block's power and its
 IR drop. The SRAM power added on top of the macros' Liberty power is given
 in section 6.
 
+The Liberty models were set against sign-off's timing of the same ports on
+the base's signed-off layout. On data ports they read 4 to 43 ps more setup
+or output slack than sign-off and 29 to 69 ps more hold slack, so a top
+that times the block through them should keep about 45 ps of setup and
+70 ps of hold margin at its ports. On the handshake outputs, which are
+gated by the reset synchronizers, they read about 190 ps less, because the
+models fold the asynchronously timed reset path into the clock's arc.
+
 2. Outline, pins and layers
 ===========================
 
