@@ -11,9 +11,10 @@ with 18 SRAM macros. Its timing is flat: there is no hardened partition.
 
 ![Routed base revision](runs/base_final.png)
 
-The picture shows the routed base revision of run `base, sign-off`
+The picture shows the signed-off base revision of run `base, ECO split`
 (standard-cell density without fill and taps in blue, SRAM macros in grey,
-south edge at the bottom), drawn by `make picture-final`.
+south edge at the bottom), drawn by `make picture-final` from the ECO
+stage's database.
 
 The design specification, the interface specification (ports, registers,
 ring frames and every outcome where requests meet), the integration notes
@@ -88,30 +89,29 @@ run.
 
 ### Open
 
-- Base: slew at 4 pins of one net at FF (a BUFx10 into 64 loads, 0.3228 ns
-  against 0.32 ns). The ECO stage repairs it with two SLVT swaps and three
-  buffers, but its incremental route of the 8 changed nets stopped on a
-  pin without an access point (DRT-1231) on a monitor flip-flop that it
-  never touched, and its retry on a second such pin, the same two pins and
-  in the same order as an earlier form of the ECO that routed 1,296 nets
-  again (`runs/base_signoff.rst`). Next: find every such pin before
-  routing and free them at once.
-- Base: detailed routing took 118 minutes on 8 threads, above the 90
-  minutes aimed at; its first iteration still ends with about 34,000
+- Detailed routing: 118 minutes on 8 threads in the base's flow and 74
+  minutes on 12 threads in its ECO stage, which routes every signal net
+  again because a route of the changed nets alone stopped on pins without
+  an access point (DRT-1231) on untouched flip-flops; the cause of those
+  stops was not found (`runs/base_eco.rst`). `make signoff` therefore runs
+  two detailed routes for each revision. The 90 minutes aimed at for one
+  route is missed; the first iteration still ends with about 34,000
   violations in the dense band between the bank rows and the south pin
-  field, which was not changed.
-- Final revision: 50.2% utilization against 47%, missed by three attempts
-  (two builds and an area study, `runs/final_builds.rst`); not routed, so
-  no ECO, sign-off, pin comparison or views. The study's two measured
-  restructurings (about 49.2%) and a 16-bit bank value bus are the next
-  changes.
+  field.
+- Final revision: 48.4% utilization against 47%, missed by four attempts
+  (`runs/final_builds.rst`, `signoff/pending`). OPEN_FINAL
 - Two mutants survive and are proved unobservable at the ports (review V2,
   V3); with the tool's second draw, a bank read enable held on in
   `scan_mode` survives, since such reads reach no output (review V4).
-- Hand-off views (`make views`): only the Liberty and abstract LEF step
-  was tried, once, on the routed base of run `base, closure`; the views of
-  this run's database were not written. The pin comparison
-  (`make compare-pins`) needs the final revision's routed database.
+- Review open point V7: a zero mask at a re-read take may be reachable; the
+  ring read wait bound allows for it, and no test drives it.
+- Hand-off views: the base's are built from its signed-off database and
+  their Liberty arcs were set against sign-off (`runs/views.rst`); no view
+  was read back by another tool. VIEWS_FINAL
+- `signoff run --release` on the base's ECO database gave `SIGNOFF PASS
+  cacique_sync-base: 29 passed` (the record check passing against the
+  figures that `make signoff-base` wrote); the final revision has no
+  release verdict.
 
 ## Build and test
 
