@@ -127,7 +127,7 @@ PICTURE_FINAL   = build/flow/$(PICTURE_LAYOUT)/results/asap7/cacique_sync/$(PICT
 picture-final: $(if $(filter $(ECO_VARIANT),$(PICTURE_LAYOUT)),eco,final)
 	PICTURE_ODB=$(PICTURE_FINAL) PICTURE_DEF=$(FLOW_WORK)/final.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture_final.log 2>&1
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --skip '(FILLER|DECAP|TAPCELL)' --png runs/$(FLOW_VARIANT)_final.png
+	  --skip '(FILLER|DECAP|TAPCELL)' --png runs/$(FLOW_VARIANT)_routed.png
 
 clean:
 	rm -rf build/trace build/trace_final build/signoff build/flow build/model build/gates

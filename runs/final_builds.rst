@@ -249,6 +249,8 @@ Global routing then ended without overflow after seven extra iterations:
    Figure                              restructured  dense
    ==================================  ============  ============
    target density (timing-driven)      0.64 (0.67)   0.71 (0.73)
+   placed utilization (floorplan       48.7%         48.4%
+   check)
    leaf clock buffers moved            164           76
    hold buffers after the tree         1,730         1,853
    setup after the tree (flow view)    +0.3 ps       +3.3 ps
@@ -261,15 +263,54 @@ Global routing then ended without overflow after seven extra iterations:
    hold buffers after global route     --            488
    ==================================  ============  ============
 
+Detailed routing followed on 12 threads, beside the base's sign-off runs,
+and ended without violations after nine iterations (44,163, 11,914,
+11,741, 793, 173, 76, 20, 20, 0) in 125 minutes, with 670,091 um of wire.
+The flow's own database was then judged, since the final revision has no
+ECO database yet (``signoff run signoff/cacique_sync_final.toml -D
+layout=final``, 10 cores). Beside it ran the scan shift and four-state
+simulations on its netlist and the pin comparison with the base's ECO
+database.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   FAIL  slack        39 of 42 items passed
+         fail setup/func/SS: -0.086437 ns, u_notify.u_monitor_array.u_reread.pending[3]$_SDFF_PN0_/QN to
+              u_notify.u_monitor_array.u_reread.object[2]$_SDFFCE_PP0P_/D; 48 of 17101 endpoints miss
+         fail hold/func/FF: -0.000327 ns, g_bank[3].u_bank.lane_2[1]$_DFF_P_/QN to g_bank[3].u_bank.u_ram.u_ram/wmask_in[48]
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 102.88 ps (at most 60), u_notify.u_monitor_array.g_monitor[1].u_monitor.stride[5]$_DFF_P_/CLK; 5 of 7275 pins over
+   SIGNOFF_FINAL_LINE
+
+The setup misses are all in the re-read unit's take: from the pending bits
+through the round-robin choice, a BUFx10 into 18 loads and the array's
+register read select to the next object register, 18 cells and 1.14 ns of
+data path. The restructuring put the array's select into this path, which
+the flow's estimate after global routing passed by 1.0 ps. The hold misses
+are 0.3 ps on two SRAM mask inputs at FF. The clock slew misses are five
+stride registers of monitor 1, below the configuration clock gate that
+the final revision adds. None of the three was repaired in this session:
+each needs the ECO stage on this database, whose full reroute costs about
+two hours here.
+
+.. table:: Pin comparison, base ECO database against the final's routed database
+
+   ==============================  ============
+   Item                            Result
+   ==============================  ============
+   rows (die, core, 684 pins and   688
+   their shapes)
+   differences                     0
+   ==============================  ============
+
 7. Status
 =========
 
-The final revision misses the 47% utilization of its outline in both
-logic builds (best 50.2% placed), and the area study projects 49.2% at
-best for a restructuring that keeps the specified function. None of the
-three layouts routes globally: at 50.2% the crossbars behind the south pin
-edge, which the plan names as the block's main routing risk, no longer
-fit, and spreading the cells makes their nets longer. The target stands in
-``signoff/pending`` with these figures. The two measured restructurings
-and a 16-bit bank value bus formed at the banks are the next changes to
-build, so that the final revision can be routed at about 49%.
+The final revision routes in the frozen outline with the base's pins,
+pin order and outline unchanged (``frozen`` passes, and the pin comparison
+finds no difference), and its scan shift (16 of 16 chains) and four-state
+simulations pass. It is not signed off: setup at SS, hold at FF and clock
+slew at TT miss on its flow database, and no ECO stage has run on it. Its
+utilization misses the planned 47% after four attempts (48.4% at
+placement). Both stand in ``signoff/pending``.

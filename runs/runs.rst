@@ -38,7 +38,7 @@ the one whose flow inputs built the layout.
                                        (slew open)
    final, restructured     3c0ff7c     global route      --           --           --      71,089    --     8,224        Final revision builds, sec. 5
                                        (stopped)                                            at it. 5
-   final, dense            7dbba42     global route      +1.0         0            --      0         --     8,164        Final revision builds, sec. 6
-                                                         (flow)
+   final, dense            7dbba42     GDS, sign-off     -86.4        -945.5       -0.3    0         0      8,609        Final revision builds, sec. 6
+                                       (flow database)
    base, ECO split         a17b109     ECO, sign-off     +22.4        0            +2.9    0         0      7,736        ECO of the base revision, sec. 3
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

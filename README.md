@@ -9,7 +9,7 @@ on two 64-bit payload channels. A byte-wide ring at 100 MHz programs monitors
 and lists. The block is one flat level, `cacique_sync`, on ASAP7 at 800 MHz,
 with 18 SRAM macros. Its timing is flat: there is no hardened partition.
 
-![Routed base revision](runs/base_final.png)
+![Routed base revision](runs/base_routed.png)
 
 The picture shows the signed-off base revision of run `base, ECO split`
 (standard-cell density without fill and taps in blue, SRAM macros in grey,
@@ -33,7 +33,33 @@ scan shift simulation on all 16 chains, the four-state simulation (all 19
 control outputs known) and both self-tests, and the whole `signoff run`
 gave `SIGNOFF PASS cacique_sync-base: 28 passed`.
 
-**Final revision: not signed off.** FINAL_STATUS
+**Final revision: not signed off.** The final revision (monitor re-arm,
+with the re-read path restructured for area) is routed in the base's
+frozen outline, placed at a higher density than the base so that its
+crossbar and payload nets route (run `final, dense`, record in
+`runs/final_builds.rst`). On its flow database the `signoff run` passes 27
+checks, among them `frozen` (pins, pin order and outline kept from the
+base), and the pin comparison with the base finds no difference in 688
+rows. Setup at SS misses by 86.4 ps in the re-read unit's take, hold at FF
+by 0.3 ps at two SRAM inputs, and clock slew at TT at five stride
+registers (102.9 ps); no ECO stage has run on it. Its utilization, 48.4%
+at placement against the planned 47%, is missed after four attempts. Each
+miss stands in `signoff/pending`.
+
+### Release 1.0
+
+Release 1.0 is not made, because the final revision is not signed off.
+The state at this commit is listed below.
+
+| Revision | Database | Verdict | `--release` |
+|---|---|---|---|
+| base | ECO stage, run `base, ECO split` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| final | flow, run `final, dense` (no ECO database) | FINAL_VERDICT | not run |
+
+Closed: the base revision's sign-off, its hand-off views, the final
+revision's layout in the frozen outline with no pin difference, and both
+revisions' function checks. Open: the final revision's setup, hold and
+clock slew misses, its ECO stage, and the 47% utilization target.
 
 The base's synthesized netlist is unchanged by the final revision's RTL:
 the flow hashes the synthesized netlist without Yosys's source attributes,
@@ -46,8 +72,9 @@ joining.
 
 The targets of the specification are listed below with the figures
 measured so far. Base figures come from the `signoff run` of run `base, ECO
-split` on the ECO database (`build/signoff/full`); final figures from
-FINAL_SOURCE.
+split` on the ECO database (`build/signoff/full`); final figures from the
+`signoff run` of run `final, dense` on the flow's routed database
+(`build/signoff/final_flowdb`).
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -55,27 +82,27 @@ FINAL_SOURCE.
 | Payload writes per cycle | 2 (one per emitter) | 2.0 | 2.0 | bench `workload` |
 | Response latency | at most 7 cycles | 5 | 5 | bench `latency` |
 | Request to first payload write | at most 10 cycles | 8 | 8 (a fire that needs a re-read comes later, design review S1a) | bench `latency` |
-| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +22.4 ps (estimate: SRAM paths) | not routed | sign-off, `func` |
-| Hold at FF, TT and SS | >= 0 | +2.9 ps at FF, +11.3 ps at TT, +12.8 ps at SS | not routed | sign-off |
-| Shift at 100 MHz | setup and hold >= 0 | +1,159 ps setup at SS (to an output); hold +3.2 ps at FF | not routed | sign-off, `shift` |
-| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 21.7 ps at SS | not routed | sign-off, clocks |
-| Clock slew at TT | at most 60 ps | 51.0 ps | not routed | sign-off, clocks |
-| Slew, capacitance | Liberty's limits | met at every corner, worst 0.2882 ns at SS and 0.2515 ns at FF against 0.32 ns | not routed | sign-off, electrical |
-| Port buffers | a buffer at each switching port | every port | not routed | sign-off, electrical |
-| Size | about 50,000 cells as placed | 52,360 synthesized; 54,890 routed | 58,561 synthesized; 57,219 placed | sign-off, size; flow report |
-| Utilization | base about 44%, final 47% | 43.5% at placement, 45.8% routed | **48.4% at placement (miss after four attempts, pending)** | floorplan check |
+| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +22.4 ps (estimate: SRAM paths) | **-86.4 ps at SS, 48 endpoints in the re-read unit's take (miss, pending)** | sign-off, `func` |
+| Hold at FF, TT and SS | >= 0 | +2.9 ps at FF, +11.3 ps at TT, +12.8 ps at SS | **-0.3 ps at FF on two SRAM mask inputs (miss, pending)**; +13.2 ps at TT, +23.8 ps at SS | sign-off |
+| Shift at 100 MHz | setup and hold >= 0 | +1,159 ps setup at SS (to an output); hold +3.2 ps at FF | +1,095 ps setup at SS (to an output); hold -0.3 ps at FF (the same two inputs) | sign-off, `shift` |
+| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 21.7 ps at SS | 15.2 ps at SS | sign-off, clocks |
+| Clock slew at TT | at most 60 ps | 51.0 ps | **102.9 ps at 5 stride registers of monitor 1 (miss, pending)** | sign-off, clocks |
+| Slew, capacitance | Liberty's limits | met at every corner, worst 0.2882 ns at SS and 0.2515 ns at FF against 0.32 ns | met at every corner, worst 0.3147 ns at SS and 0.3136 ns at FF | sign-off, electrical |
+| Port buffers | a buffer at each switching port | every port | every port | sign-off, electrical |
+| Size | about 50,000 cells as placed | 52,360 synthesized; 54,890 routed | 58,543 synthesized; 61,095 routed | sign-off, size; flow report |
+| Utilization | base about 44%, final 47% | 43.5% at placement, 45.8% routed | **48.4% at placement (miss after four attempts, pending)**; 51.0% routed | floorplan check |
 | Outline | about 1.7:1, die at most 23,373 um2 | 193.32 x 113.94 um core, 197.64 x 118.26 um die (23,373 um2) | the same outline | sign-off, goals |
-| Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6 | the same table | floorplan check; pin comparison |
-| Layers | M1 to M7 signals, M8/M9 power | M2 to M7 routed, supply pins on M9 | not routed | sign-off, routing |
-| DRC, LVS | clean | 0 violations; LVS pass | not routed | sign-off |
-| SLVT share | at most 32% of cells | 289 of 54,890 cells (0.5%) | not routed | final netlist |
-| Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops on 16 chains; shift simulation passes on every chain | 7,269 of 7,275 at placement | `make scan-shift` |
-| Unknown control outputs after reset | none | none of 19 (four-state simulation) | not routed | `make four-state` |
-| Static IR drop | at most 3% per rail | 1.40% (estimate: SRAM power from the specification) | not routed | sign-off, ir |
-| Power |  | 51.4 mW at TT in the workload run (estimate, 40.6 mW of it SRAMs) | not routed | sign-off, power |
+| Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6 | the same: 688 rows of die, core and pins, 0 differences | floorplan check; pin comparison |
+| Layers | M1 to M7 signals, M8/M9 power | M2 to M7 routed, supply pins on M9 | M2 to M7 routed, supply pins on M9 | sign-off, routing |
+| DRC, LVS | clean | 0 violations; LVS pass | 0 violations; LVS pass | sign-off |
+| SLVT share | at most 32% of cells | 289 of 54,890 cells (0.5%) | 334 of 61,095 cells (0.5%) | final netlist |
+| Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops on 16 chains; shift simulation passes on every chain | 7,269 of 7,275 flip-flops on 16 chains; shift simulation passes on every chain | `make scan-shift` |
+| Unknown control outputs after reset | none | none of 19 (four-state simulation) | none of 19 (four-state simulation) | `make four-state` |
+| Static IR drop | at most 3% per rail | 1.40% (estimate: SRAM power from the specification) | 1.25% (estimate) | sign-off, ir |
+| Power |  | 51.4 mW at TT in the workload run (estimate, 40.6 mW of it SRAMs) | 52.1 mW at TT in the workload run (estimate, 40.6 mW of it SRAMs) | sign-off, power |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | sign-off, mutants |
 | Coverage | 90% lines and branches | 100%, 100% (one unreachable branch excluded with its reason) | 100%, 100% | sign-off, coverage |
-| Gate simulation | every run on both netlists | 24 of 24 | not routed | sign-off, gatesim |
+| Gate simulation | every run on both netlists | 24 of 24 | 24 of 24 | sign-off, gatesim |
 
 The six flip-flops of the reset synchronizers need an asynchronous clear and
 have no scan twin, so they stay out of the chains.
@@ -99,7 +126,12 @@ run.
   violations in the dense band between the bank rows and the south pin
   field.
 - Final revision: 48.4% utilization against 47%, missed by four attempts
-  (`runs/final_builds.rst`, `signoff/pending`). OPEN_FINAL
+  (`runs/final_builds.rst`, `signoff/pending`). The routed final misses
+  setup at SS (-86.4 ps, the re-read unit's take now runs through the
+  array's register read select), hold at FF (-0.3 ps) and clock slew at
+  TT (5 pins, 102.9 ps). The next step is the ECO stage on its database
+  (`make eco FLOW_VARIANT=final`, about two hours with its full reroute),
+  or a register in the take path if timing repair cannot close 86 ps.
 - Two mutants survive and are proved unobservable at the ports (review V2,
   V3); with the tool's second draw, a bank read enable held on in
   `scan_mode` survives, since such reads reach no output (review V4).
@@ -107,7 +139,9 @@ run.
   ring read wait bound allows for it, and no test drives it.
 - Hand-off views: the base's are built from its signed-off database and
   their Liberty arcs were set against sign-off (`runs/views.rst`); no view
-  was read back by another tool. VIEWS_FINAL
+  was read back by another tool. The final's views were written from its
+  flow database (`make views FLOW_VARIANT=final VIEWS_LAYOUT=final`), which
+  is not signed off.
 - `signoff run --release` on the base's ECO database gave `SIGNOFF PASS
   cacique_sync-base: 29 passed` (the record check passing against the
   figures that `make signoff-base` wrote); the final revision has no
