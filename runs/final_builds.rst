@@ -294,6 +294,8 @@ the final revision adds. None of the three was repaired in this session:
 each needs the ECO stage on this database, whose full reroute costs about
 two hours here.
 
+The comparison's table is excerpted in ``runs/pins_compare.txt``.
+
 .. table:: Pin comparison, base ECO database against the final's routed database
 
    ==============================  ============
