@@ -61,10 +61,19 @@ model has no room for that exception and folds the path into the clock's
 arc, so its clock-to-output delay for these pins (695 ps at SS) is that of
 the reset path and is pessimistic.
 
-2. Not done
+2. Final revision
+=================
+
+``make views FLOW_VARIANT=final VIEWS_LAYOUT=final`` wrote the same set of
+views for the final revision from its flow database (run "final, dense"),
+which is not signed off (setup, hold and clock slew miss, see the final
+revision builds, section 6) and has had no ECO stage. Its abstract LEF matches
+the base's in size and every pin, and differs only in 13 obstruction
+rectangles (top edge at 117.653 um against 117.683 um). Its Liberty models
+were not set against sign-off.
+
+3. Not done
 ===========
 
-The final revision's views are written from its own routed database in
-section 3 when it exists. No view was read back by another tool: the LEF
-and GDS were not loaded into a top, and the Liberty models were not
-compiled by a synthesis tool.
+No view was read back by another tool: the LEF and GDS were not loaded
+into a top, and the Liberty models were not compiled by a synthesis tool.

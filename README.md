@@ -83,7 +83,7 @@ split` on the ECO database (`build/signoff/full`); final figures from the
 | Response latency | at most 7 cycles | 5 | 5 | bench `latency` |
 | Request to first payload write | at most 10 cycles | 8 | 8 (a fire that needs a re-read comes later, design review S1a) | bench `latency` |
 | `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +22.4 ps (estimate: SRAM paths) | **-86.4 ps at SS, 48 endpoints in the re-read unit's take (miss, pending)** | sign-off, `func` |
-| Hold at FF, TT and SS | >= 0 | +2.9 ps at FF, +11.3 ps at TT, +12.8 ps at SS | **-0.3 ps at FF on two SRAM mask inputs (miss, pending)**; +13.2 ps at TT, +23.8 ps at SS | sign-off |
+| Hold at FF, TT and SS | >= 0 | +2.9 ps at FF (estimate: SRAM input), +11.3 ps at TT, +12.8 ps at SS | **-0.3 ps at FF on two SRAM mask inputs (estimate; miss, pending)**; +13.2 ps at TT, +23.8 ps at SS | sign-off |
 | Shift at 100 MHz | setup and hold >= 0 | +1,159 ps setup at SS (to an output); hold +3.2 ps at FF | +1,095 ps setup at SS (to an output); hold -0.3 ps at FF (the same two inputs) | sign-off, `shift` |
 | Port registers | within 5% of the period (62.5 ps) of the mean arrival | 21.7 ps at SS | 15.2 ps at SS | sign-off, clocks |
 | Clock slew at TT | at most 60 ps | 51.0 ps | **102.9 ps at 5 stride registers of monitor 1 (miss, pending)** | sign-off, clocks |
