@@ -163,9 +163,9 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 | `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics: SLVT swaps, wide nets that miss the slew limit split by place behind one buffer per group of 16 loads, repair where sign-off's checks failed, then every signal net routed again from the kept global routes on 12 threads; reports, netlist and GDS of the ECO variant |
 | `make signoff` | both revisions: for each, `make eco`, the scan shift and four-state simulations of its netlist with their self-tests, and the whole `signoff run`; for the final revision also the pin comparison with the base (`make compare-pins`) |
 | `make signoff-base`, `make signoff-final` | one revision each; the final's needs the base's ECO database for its frozen pins and outline |
-| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF per corner and the SDC of both modes, from the ECO stage's database |
+| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF per corner and the SDC of both modes, from the ECO stage's database, or with `VIEWS_LAYOUT=$(FLOW_VARIANT)` from the flow's routed database |
 | `make clock-report` | clock arrivals after the tree: registers, port registers and SRAM clock pins against the mean |
-| `make picture`, `make picture-final` | the layout pictures, from the placed and the routed database |
+| `make picture`, `make picture-final` | the layout pictures, from the placed database and from the ECO stage's database (`PICTURE_LAYOUT=$(FLOW_VARIANT)` for the flow's), into `runs/` |
 | `make model` | both Murphi models, the planted faults they must catch, and the model's unit tests (outside CI) |
 
 `FLOW_VARIANT=final` selects the final revision (its design description
