@@ -54,7 +54,7 @@ The state at this commit is listed below.
 | Revision | Database | Verdict | `--release` |
 |---|---|---|---|
 | base | ECO stage, run `base, ECO split` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| final | flow, run `final, dense` (no ECO database) | FINAL_VERDICT | not run |
+| final | flow, run `final, dense` (no ECO database) | SIGNOFF OPEN, 27 passed; slack and clocks open under `signoff/pending` | not run |
 
 Closed: the base revision's sign-off, its hand-off views, the final
 revision's layout in the frozen outline with no pin difference, and both
