@@ -281,7 +281,13 @@ database.
          fail hold/func/FF: -0.000327 ns, g_bank[3].u_bank.lane_2[1]$_DFF_P_/QN to g_bank[3].u_bank.u_ram.u_ram/wmask_in[48]
    FAIL  clocks       14 of 16 items passed
          fail slew/func/TT: 102.88 ps (at most 60), u_notify.u_monitor_array.g_monitor[1].u_monitor.stride[5]$_DFF_P_/CLK; 5 of 7275 pins over
-   SIGNOFF_FINAL_LINE
+   SIGNOFF FAIL cacique_sync-final (not signed off): 27 passed; failed: slack, clocks, record
+
+The record check failed because ``runs/signoff.csv`` held no figures of
+the final revision yet. With the three misses in ``signoff/pending`` (rows
+narrowed to ``cacique_sync-final``) the run was repeated with ``--record``
+on the same database and gave ``SIGNOFF OPEN cacique_sync-final (not signed
+off): 27 passed; open: slack, clocks``.
 
 The setup misses are all in the re-read unit's take: from the pending bits
 through the round-robin choice, a BUFx10 into 18 loads and the array's
