@@ -31,7 +31,11 @@ of 16 loads, each behind its own buffer, and routed every signal net again
 from the kept global routes. `make signoff-base` on the result passed the
 scan shift simulation on all 16 chains, the four-state simulation (all 19
 control outputs known) and both self-tests, and the whole `signoff run`
-gave `SIGNOFF PASS cacique_sync-base: 28 passed`.
+gave `SIGNOFF PASS cacique_sync-base: 28 passed`. That run used the stages
+already built in this working tree, each kept by the content hash of its
+committed inputs (the base's netlist, floorplan, placement, trees and
+routes were checked unchanged); a rebuild from a fresh clone, about five
+hours, was not run.
 
 **Final revision: not signed off.** The final revision (monitor re-arm,
 with the re-read path restructured for area) is routed in the base's
