@@ -176,7 +176,10 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 `design_final.json` and its sign-off configuration
 `signoff/cacique_sync_final.toml`, whose `[frozen]` table keeps the base's
 pins, pin order and outline); `FLOW_THREADS` sets the thread count (8 by
-default; run `base, closure` used 12 and run `base, sign-off` 8). `scripts/compare_pins.py` reads two
+default; run `base, closure` used 12 and run `base, sign-off` 8; run
+`final, dense` placed on 3 and routed on 12), and the ECO stage always runs
+on 12 (`ECO_THREADS`). The final revision also reads `flow/config_final.mk`
+(its placement density). `scripts/compare_pins.py` reads two
 routed databases and tables the die, the core and every pin shape of both,
 ending with the count of differences; with `--self-test` it moves one pin
 and must find it.
