@@ -255,11 +255,14 @@ closes it.
          only from class tasks, so the reset bypass    reproduces the fault, and Icarus
          gate kept its value after ``scan_mode``       simulates it correctly
          rose
-   V7    Review S1e holds that a zero mask cannot      open: the wait bound of ring reads
-         reach a take. A sequence was found by         (section 8.2 of the interface
-         reasoning that may reach it: a ``MON_CTRL``   specification) allows for it, 8 +
-         write that keeps the monitor armed and        ``MONITORS`` edges against 9 without it;
-         clears re-arm while a re-read is pending, a   no test drives the sequence
-         plain fire, and a ``MON_CFG`` write with
-         mask 0 once the list is read
+   V7    Review S1e holds that a zero mask cannot      reached, as specified: bench ``rearm``
+         reach a take. A sequence was found by         (final) drives the sequence with the
+         reasoning that may reach it: a ``MON_CTRL``   ``MON_CFG`` write 2 edges before to 9
+         write that keeps the monitor armed and        after the list read. It is refused up to
+         clears re-arm while a re-read is pending, a   the read, then the unit takes the monitor
+         plain fire, and a ``MON_CFG`` write with      with mask 0 and the run ends at once; no
+         mask 0 once the list is read                  fire, the next monitor is served. The
+                                                       read wait bound (interface section 8.2)
+                                                       is not exercised at that take, since the
+                                                       ring carries one frame at a time
    ====  ============================================  ==========================================

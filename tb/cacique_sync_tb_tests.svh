@@ -1948,6 +1948,7 @@ class Sequencer;
     reread_drop_on_fire();
     reread_control_write();
     reread_meets_ring_accesses();
+    zero_mask_take();
 `endif
   endtask
 
@@ -2871,6 +2872,229 @@ class Sequencer;
     check_lists();
     disarm_all();
   endtask
+
+`ifdef CACIQUE_FINAL
+  // ==========================================================================
+  // rearm: a pending re-read whose mask is written to zero
+  // ==========================================================================
+  bit     zero_feed_on;
+  int     zero_status_wait;
+  int     zero_monitor;
+  longint zero_write_edge;
+  bit     zero_pending_at_write;
+  longint zero_feed_until;
+  longint zero_transfers;
+
+  // Ports 0 to 5 read quiet objects in the bank of the object three ahead
+  // of the one the run requests, so each re-read meets port heads and the
+  // queue of 22 runs outlasts one ring frame. The reads stop 40 edges
+  // before the MON_CFG write, because the trace replay takes a write at a
+  // given edge only when no transfer follows it before the answer.
+  task feed_run_banks();
+    bit [7:0] rest;
+    int       bank;
+    while (zero_feed_on) begin
+      if (rr_mon >= 0 && rr_left != 8'h00 && rr_group == 336 && cyc < zero_feed_until) begin
+        rest = rr_left;
+        for (int j = 0; j < 3; j++)
+          if ((rest & (rest - 8'h01)) != 8'h00)
+            rest = rest & (rest - 8'h01);
+        bank = bank_of(8*rr_group + first_object(rest));
+        for (int p = 0; p < 6; p++)
+          if (stim[p].size() == 0)
+            push_req(p, 16*(210 + $urandom_range(29)) + bank, OP_READ, 0);
+      end
+      tick();
+      if (cyc == zero_write_edge) begin
+        zero_pending_at_write = rr_pending[zero_monitor];
+        zero_transfers        = count_req + count_rsp + count_pay;
+      end
+    end
+  endtask
+
+  // MON_CFG and MON_CTRL reads may wait 8 + MONITORS edges longer than a
+  // MON_STATUS read, which never waits
+  task field_read_expect(int addr, bit [63:0] expect_data);
+    int wait_edges;
+    ring_read_expect(addr, expect_data);
+    wait_edges = int'(win_closed_cyc - win_opened);
+    if (wait_edges > zero_status_wait + 8 + monitors)
+      fail($sformatf("ring read of %04h answered %0d edges after its last byte, a MON_STATUS read %0d, bound %0d more (specification 8.2)",
+                     addr, wait_edges, zero_status_wait, 8 + monitors));
+  endtask
+
+  // One pass of the sequence. Monitor `top` re-arms and its re-read queues
+  // behind 22 others, a MON_CTRL write keeps it armed with re-arm clear, a
+  // plain fire disarms it, and the MON_CFG write that clears the mask lands
+  // `shift` edges after the edge where the emitter reads the list entry.
+  // Up to that edge the monitor is armed or busy, so the write is refused.
+  // Monitor `second` re-arms at the same time and is served after it.
+  task zero_mask_pass(int shift, int offset, int queue_target, int target, int second_target);
+    int        top;
+    int        second;
+    int        fires [MON_MAX];
+    int        lists [MON_MAX];
+    int        expect_st;
+    longint    t0;
+    longint    w1;
+    longint    w2;
+    longint    first_fire;
+    longint    fired;
+    bit [7:0]  mask;
+    bit [63:0] d;
+    top    = monitors - 2;
+    second = monitors - 1;
+    mask   = (shift >= 1) ? 8'h00 : 8'h01;
+
+    // queue monitors one object short, the zero-mask monitor armed again
+    for (int k = 0; k < 7; k++)
+      push_req(k, 8*336 + k, OP_SET, queue_target);
+    wait_ports_idle();
+    mon_disarm(top);
+    mon_config(top, 331, 8'h01, CND_GE, target, 1, 12, 0, 1);
+    mon_arm(top, 1'b1);
+    for (int m = 0; m < monitors; m++) begin
+      fires[m] = mon_fires[m];
+      lists[m] = mon_lists[m];
+    end
+
+    // queue fire, then the two re-arming fires, ahead of the MON_CTRL write
+    zero_monitor          = top;
+    zero_write_edge       = -1;
+    zero_feed_until       = cyc + 100000;
+    zero_pending_at_write = 1'b0;
+    zero_feed_on          = 1'b1;
+    fork
+      feed_run_banks();
+      begin
+        @(posedge clk_ring);
+        #0.01;
+        t0 = cyc;
+        w1 = t0 + offset;
+        push_req(6, 8*336 + 7, OP_SET, queue_target, w1 - 9);
+        push_req(7, 8*331, OP_SET, target, w1 - 7);
+        push_req(7, 8*333, OP_SET, second_target + 1, w1 - 6);
+        ring_write_expect(a_ctrl(top), 64'h1, ST_OK);
+        first_fire = mon_fire_cyc[top];
+        if (mon_fires[top] != fires[top] + 1 || first_fire >= w1)
+          fail($sformatf("bench: re-arming fire of monitor %0d not ahead of the MON_CTRL write at edge %0d", top, w1));
+
+        // plain fire and the MON_CFG write, placed against the list read
+        @(posedge clk_ring);
+        #0.01;
+        t0 = cyc;
+        w2 = t0 + offset;
+        zero_write_edge = w2;
+        zero_feed_until = w2 - 40;
+        pay_mode[0]     = 2;
+        pay_mode[1]     = 2;
+        push_req(7, 8*331, OP_SET, target + 1, w2 - 6 - shift);
+        expect_st = (shift >= 1) ? ST_OK : ST_REFUSED;
+        rm_apply_at = (shift >= 1) ? w2 : -1;
+        ring_write_expect(a_cfg(top), cfg_word(331, 8'h00, CND_GE, target + 1, 1, 12, 0, 1), expect_st);
+        rm_apply_at = -1;
+        if (shift >= 1 && zero_transfers != count_req + count_rsp + count_pay)
+          fail($sformatf("bench: transfers between the MON_CFG write at edge %0d and its answer", w2));
+        pay_mode[0] = 0;
+        pay_mode[1] = 0;
+        fired = mon_fire_cyc[top];
+        if (fired + 1 + shift != w2)
+          fail($sformatf("bench: plain fire at edge %0d, %0d edges before the MON_CFG write at edge %0d, expected %0d",
+                         fired, w2 - fired, w2, 1 + shift));
+        if (!zero_pending_at_write)
+          fail($sformatf("bench: re-read of monitor %0d no longer pending at the MON_CFG write at edge %0d", top, w2));
+
+        // disarmed and idle; bit 15 as the reference has it
+        ring_read(a_status(top), d);
+        zero_status_wait = int'(win_closed_cyc - win_opened);
+        if (d[14:0] != 15'h0001)
+          fail($sformatf("MON_STATUS %016h of monitor %0d after the plain fire, expected disarmed, idle, pass 01 (specification 6.3, 6.5)",
+                         d, top));
+
+        wait_rereads();
+        zero_feed_on = 1'b0;
+      end
+    join
+    $display("NOTE zero mask pass, MON_CFG write %0d edges after the list read: %s", shift, st_name(expect_st));
+
+    // the run starts within the bound of its fire
+    while (cyc < first_fire + 1 + (monitors - 1) * 76 + 1)
+      tick();
+    ring_read_expect(a_status(top), 64'h0001);
+    wait_all_idle();
+    expect_fires(top, fires[top] + 2, "re-arming and plain fire of the zero-mask monitor");
+    expect_lists(top, lists[top] + 2, "re-arming and plain fire of the zero-mask monitor");
+    expect_fires(second, fires[second] + 2, "re-read served after the zero-mask monitor");
+    expect_lists(second, lists[second] + 2, "re-read served after the zero-mask monitor");
+    for (int m = 0; m < top; m++)
+      expect_fires(m, fires[m] + 1, "queue monitor on group 336");
+    field_read_expect(a_cfg(top), cfg_word(331, mask, CND_GE, target + 1, 1, 12, 0, 1));
+    field_read_expect(a_ctrl(top), 64'h0);
+
+    // a zero mask armed with re-arm neither fires nor queues a re-read
+    if (shift >= 1) begin
+      mon_arm(top, 1'b1);
+      core_op(7, 8*331, OP_SET, target + 1);
+      wait_all_idle();
+      expect_fires(top, fires[top] + 2, "zero mask armed and updated (specification 6.3)");
+      ring_read_expect(a_status(top), 64'h4001);
+    end
+
+    // the other monitor alone, one stride past: its re-read fires six edges after the port fire
+    push_req(7, 8*333, OP_SET, second_target + 3);
+    while (mon_fires[second] < fires[second] + 3)
+      tick();
+    fired = cyc;
+    while (mon_fires[second] < fires[second] + 4 && cyc < fired + 40)
+      tick();
+    if (cyc - fired != 6)
+      fail($sformatf("monitor %0d fired from its re-read %0d edges after the port fire, expected 6 (specification 6.6)",
+                     second, cyc - fired));
+    wait_all_idle();
+    expect_fires(second, fires[second] + 4, "re-arm and re-read after the zero-mask take");
+    expect_lists(second, lists[second] + 4, "re-arm and re-read after the zero-mask take");
+    ring_read_expect(a_cfg(second), cfg_word(333, 8'h01, CND_GE, second_target + 4, 0, 13, 0, 1));
+    expect_reread_bit(second, 1'b0, "re-read after the zero-mask take");
+  endtask
+
+  // The 22 queue monitors re-arm on group 336 with the target equal to the
+  // values, so each gives one fire and one run. Both other monitors run
+  // once first, so the round robin serves them last, in number order.
+  task zero_mask_take();
+    int offset;
+    int top;
+    int second;
+    int shifts [6] = '{-2, -1, 0, 1, 2, 9};
+    if (monitors < 24) begin
+      fail("bench: the zero-mask case needs 24 monitors");
+      return;
+    end
+    top    = monitors - 2;
+    second = monitors - 1;
+    disarm_all();
+    access_offset(offset);
+    if (offset < 20)
+      return;
+
+    for (int m = 0; m < top; m++) begin
+      mon_config(m, 336, 8'hFF, CND_GE, 40, 0, m % 16, 0, 1);
+      mon_arm(m, 1'b1);
+    end
+    mon_config(top, 331, 8'h01, CND_GE, 90, 1, 12, 0, 1);
+    mon_arm(top, 1'b1);
+    mon_config(second, 333, 8'h01, CND_GE, 200, 0, 13, 0, 1);
+    mon_arm(second, 1'b1);
+    core_op(7, 8*331, OP_SET, 90);
+    wait_all_idle();
+    core_op(7, 8*333, OP_SET, 200);
+    wait_all_idle();
+
+    foreach (shifts[i])
+      zero_mask_pass(shifts[i], offset, 40 + i, 100 + 10*i, 201 + 4*i);
+    check_lists();
+    disarm_all();
+  endtask
+`endif
 
   task finish_run();
     int fires;
