@@ -18,6 +18,15 @@ ECO_HOLD_MARGIN = 3
 ECO_SPLIT_LOADS  = 16
 ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 
+# Cells on setup paths under this margin get their SLVT twins
+ECO_SETUP_MARGIN = 10
+
+# Clock pins over this slew at TT (limit 60 ps) have their leaf net split
+# into groups spanning at most ECO_CLOCK_SPAN um, each behind a tree buffer
+ECO_CLOCK_SLEW   = 55
+ECO_CLOCK_SPAN   = 20
+ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+
 # The ECO routes every signal net again, so it gets the threads of a
 # detailed route
 ECO_THREADS  = 12
@@ -47,10 +56,12 @@ eco: final
 	signoff run $(ECO_CONFIG) -D layout=$(FLOW_VARIANT) --only parasitics,slack -j 8 --out $(ECO_EXTRACT); \
 	slack_met=$$($(PYTHON) -c 'import json, sys; sys.stdout.write(str(int(json.load(open("$(ECO_EXTRACT)/report.json"))["checks"]["slack"]["status"] == "pass")))'); \
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  CORNERS="slow fast typ" 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_RESULTS=$(ECO_RESULTS) \
-	  ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met \
-	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER); \
+	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_SPEF_TYP=$(CURDIR)/$(ECO_EXTRACT)/parasitics/TT.spef \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met \
+	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER); \
 	grep -q "^eco: written" $(ECO_LOG); \
 	[ -f $(ECO_RESULTS)/6_1_fill.odb ]; \
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/; \

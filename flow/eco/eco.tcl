@@ -18,8 +18,10 @@ read_sdc [file join $::env(FLOW_SDC_DIR) cacique_sync_flow.sdc]
 read_sdc [file join $::env(FLOW_CTS_DIR) cacique_sync_tree.sdc]
 set_propagated_clock [all_clocks]
 
+# The typical corner is loaded for the clock slew limit, which sign-off
+# judges at TT
 proc eco_read_parasitics {} {
-  foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+  foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST) typ $::env(ECO_SPEF_TYP)] {
     if {![file exists $spef]} { error "eco: no parasitics $spef" }
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     read_spef -corner $corner $spef
@@ -119,7 +121,64 @@ for {set round 0} {$round < 3} {incr round} {
   incr swapped $changed
 }
 say "$swapped cells on nets with slew misses swapped to SLVT"
+
+# Cells on setup paths under ECO_SETUP_MARGIN get their SLVT twins too,
+# from the worst paths up, until the margin is met or no cell is left to
+# swap. The margin covers the change of parasitics in a new route.
+proc eco_setup_swaps {} {
+  set margin [sta::time_sta_ui [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]]
+  set total 0
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 3 -slack_max $margin]
+    if {[llength $paths] == 0} break
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        incr changed [eco_swap_to_slvt [get_cells -of_objects $pin]]
+      }
+    }
+    if {$changed == 0} break
+    incr total $changed
+  }
+  say "$total cells on setup paths under $::env(ECO_SETUP_MARGIN) ps swapped to SLVT"
+  return $total
+}
+eco_setup_swaps
 eco_figures swapped
+
+# ----------------------------------------------------------------------------
+# Clock slew at TT
+# ----------------------------------------------------------------------------
+
+proc eco_clock_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -corner typ $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "eco: no typical slew at [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Sign-off judges the clock slew at flip-flops alone (in the final revision
+# 7,275 pins for 7,275 flip-flops), so clock gates and SRAM clock pins are
+# left out here too
+proc eco_clock_slew_nets {} {
+  set nets {}
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[eco_clock_slew $pin] <= $::env(ECO_CLOCK_SLEW)} continue
+    incr over
+    lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+  }
+  say "$over clock pins over $::env(ECO_CLOCK_SLEW) ps at TT"
+  return [lsort -unique $nets]
+}
+set clock_slew_nets [eco_clock_slew_nets]
 
 # Sign-off's own slack check (ECO_SLACK_MET) judges setup and hold. Where it
 # passes and the swaps left no slew or capacitance miss, nothing needs new
@@ -127,7 +186,8 @@ eco_figures swapped
 # not used for that choice: its port budgets count from another reference
 # than sign-off's mean arrival, and it read -2.5 ps at FF on an input where
 # sign-off read a pass.
-if {$::env(ECO_SLACK_MET) && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+if {$::env(ECO_SLACK_MET) && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [llength $clock_slew_nets] == 0} {
   write_db $::env(ECO_RESULTS)/6_1_fill.odb
   say "no wires changed"
   say "written $::env(ECO_RESULTS)/6_1_fill.odb"
@@ -146,7 +206,76 @@ global_route -start_incremental
 # judges later rounds on placement estimates, so the extracted parasitics
 # are read again after it.
 source [file join $::env(FLOW_CTS_DIR) clock_gate_sizing.tcl]
+
+# A leaf net over the clock slew limit is bound by its wire where its
+# sinks lie far apart: sign-off read 102.9 ps at TT at registers 19 um and
+# 27 um from a BUFx12 (13 sinks over 28 x 34 um) and 108.8 ps at SS, so a
+# stronger driver does not help. The sinks are split at the widest gap
+# along the longer side until each group spans at most ECO_CLOCK_SPAN um
+# (half perimeter), and every group gets its own clock buffer at the
+# centre of its clock pins, so the net's sinks stay balanced.
+proc eco_cluster_sinks {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} { return [list $sinks] }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [eco_cluster_sinks [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+    [eco_cluster_sinks [lrange $sorted $cut end] $span]]
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+set clock_count 0
+foreach name $clock_slew_nets {
+  set net [$block findNet $name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "eco: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [eco_cluster_sinks $sinks [expr {$::env(ECO_CLOCK_SPAN) * $dbu}]]
+  foreach group $groups {
+    incr clock_count
+    set buffer [odb::dbInst_create $block $clock_master eco_clock_buffer_$clock_count]
+    set group_net [odb::dbNet_create $block eco_clock_net_$clock_count]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign $sink iterm sink_x sink_y
+      $iterm disconnect
+      $iterm connect $group_net
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  say "$name: [llength $sinks] sinks split into [llength $groups] groups behind $::env(ECO_CLOCK_BUFFER)"
+}
+say "$clock_count clock buffers"
+
+# New nets are judged on placement estimates, the others on sign-off's
+# parasitics
+estimate_parasitics -placement
 eco_read_parasitics
+eco_setup_swaps
 
 # ----------------------------------------------------------------------------
 # Split of wide nets that miss the slew limit
