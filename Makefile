@@ -14,6 +14,7 @@ all: test
 include model/model.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco2.mk
 include flow/views.mk
 include flow/gates.mk
 
@@ -86,8 +87,8 @@ ci: test ci-place
 # sign-off run writes its figures to runs/signoff.csv, which the next run's
 # record check compares with.
 BASE_ECO_ODB  = build/flow/base_eco/results/asap7/cacique_sync/base_eco/6_final.odb
-FINAL_ECO_ODB = build/flow/final_eco/results/asap7/cacique_sync/final_eco/6_final.odb
-FINAL_NETLIST = build/flow/final_eco/results/asap7/cacique_sync/final_eco/6_final.v
+FINAL_ECO_ODB = build/flow/final_eco2/results/asap7/cacique_sync/final_eco2/6_final.odb
+FINAL_NETLIST = build/flow/final_eco2/results/asap7/cacique_sync/final_eco2/6_final.v
 
 signoff: signoff-base signoff-final
 
@@ -97,7 +98,7 @@ signoff-base:
 	signoff run signoff/cacique_sync.toml -j 8 --record --out build/signoff/full
 
 signoff-final: signoff-base
-	$(MAKE) eco FLOW_VARIANT=final
+	$(MAKE) eco2 FLOW_VARIANT=final
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest NETLIST=$(FINAL_NETLIST)
 	$(MAKE) compare-pins
 	signoff run signoff/cacique_sync_final.toml -j 8 --record --out build/signoff/full_final
@@ -107,8 +108,8 @@ compare-pins:
 	@mkdir -p build/pins
 	openroad -python -exit scripts/compare_pins.py $(BASE_ECO_ODB) $(FINAL_ECO_ODB) \
 	  --out build/pins/compare.txt > build/pins/compare.log 2>&1 || { tail -5 build/pins/compare.log; exit 1; }
-	@if openroad -python -exit scripts/compare_pins.py $(BASE_ECO_ODB) $(FINAL_ECO_ODB) --self-test \
-	  > build/pins/selftest.log 2>&1; then echo "compare-pins: self-test found no difference"; exit 1; fi
+	@openroad -python -exit scripts/compare_pins.py $(BASE_ECO_ODB) $(FINAL_ECO_ODB) --self-test \
+	  > build/pins/selftest.log 2>&1 || { tail -2 build/pins/selftest.log; echo "compare-pins: self-test did not find the moved pin"; exit 1; }
 	@tail -1 build/pins/compare.log
 
 # layout picture of the placed base for the README
@@ -121,10 +122,10 @@ picture: place
 
 # layout picture of the routed revision, from its ECO database unless
 # PICTURE_LAYOUT names the flow's (PICTURE_LAYOUT=$(FLOW_VARIANT))
-PICTURE_LAYOUT ?= $(ECO_VARIANT)
+PICTURE_LAYOUT ?= $(ECO_LAST)
 PICTURE_FINAL   = build/flow/$(PICTURE_LAYOUT)/results/asap7/cacique_sync/$(PICTURE_LAYOUT)/6_final.odb
 
-picture-final: $(if $(filter $(ECO_VARIANT),$(PICTURE_LAYOUT)),eco,final)
+picture-final: $(if $(filter $(FLOW_VARIANT),$(PICTURE_LAYOUT)),final,$(ECO_LAST_TARGET))
 	PICTURE_ODB=$(PICTURE_FINAL) PICTURE_DEF=$(FLOW_WORK)/final.def openroad -no_init -exit flow/checks/write_def.tcl > $(FLOW_WORK)/picture_final.log 2>&1
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW_WORK)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --skip '(FILLER|DECAP|TAPCELL)' --png runs/$(FLOW_VARIANT)_routed.png

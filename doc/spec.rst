@@ -256,7 +256,12 @@ configuration registers, that point stood up to 45 um from the registers it
 drove, and the leaf wire gave 67 ps of clock slew at TT against sign-off's
 60 ps. Once the tree is built, every leaf buffer more than 8 um from the
 centre of its registers is moved to that centre with the tree's dummy loads
-(83 of 628 leaf buffers in the tree of run "base, closure").
+(83 of 628 leaf buffers in the tree of run "base, closure"). A leaf whose
+registers still lie far apart after routing is split by the ECO stage: its
+registers are grouped at the widest gaps until each group spans at most
+20 um, and each group gets its own BUFx12. In the final revision this
+split monitor 1's configuration leaf (13 registers over 28 x 34 um, 102.9 ps
+at TT) into four groups.
 
 The only crossing between the clocks is the ring access: a four-phase
 request/acknowledge handshake through two-flop synchronizers. The request's

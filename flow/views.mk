@@ -7,7 +7,7 @@ VIEWS_EXTRACT = build/signoff/views_$(FLOW_VARIANT)
 
 # The ECO stage's database by default; VIEWS_LAYOUT=$(FLOW_VARIANT) takes
 # the flow's routed database where the revision has no ECO database
-VIEWS_LAYOUT  ?= $(ECO_VARIANT)
+VIEWS_LAYOUT  ?= $(ECO_LAST)
 VIEWS_RESULTS  = build/flow/$(VIEWS_LAYOUT)/results/asap7/cacique_sync/$(VIEWS_LAYOUT)
 
 # corner name in sign-off, ORFS corner, its Liberty list
@@ -18,7 +18,7 @@ VIEWS_CORNERS = SS:slow:WC FF:fast:BC TT:typ:TC
 # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and
 # the SDC of both modes, from the routed database. Each Liberty model
 # is written in a session of its own, with that corner alone loaded.
-views: $(if $(filter $(ECO_VARIANT),$(VIEWS_LAYOUT)),eco,final)
+views: $(if $(filter $(FLOW_VARIANT),$(VIEWS_LAYOUT)),final,$(ECO_LAST_TARGET))
 	@set -e; rm -rf $(VIEWS_DIR); mkdir -p $(VIEWS_DIR); \
 	signoff run $(ECO_CONFIG) -D layout=$(VIEWS_LAYOUT) --only parasitics -j 8 --out $(VIEWS_EXTRACT); \
 	for entry in $(VIEWS_CORNERS); do \

@@ -8,7 +8,7 @@ design  = "design_final.json"
 
 [vars]
 variant = "final"
-layout  = "final_eco"
+layout  = "final_eco2"
 
 # Both revisions ship in one outline and one pin placement
 [frozen]
