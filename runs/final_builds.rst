@@ -318,7 +318,8 @@ The comparison's table is excerpted in ``runs/pins_compare.txt``.
 The final revision routes in the frozen outline with the base's pins,
 pin order and outline unchanged (``frozen`` passes, and the pin comparison
 finds no difference), and its scan shift (16 of 16 chains) and four-state
-simulations pass. It is not signed off: setup at SS, hold at FF and clock
-slew at TT miss on its flow database, and no ECO stage has run on it. Its
-utilization misses the planned 47% after four attempts (48.4% at
-placement). Both stand in ``signoff/pending``.
+simulations pass. The setup, hold and clock slew misses of its flow
+database were closed by two ECO rounds, after which the whole ``signoff
+run`` passes (record "ECO of the final revision"). Its utilization misses
+the planned 47% after four attempts (48.4% at placement) and stands in
+``signoff/pending``.

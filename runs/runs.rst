@@ -30,15 +30,20 @@ the one whose flow inputs built the layout.
    final, unit judge       d93b3ca     global route      --           --           --      see       --     8,480        Final revision builds, sec. 2
                                        (not finished)                                       record
    final, spread           e86c16e     global route      --           --           --      67,574    --     8,480        Final revision builds, sec. 3
-                                       (stopped)                                            at it. 5
+                                       (stopped)                                           at it. 5
    base, sign-off          e86c16e     GDS, sign-off     +21.1        0            +2.2    0         0      7,735        Sign-off of the base revision
                                        (flow database;
                                        ECO routing)
    base, ECO reroute       ef47583     ECO, sign-off     met          0            met     0         0      --           ECO of the base revision, sec. 2
                                        (slew open)
    final, restructured     3c0ff7c     global route      --           --           --      71,089    --     8,224        Final revision builds, sec. 5
-                                       (stopped)                                            at it. 5
+                                       (stopped)                                           at it. 5
    final, dense            7dbba42     GDS, sign-off     -86.4        -945.5       -0.3    0         0      8,609        Final revision builds, sec. 6
                                        (flow database)
    base, ECO split         a17b109     ECO, sign-off     +22.4        0            +2.9    0         0      7,736        ECO of the base revision, sec. 3
+   final, ECO              80207af     ECO, sign-off     -27.6        -97.1        +4.2    0         0      8,611        ECO of the final revision, sec. 4
+                                       (slew and setup
+                                       open)
+   final, ECO 2            ece586d     ECO, sign-off     +12.9        0            +1.5    0         0      8,611        ECO of the final revision, sec. 5
+                                       (PASS)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

@@ -64,13 +64,12 @@ the reset path and is pessimistic.
 2. Final revision
 =================
 
-``make views FLOW_VARIANT=final VIEWS_LAYOUT=final`` wrote the same set of
-views for the final revision from its flow database (run "final, dense"),
-which is not signed off (setup, hold and clock slew miss, see the final
-revision builds, section 6) and has had no ECO stage. Its abstract LEF matches
-the base's in size and every pin, and differs only in 13 obstruction
-rectangles (top edge at 117.653 um against 117.683 um). Its Liberty models
-were not set against sign-off.
+``make views FLOW_VARIANT=final`` wrote the same set of views for the
+final revision from its signed-off database, the second ECO round of run
+"final, ECO 2" (commit ece586d), into ``build/views/final``. Its Liberty
+models were not set against sign-off. The views that an earlier run wrote
+from the flow's database (run "final, dense") had an abstract LEF equal to
+the base's in size and every pin.
 
 3. Not done
 ===========

@@ -31,39 +31,54 @@ of 16 loads, each behind its own buffer, and routed every signal net again
 from the kept global routes. `make signoff-base` on the result passed the
 scan shift simulation on all 16 chains, the four-state simulation (all 19
 control outputs known) and both self-tests, and the whole `signoff run`
-gave `SIGNOFF PASS cacique_sync-base: 28 passed`. That run used the stages
-already built in this working tree, each kept by the content hash of its
-committed inputs (the base's netlist, floorplan, placement, trees and
-routes were checked unchanged); a rebuild from a fresh clone, about five
-hours, was not run.
+gave `SIGNOFF PASS cacique_sync-base: 28 passed`; `signoff run --release`
+on the same database gave `SIGNOFF PASS cacique_sync-base: 29 passed`.
+The ECO script has gained two steps since (SLVT swaps on setup paths under
+10 ps, and the split of leaf clock nets over 55 ps at TT). A run of the new
+script up to its route on the base's flow database found nothing for
+either step (0 swaps at +21.1 ps, 0 clock pins over 55 ps), so the base was
+not routed again; `make signoff-base` will route it again, since the
+script's content changed.
 
-**Final revision: not signed off.** The final revision (monitor re-arm,
-with the re-read path restructured for area) is routed in the base's
-frozen outline, placed at a higher density than the base so that its
-crossbar and payload nets route (run `final, dense`, record in
-`runs/final_builds.rst`). On its flow database the `signoff run` passes 27
-checks, among them `frozen` (pins, pin order and outline kept from the
-base), and the pin comparison with the base finds no difference in 688
-rows. Setup at SS misses by 86.4 ps in the re-read unit's take, hold at FF
-by 0.3 ps at two SRAM inputs, and clock slew at TT at five stride
-registers (102.9 ps); no ECO stage has run on it. Its utilization, 48.4%
-at placement against the planned 47%, is missed after four attempts. Each
-miss stands in `signoff/pending`.
+**Final revision: SIGNOFF PASS** (run `final, ECO 2`, commit ece586d). The
+final revision (monitor re-arm, with the re-read path restructured for
+area) is routed in the base's frozen outline (run `final, dense`, record
+in `runs/final_builds.rst`) and closed by two ECO rounds (runs `final,
+ECO` and `final, ECO 2`, record in `runs/final_eco.rst`). The first round
+swapped 531 cells on the re-read unit's take and the match paths to SLVT
+(setup -86.4 ps before), split monitor 1's configuration clock leaf (102.9
+ps at TT) into four groups and added 7 hold buffers; its full reroute left
+one broadcast net over the slew limit and six match paths at -27.6 ps. The
+second round extracted that database, swapped 143 more cells, split the
+net into two groups of 10 loads and routed again. `make signoff-final`'s
+steps on that database (the scan shift simulation on all 16 chains, the
+four-state simulation, both self-tests and the pin comparison, 688 rows
+and 0 differences) passed, and the whole `signoff run` gave `SIGNOFF PASS
+cacique_sync-final: 29 passed`, with `frozen` keeping the base's pins, pin
+order and outline. Setup is +12.9 ps at SS and hold +1.5 ps at FF (both
+estimates, through the SRAMs), clock slew 53.5 ps at TT. Its utilization,
+48.4% at placement against the planned 47%, is missed after four attempts
+and stands in `signoff/pending`.
 
 ### Release 1.0
 
-Release 1.0 is not made, because the final revision is not signed off.
-The state at this commit is listed below.
+Release 1.0 is the commit tagged `v1.0`. Both revisions give SIGNOFF PASS
+in one outline and one pin placement, and the pin comparison of their
+databases finds no difference. The verdicts are listed below.
 
 | Revision | Database | Verdict | `--release` |
 |---|---|---|---|
-| base | ECO stage, run `base, ECO split` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| final | flow, run `final, dense` (no ECO database) | SIGNOFF OPEN, 27 passed; slack and clocks open under `signoff/pending` | not run |
+| base | ECO stage, run `base, ECO split` (c3c5499) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| final | second ECO round, run `final, ECO 2` | SIGNOFF PASS, 29 passed | @FINAL_RELEASE@ |
 
-Closed: the base revision's sign-off, its hand-off views, the final
-revision's layout in the frozen outline with no pin difference, and both
-revisions' function checks. Open: the final revision's setup, hold and
-clock slew misses, its ECO stage, and the 47% utilization target.
+Closed: both revisions' sign-off, the scan shift and four-state
+simulations of both netlists, the pin comparison (688 rows, 0
+differences), the hand-off views of both revisions from their signed-off
+databases, and both revisions' function checks. Open: one `make signoff`
+from a clean checkout was not run (every figure comes from stages built in
+this working tree, kept by the content hash of their committed inputs),
+and the final revision's utilization misses the planned 47% (48.4%, four
+attempts, `signoff/pending`).
 
 The base's synthesized netlist is unchanged by the final revision's RTL:
 the flow hashes the synthesized netlist without Yosys's source attributes,
@@ -77,8 +92,8 @@ joining.
 The targets of the specification are listed below with the figures
 measured so far. Base figures come from the `signoff run` of run `base, ECO
 split` on the ECO database (`build/signoff/full`); final figures from the
-`signoff run` of run `final, dense` on the flow's routed database
-(`build/signoff/final_flowdb`).
+`signoff run` of run `final, ECO 2` on the second ECO round's database
+(`build/signoff/full_final`).
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -86,20 +101,20 @@ split` on the ECO database (`build/signoff/full`); final figures from the
 | Payload writes per cycle | 2 (one per emitter) | 2.0 | 2.0 | bench `workload` |
 | Response latency | at most 7 cycles | 5 | 5 | bench `latency` |
 | Request to first payload write | at most 10 cycles | 8 | 8 (a fire that needs a re-read comes later, design review S1a) | bench `latency` |
-| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +22.4 ps (estimate: SRAM paths) | **-86.4 ps at SS, 48 endpoints in the re-read unit's take (miss, pending)** | sign-off, `func` |
-| Hold at FF, TT and SS | >= 0 | +2.9 ps at FF (estimate: SRAM input), +11.3 ps at TT, +12.8 ps at SS | **-0.3 ps at FF on two SRAM mask inputs (estimate; miss, pending)**; +13.2 ps at TT, +23.8 ps at SS | sign-off |
-| Shift at 100 MHz | setup and hold >= 0 | +1,159 ps setup at SS (to an output); hold +3.2 ps at FF | +1,095 ps setup at SS (to an output); hold -0.3 ps at FF (the same two inputs) | sign-off, `shift` |
-| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 21.7 ps at SS | 15.2 ps at SS | sign-off, clocks |
-| Clock slew at TT | at most 60 ps | 51.0 ps | **102.9 ps at 5 stride registers of monitor 1 (miss, pending)** | sign-off, clocks |
-| Slew, capacitance | Liberty's limits | met at every corner, worst 0.2882 ns at SS and 0.2515 ns at FF against 0.32 ns | met at every corner, worst 0.3147 ns at SS and 0.3136 ns at FF | sign-off, electrical |
+| `clk_core` 800 MHz at SS with OCV | setup slack >= 0 | +22.4 ps (estimate: SRAM paths) | +12.9 ps at SS (estimate: SRAM paths; -86.4 ps on the flow's database) | sign-off, `func` |
+| Hold at FF, TT and SS | >= 0 | +2.9 ps at FF, +11.3 ps at TT, +12.8 ps at SS | +1.5 ps at FF (estimate: SRAM input), +14.0 ps at TT, +24.7 ps at SS | sign-off |
+| Shift at 100 MHz | setup and hold >= 0 | +1,159 ps setup at SS (to an output); hold +3.2 ps at FF | +1,092 ps setup at SS (to an output); hold +1.5 ps at FF | sign-off, `shift` |
+| Port registers | within 5% of the period (62.5 ps) of the mean arrival | 21.7 ps at SS | 15.3 ps at SS | sign-off, clocks |
+| Clock slew at TT | at most 60 ps | 51.0 ps | 53.5 ps | sign-off, clocks |
+| Slew, capacitance | Liberty's limits | met at every corner, worst 0.2882 ns at SS and 0.2515 ns at FF against 0.32 ns | met at every corner, worst 0.3151 ns at SS and 0.2722 ns at FF against 0.32 ns | sign-off, electrical |
 | Port buffers | a buffer at each switching port | every port | every port | sign-off, electrical |
-| Size | about 50,000 cells as placed | 52,360 synthesized; 54,890 routed | 58,543 synthesized; 61,095 routed | sign-off, size; flow report |
+| Size | about 50,000 cells as placed | 52,360 synthesized; 54,890 routed | 58,543 synthesized; 61,108 routed | sign-off, size; flow report |
 | Utilization | base about 44%, final 47% | 43.5% at placement, 45.8% routed | **48.4% at placement (miss after four attempts, pending)**; 51.0% routed | floorplan check |
 | Outline | about 1.7:1, die at most 23,373 um2 | 193.32 x 113.94 um core, 197.64 x 118.26 um die (23,373 um2) | the same outline | sign-off, goals |
 | Pins | wide ports south in table order, rest west | 628 south on M5/M7, 56 west on M4/M6 | the same: 688 rows of die, core and pins, 0 differences | floorplan check; pin comparison |
 | Layers | M1 to M7 signals, M8/M9 power | M2 to M7 routed, supply pins on M9 | M2 to M7 routed, supply pins on M9 | sign-off, routing |
 | DRC, LVS | clean | 0 violations; LVS pass | 0 violations; LVS pass | sign-off |
-| SLVT share | at most 32% of cells | 289 of 54,890 cells (0.5%) | 334 of 61,095 cells (0.5%) | final netlist |
+| SLVT share | at most 32% of cells | 289 of 54,890 cells (0.5%) | 1,008 of 61,108 cells (1.6%) | final netlist |
 | Scan | full scan, 16 chains | 6,712 of 6,718 flip-flops on 16 chains; shift simulation passes on every chain | 7,269 of 7,275 flip-flops on 16 chains; shift simulation passes on every chain | `make scan-shift` |
 | Unknown control outputs after reset | none | none of 19 (four-state simulation) | none of 19 (four-state simulation) | `make four-state` |
 | Static IR drop | at most 3% per rail | 1.40% (estimate: SRAM power from the specification) | 1.25% (estimate) | sign-off, ir |
@@ -120,36 +135,31 @@ run.
 
 ### Open
 
-- Detailed routing: 118 minutes on 8 threads in the base's flow and 74
-  minutes on 12 threads in its ECO stage, which routes every signal net
-  again because a route of the changed nets alone stopped on pins without
-  an access point (DRT-1231) on untouched flip-flops; the cause of those
-  stops was not found (`runs/base_eco.rst`). `make signoff` therefore runs
-  two detailed routes for each revision. The 90 minutes aimed at for one
-  route is missed; the first iteration still ends with about 34,000
-  violations in the dense band between the bank rows and the south pin
-  field.
+- `make signoff` from a clean checkout was not run. It takes longer than
+  a working session here: the base's flow route alone took 118 minutes and
+  its ECO route 74, and the final revision's routes took 125, 110.5 and
+  96.4 minutes. Every figure above comes from stages built in this working
+  tree and kept by the content hash of their committed inputs. Since the
+  ECO script changed after the base's ECO database was built, `make
+  signoff-base` will route the base again.
+- Detailed routing: every ECO round routes every signal net again,
+  because a route of the changed nets alone stopped on pins without an
+  access point (DRT-1231) on untouched flip-flops; the cause of those
+  stops was not found (`runs/base_eco.rst`). A full reroute can move a
+  wide net over the slew limit, as in the final revision's first round,
+  which the stage cannot see before sign-off extracts it again. The 90
+  minutes aimed at for one route is missed.
 - Final revision: 48.4% utilization against 47%, missed by four attempts
-  (`runs/final_builds.rst`, `signoff/pending`). The routed final misses
-  setup at SS (-86.4 ps, the re-read unit's take now runs through the
-  array's register read select), hold at FF (-0.3 ps) and clock slew at
-  TT (5 pins, 102.9 ps). The next step is the ECO stage on its database
-  (`make eco FLOW_VARIANT=final`, about two hours with its full reroute),
-  or a register in the take path if timing repair cannot close 86 ps.
+  (`runs/final_builds.rst`, `signoff/pending`).
 - Two mutants survive and are proved unobservable at the ports (review V2,
   V3); with the tool's second draw, a bank read enable held on in
   `scan_mode` survives, since such reads reach no output (review V4).
-- Review open point V7: a zero mask at a re-read take may be reachable; the
-  ring read wait bound allows for it, and no test drives it.
-- Hand-off views: the base's are built from its signed-off database and
-  their Liberty arcs were set against sign-off (`runs/views.rst`); no view
-  was read back by another tool. The final's views were written from its
-  flow database (`make views FLOW_VARIANT=final VIEWS_LAYOUT=final`), which
-  is not signed off.
-- `signoff run --release` on the base's ECO database gave `SIGNOFF PASS
-  cacique_sync-base: 29 passed` (the record check passing against the
-  figures that `make signoff-base` wrote); the final revision has no
-  release verdict.
+- Review point V7: the bench reaches a re-read take with a zero mask and
+  finds the specified outcome, but the ring read wait bound is not
+  exercised at that take.
+- Hand-off views: no view was read back by another tool. The base's
+  Liberty arcs were set against sign-off (`runs/views.rst`); the final's
+  were not.
 
 ## Build and test
 
@@ -164,12 +174,14 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 | `make ci` | `make test` and the flow through global placement with its checks (`make ci-place`), side by side |
 | `make ci-place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and port buffers, then the placement checks in both modes, `signoff run --early` on the placed database, and the floorplan check with its self-test on broken copies of the database |
 | `make final` | the flow to GDS: clock trees, leaf clock buffers moved to their registers, clock gate sizing, scan chains re-ordered by tree leaf, repair, routing, fill and the final netlist |
-| `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics: SLVT swaps, wide nets that miss the slew limit split by place behind one buffer per group of 16 loads, repair where sign-off's checks failed, then every signal net routed again from the kept global routes on 12 threads; reports, netlist and GDS of the ECO variant |
-| `make signoff` | both revisions: for each, `make eco`, the scan shift and four-state simulations of its netlist with their self-tests, and the whole `signoff run`; for the final revision also the pin comparison with the base (`make compare-pins`) |
+| `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics (SS, FF and TT): SLVT swaps on nets that miss the slew limit and on setup paths under 10 ps, leaf clock nets with a flip-flop over 55 ps at TT split into groups of at most 20 um behind their own BUFx12, wide nets that miss the slew limit split by place behind one buffer per group of 16 loads, repair where sign-off's checks failed, then every signal net routed again from the kept global routes on 12 threads; reports, netlist and GDS of the ECO variant |
+| `make eco2` | for the final revision, a second ECO round: sign-off's extraction of the first round's database and the same ECO stage on it, whose timing repair runs only where the stage's own view still misses (14 threads) |
+| `make signoff` | both revisions: for each, its ECO stage (`make eco` for the base, `make eco2` for the final), the scan shift and four-state simulations of its netlist with their self-tests, and the whole `signoff run`; for the final revision also the pin comparison with the base (`make compare-pins`) |
 | `make signoff-base`, `make signoff-final` | one revision each; the final's needs the base's ECO database for its frozen pins and outline |
-| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF per corner and the SDC of both modes, from the ECO stage's database, or with `VIEWS_LAYOUT=$(FLOW_VARIANT)` from the flow's routed database |
+| `make compare-pins` | the pin comparison of the two ECO databases, and its self-test, which moves one pin and must find it |
+| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, from constraints without input driving cells), netlist, SPEF per corner and the SDC of both modes, from the revision's last ECO database, or with `VIEWS_LAYOUT=$(FLOW_VARIANT)` from the flow's routed database |
 | `make clock-report` | clock arrivals after the tree: registers, port registers and SRAM clock pins against the mean |
-| `make picture`, `make picture-final` | the layout pictures, from the placed database and from the ECO stage's database (`PICTURE_LAYOUT=$(FLOW_VARIANT)` for the flow's), into `runs/` |
+| `make picture`, `make picture-final` | the layout pictures, from the placed database and from the revision's last ECO database (`PICTURE_LAYOUT=$(FLOW_VARIANT)` for the flow's), into `runs/` |
 | `make model` | both Murphi models, the planted faults they must catch, and the model's unit tests (outside CI) |
 
 `FLOW_VARIANT=final` selects the final revision (its design description
@@ -177,8 +189,9 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 `signoff/cacique_sync_final.toml`, whose `[frozen]` table keeps the base's
 pins, pin order and outline); `FLOW_THREADS` sets the thread count (8 by
 default; run `base, closure` used 12 and run `base, sign-off` 8; run
-`final, dense` placed on 3 and routed on 12), and the ECO stage always runs
-on 12 (`ECO_THREADS`). The final revision also reads `flow/config_final.mk`
+`final, dense` placed on 3 and routed on 12), the ECO stage always runs
+on 12 (`ECO_THREADS`) and the final revision's second round on 14
+(`ECO2_THREADS`). The final revision also reads `flow/config_final.mk`
 (its placement density). `scripts/compare_pins.py` reads two
 routed databases and tables the die, the core and every pin shape of both,
 ending with the count of differences; with `--self-test` it moves one pin
@@ -191,7 +204,8 @@ take a `NETLIST=` argument and run on any stitched gate netlist.
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
 `build/` and runs `make -j4 ci`. On a clean clone with an empty HOME it took
-16.4 minutes at 1c0125c (beside a sign-off run), 17.8 minutes at 82ec7e6, 17.1 minutes at a1ef07f and 17.9 minutes at 98f71b0 (28 minutes at 30aa45b on a machine that was running
+25.8 minutes at 80207af (at the lowest priority, beside a 12-thread
+detailed route), 16.4 minutes at 1c0125c (beside a sign-off run), 17.8 minutes at 82ec7e6, 17.1 minutes at a1ef07f and 17.9 minutes at 98f71b0 (28 minutes at 30aa45b on a machine that was running
 a sign-off run and an ECO stage beside it); the runs before the function
 checks and the flow ran side by side took 35 to 36 minutes.
 
