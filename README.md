@@ -69,7 +69,7 @@ databases finds no difference. The verdicts are listed below.
 | Revision | Database | Verdict | `--release` |
 |---|---|---|---|
 | base | ECO stage, run `base, ECO split` (c3c5499) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| final | second ECO round, run `final, ECO 2` | SIGNOFF PASS, 29 passed | @FINAL_RELEASE@ |
+| final | second ECO round, run `final, ECO 2` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
 Closed: both revisions' sign-off, the scan shift and four-state
 simulations of both netlists, the pin comparison (688 rows, 0
