@@ -81,24 +81,37 @@ ci: test ci-place
 # Sign-off: the routed block, its gate simulations and every check
 # -----------------------------------------------------------------------------
 
-# Both revisions, each from its own ECO database. The gate simulations and
-# their self-tests run first, since a failing sign-off verdict stops make.
-# The final revision's pins and outline are compared with the base's. Each
-# sign-off run writes its figures to runs/signoff.csv, which the next run's
-# record check compares with.
+# Both revisions, each from its own ECO database. The two layouts are built
+# side by side (make -j2); a detailed route takes up to 31 GB, so the flow's
+# route stage and the ECO rounds (each routes every signal net again) hold
+# one lock, build/.route.lock, and run one at a time. The gate simulations
+# and their self-tests then run ahead of each sign-off run, since a failing
+# verdict stops make. The final revision's pins and outline are compared
+# with the base's. Each sign-off run writes its figures to runs/signoff.csv,
+# which the next run's record check compares with, so the two sign-off runs
+# follow each other.
 BASE_ECO_ODB  = build/flow/base_eco/results/asap7/cacique_sync/base_eco/6_final.odb
 FINAL_ECO_ODB = build/flow/final_eco2/results/asap7/cacique_sync/final_eco2/6_final.odb
 FINAL_NETLIST = build/flow/final_eco2/results/asap7/cacique_sync/final_eco2/6_final.v
 
-signoff: signoff-base signoff-final
+.PHONY: signoff signoff-base signoff-final layout-base layout-final
 
-signoff-base:
+signoff:
+	$(MAKE) -j2 layout-base layout-final
+	$(MAKE) signoff-base
+	$(MAKE) signoff-final
+
+layout-base:
 	$(MAKE) eco FLOW_VARIANT=base
+
+layout-final:
+	$(MAKE) eco2 FLOW_VARIANT=final
+
+signoff-base: layout-base
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
 	signoff run signoff/cacique_sync.toml -j 8 --record --out build/signoff/full
 
-signoff-final: signoff-base
-	$(MAKE) eco2 FLOW_VARIANT=final
+signoff-final: layout-base layout-final
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest NETLIST=$(FINAL_NETLIST)
 	$(MAKE) compare-pins
 	signoff run signoff/cacique_sync_final.toml -j 8 --record --out build/signoff/full_final

@@ -53,7 +53,11 @@ eco: final
 	  echo "eco: inputs unchanged ($$hash), kept"; exit 0; \
 	fi; \
 	set -e; rm -f $(ECO_WORK)/eco.hash $(ECO_RESULTS)/6_1_fill.odb; mkdir -p $(ECO_RESULTS); \
-	signoff run $(ECO_CONFIG) -D layout=$(FLOW_VARIANT) --only parasitics,slack -j 8 --out $(ECO_EXTRACT); \
+	signoff run $(ECO_CONFIG) -D layout=$(FLOW_VARIANT) --only parasitics,slack -j 8 --out $(ECO_EXTRACT) \
+	  || echo "eco: sign-off's slack check fails on the routed database"; \
+	for corner in SS FF TT; do \
+	  [ -s $(ECO_EXTRACT)/parasitics/$$corner.spef ] || { echo "eco: no $$corner parasitics"; exit 1; }; \
+	done; \
 	slack_met=$$($(PYTHON) -c 'import json, sys; sys.stdout.write(str(int(json.load(open("$(ECO_EXTRACT)/report.json"))["checks"]["slack"]["status"] == "pass")))'); \
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  CORNERS="slow fast typ" 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \

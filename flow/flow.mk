@@ -37,7 +37,13 @@ FLOW_FINAL           = $(FLOW_RESULTS)/6_final.odb
 
 include $(CURDIR)/flow/config_final.mk
 
-ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+# Stages that route in detail set ROUTE_LOCK for their own recipe only
+# ('private', so that the stages they depend on run unlocked): two detailed
+# routes side by side would need more memory than the machine has.
+ROUTE_LOCK_FILE = $(CURDIR)/build/.route.lock
+route eco eco2: private ROUTE_LOCK = flock $(ROUTE_LOCK_FILE)
+
+ORFS = $(ROUTE_LOCK) $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   WORK_HOME=$(FLOW_WORK) \
