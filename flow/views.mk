@@ -44,3 +44,17 @@ views: $(if $(filter $(FLOW_VARIANT),$(VIEWS_LAYOUT)),final,$(ECO_LAST_TARGET))
 	  [ -s $(VIEWS_DIR)/cacique_sync_$$mode.sdc ] || { echo "views: no $$mode constraints"; exit 1; }; \
 	done; \
 	ls $(VIEWS_DIR)
+
+# The views read back by OpenSTA, yosys and KLayout, and the Liberty
+# model's port arcs set against the revision's sign-off run
+PYTHON_EXE   ?= /opt/eda/bin/python3
+VIEWS_SIGNOFF = build/signoff/$(if $(filter final,$(FLOW_VARIANT)),full_final,full)/timing/func
+
+.PHONY: views-check
+
+views-check:
+	@rm -rf $(VIEWS_DIR)/readback; mkdir -p $(VIEWS_DIR)/readback
+	$(PYTHON_EXE) scripts/read_views.py $(VIEWS_DIR) $(VIEWS_DIR)/readback > $(VIEWS_DIR)/readback.txt 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/readback.txt; exit 1; }
+	$(PYTHON) scripts/liberty_arcs.py $(VIEWS_DIR) $(VIEWS_SIGNOFF) > $(VIEWS_DIR)/liberty_arcs.txt
+	@tail -1 $(VIEWS_DIR)/readback.txt; cat $(VIEWS_DIR)/liberty_arcs.txt

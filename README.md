@@ -157,9 +157,13 @@ run.
 - Review point V7: the bench reaches a re-read take with a zero mask and
   finds the specified outcome, but the ring read wait bound is not
   exercised at that take.
-- Hand-off views: no view was read back by another tool. The base's
-  Liberty arcs were set against sign-off (`runs/views.rst`); the final's
-  were not.
+- Hand-off views: both revisions' views were read back by OpenSTA, Yosys
+  and KLayout (`make views-check`), but not instantiated in a real top or
+  timed flat there. Against sign-off, the Liberty models read up to 25 ps
+  more setup slack and up to 81 ps more hold slack on the ports compared,
+  and the handshake outputs 73 to 187 ps less (`runs/views.rst`). Sign-off's
+  `sta.tsv` lists each endpoint's worst path only, so three SS setup rows
+  compare the model with the worst listed path of the port.
 
 ## Build and test
 
@@ -180,6 +184,7 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 | `make signoff-base`, `make signoff-final` | one revision each; the final's needs the base's ECO database for its frozen pins and outline |
 | `make compare-pins` | the pin comparison of the two ECO databases, and its self-test, which moves one pin and must find it |
 | `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, from constraints without input driving cells), netlist, SPEF per corner and the SDC of both modes, from the revision's last ECO database, or with `VIEWS_LAYOUT=$(FLOW_VARIANT)` from the flow's routed database |
+| `make views-check` | the views read back by OpenSTA, Yosys and KLayout (`scripts/read_views.py`), and the Liberty model's port arcs against the revision's sign-off run (`scripts/liberty_arcs.py`) |
 | `make clock-report` | clock arrivals after the tree: registers, port registers and SRAM clock pins against the mean |
 | `make picture`, `make picture-final` | the layout pictures, from the placed database and from the revision's last ECO database (`PICTURE_LAYOUT=$(FLOW_VARIANT)` for the flow's), into `runs/` |
 | `make model` | both Murphi models, the planted faults they must catch, and the model's unit tests (outside CI) |
