@@ -6,6 +6,8 @@ SHELL    := /bin/bash
 PYTHON   ?= /usr/bin/python3
 VARIANT  ?= base
 CONFIG   := signoff/cacique_sync.toml
+# cores of a whole sign-off run
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all test test-function test-function-final test-trace test-trace-base test-trace-final test-model ci signoff signoff-base signoff-final compare-pins picture picture-final clean
 
@@ -94,12 +96,19 @@ BASE_ECO_ODB  = build/flow/base_eco/results/asap7/cacique_sync/base_eco/6_final.
 FINAL_ECO_ODB = build/flow/final_eco2/results/asap7/cacique_sync/final_eco2/6_final.odb
 FINAL_NETLIST = build/flow/final_eco2/results/asap7/cacique_sync/final_eco2/6_final.v
 
-.PHONY: signoff signoff-base signoff-final layout-base layout-final
+.PHONY: signoff signoff-base signoff-final layout-base layout-final grt-final
 
+# Three phases, so that no two detailed routes run side by side: the base's
+# layout beside the final's stages through global routing; then the final's
+# detailed route and ECO rounds beside the base's sign-off (on 3 cores, as
+# the route takes 12); then the final's sign-off.
 signoff:
-	$(MAKE) -j2 layout-base layout-final
-	$(MAKE) signoff-base
+	$(MAKE) -j2 layout-base grt-final
+	$(MAKE) -j2 signoff-base layout-final SIGNOFF_JOBS=3
 	$(MAKE) signoff-final
+
+grt-final:
+	$(MAKE) grt FLOW_VARIANT=final
 
 layout-base:
 	$(MAKE) eco FLOW_VARIANT=base
@@ -109,12 +118,12 @@ layout-final:
 
 signoff-base: layout-base
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
-	signoff run signoff/cacique_sync.toml -j 8 --record --out build/signoff/full
+	signoff run signoff/cacique_sync.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full
 
 signoff-final: layout-base layout-final
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest NETLIST=$(FINAL_NETLIST)
 	$(MAKE) compare-pins
-	signoff run signoff/cacique_sync_final.toml -j 8 --record --out build/signoff/full_final
+	signoff run signoff/cacique_sync_final.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full_final
 
 # pins, die and core of the two routed revisions, and the script's self-test
 compare-pins:

@@ -8,3 +8,9 @@
 # is placed denser to keep those nets short (final revision builds,
 # section 6).
 FINAL_PLACE_DENSITY_LB_ADDON = 0.35
+
+# Thread counts of run "final, dense", which placed the final on 3 threads
+# and routed it on 12; its ECO rounds run on ECO_THREADS and ECO2_THREADS.
+# Results repeat exactly only at a fixed count.
+FINAL_FLOW_THREADS  = 3
+FINAL_ROUTE_THREADS = 12

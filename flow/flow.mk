@@ -5,7 +5,13 @@
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_VARIANT   ?= base
 FLOW_WORK      ?= $(CURDIR)/build/flow/$(FLOW_VARIANT)
-FLOW_THREADS   ?= 8
+# Results repeat exactly only at a fixed thread count, so each revision
+# keeps the counts of the run that its signed-off layout came from: 8 for
+# the base (run "base, sign-off"), and for the final 3 through global
+# routing and 12 for the detailed route (run "final, dense";
+# flow/config_final.mk).
+FLOW_THREADS   ?= $(if $(filter final,$(FLOW_VARIANT)),$(FINAL_FLOW_THREADS),8)
+ROUTE_THREADS  ?= $(if $(filter final,$(FLOW_VARIANT)),$(FINAL_ROUTE_THREADS),$(FLOW_THREADS))
 PYTHON         ?= /usr/bin/python3
 
 # RTL from the revision's design description: design.json for the base,
@@ -42,12 +48,14 @@ include $(CURDIR)/flow/config_final.mk
 # routes side by side would need more memory than the machine has.
 ROUTE_LOCK_FILE = $(CURDIR)/build/.route.lock
 route eco eco2: private ROUTE_LOCK = flock $(ROUTE_LOCK_FILE)
+STAGE_THREADS = $(FLOW_THREADS)
+route: private STAGE_THREADS = $(ROUTE_THREADS)
 
 ORFS = $(ROUTE_LOCK) $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_THREADS) \
+  NUM_CORES=$(STAGE_THREADS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))" \
   VERILOG_DEFINES="$(RTL_DEFINES)" \

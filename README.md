@@ -180,7 +180,7 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 | `make final` | the flow to GDS: clock trees, leaf clock buffers moved to their registers, clock gate sizing, scan chains re-ordered by tree leaf, repair, routing, fill and the final netlist |
 | `make eco` | `make final`, sign-off's extraction of the routed database, and the ECO stage over those parasitics (SS, FF and TT): SLVT swaps on nets that miss the slew limit and on setup paths under 10 ps, leaf clock nets with a flip-flop over 55 ps at TT split into groups of at most 20 um behind their own BUFx12, wide nets that miss the slew limit split by place behind one buffer per group of 16 loads, repair where sign-off's checks failed, then every signal net routed again from the kept global routes on 12 threads; reports, netlist and GDS of the ECO variant |
 | `make eco2` | for the final revision, a second ECO round: sign-off's extraction of the first round's database and the same ECO stage on it, whose timing repair runs only where the stage's own view still misses (14 threads) |
-| `make signoff` | both revisions: their layouts side by side (`make -j2 layout-base layout-final`: the flow and the ECO stage, `make eco` for the base and `make eco2` for the final; detailed routes take one lock, `build/.route.lock`, and run one at a time, since one takes up to 31 GB), then for each the scan shift and four-state simulations of its netlist with their self-tests and the whole `signoff run`; for the final revision also the pin comparison with the base (`make compare-pins`) |
+| `make signoff` | both revisions, in three phases so that no two detailed routes run side by side (one takes up to 31 GB; detailed routes also take one lock, `build/.route.lock`): the base's layout (`make eco`: the flow and the ECO stage) beside the final's stages through global routing; then the final's detailed route and ECO rounds (`make eco2`) beside the base's sign-off on 3 cores; then the final's sign-off. Each sign-off is the scan shift and four-state simulations of the revision's netlist with their self-tests and the whole `signoff run`; for the final revision also the pin comparison with the base (`make compare-pins`) |
 | `make signoff-base`, `make signoff-final` | one revision each; the final's needs the base's ECO database for its frozen pins and outline |
 | `make compare-pins` | the pin comparison of the two ECO databases, and its self-test, which moves one pin and must find it |
 | `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, from constraints without input driving cells), netlist, SPEF per corner and the SDC of both modes, from the revision's last ECO database, or with `VIEWS_LAYOUT=$(FLOW_VARIANT)` from the flow's routed database |
@@ -192,11 +192,13 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 `FLOW_VARIANT=final` selects the final revision (its design description
 `design_final.json` and its sign-off configuration
 `signoff/cacique_sync_final.toml`, whose `[frozen]` table keeps the base's
-pins, pin order and outline); `FLOW_THREADS` sets the thread count (8 by
-default; run `base, closure` used 12 and run `base, sign-off` 8; run
-`final, dense` placed on 3 and routed on 12), the ECO stage always runs
-on 12 (`ECO_THREADS`) and the final revision's second round on 14
-(`ECO2_THREADS`). The final revision also reads `flow/config_final.mk`
+pins, pin order and outline); `FLOW_THREADS` sets the thread count. Results repeat exactly only at
+a fixed count, so each revision keeps by default the counts of the run its
+signed-off layout came from: 8 for the base (run `base, sign-off`; run
+`base, closure` had used 12), and for the final 3 through global routing
+and 12 for the detailed route (`ROUTE_THREADS`; run `final, dense`). The
+ECO stage always runs on 12 (`ECO_THREADS`) and the final revision's
+second round on 14 (`ECO2_THREADS`). The final revision also reads `flow/config_final.mk`
 (its placement density). `scripts/compare_pins.py` reads two
 routed databases and tables the die, the core and every pin shape of both,
 ending with the count of differences; with `--self-test` it moves one pin
