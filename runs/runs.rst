@@ -46,4 +46,8 @@ the one whose flow inputs built the layout.
                                        open)
    final, ECO 2            ece586d     ECO, sign-off     +12.9        0            +1.5    0         0      8,611        ECO of the final revision, sec. 5
                                        (PASS)
+   release, clean clone    235b40d     base: GDS and     +21.1        0            +2.2    0         --     --           Release run from a clean checkout
+                                       slack; final:
+                                       global route
+                                       (stopped)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

@@ -1,0 +1,113 @@
+===============================================================================
+Release run from a clean checkout
+===============================================================================
+
+Release 1.0 needs one ``make signoff`` from a clean checkout that takes both
+revisions to SIGNOFF PASS. This record covers run "release, clean clone":
+``make signoff`` of commit 235b40d in a fresh clone with an empty ``build/``, on a machine of 15 cores (Xeon at
+2.0 GHz) and 47 GB. It did not end: it was stopped after the base's flow
+stages, before the base's ECO stage, since that stage could not end within
+the working session. No sign-off verdict comes from it yet.
+
+1. Plan of the run
+==================
+
+``make signoff`` runs in three phases, so that no two detailed routes run
+side by side (one takes 22 to 31 GB):
+
+.. table:: Phases of make signoff
+
+   =====  ==========================================  =========================================
+   Phase  Runs                                        Threads
+   =====  ==========================================  =========================================
+   1      base: flow and ECO stage (``make eco``);    base 8, its ECO 12; final 3
+          beside it the final through global route
+   2      final: detailed route and both ECO rounds   final route 12, ECO 12, second round 14;
+          (``make eco2``); beside it the base's       sign-off 3 cores
+          sign-off (``make signoff-base``)
+   3      final's sign-off (``make signoff-final``)   8 cores
+   =====  ==========================================  =========================================
+
+The thread counts are those of the runs that built the signed-off layouts
+(run "base, sign-off" for the base, run "final, dense" for the final), since
+results repeat exactly only at a fixed count.
+
+2. Stages reached
+=================
+
+Times are on this machine. The base's global placement ran beside the CI
+run of the same commit.
+
+.. table:: Stages of the release run, commit 235b40d
+
+   ============================  ==========  =======  ===========================================
+   Stage                         Minutes     Peak GB  Result, against the recorded run
+   ============================  ==========  =======  ===========================================
+   base synthesis                4.9         0.5      netlist hash 952b04250b7f7e00, the frozen
+                                                      base's
+   base floorplan                1.4         0.8      --
+   base global placement         16.4        1.3      --
+   base legalisation, tree       7.8         1.3      90 leaf buffers moved, 1,834 hold buffers:
+                                                      as in run "base, sign-off"
+   base global route, repair     13.2        2.3      34.56% usage, no overflow, 53 slew and 217
+                                                      hold buffers: as recorded
+   base detailed route           217.8       23.0     9 iterations (34,127, 8,660, 7,629, 360, 8,
+                                                      6, 5, 5, 0); the recorded route also ended
+                                                      after 9, with 34,127 after the first, in
+                                                      118 minutes on the earlier machine
+   base fill, reports, GDS       6.0         2.4      written
+   final synthesis               8.6         0.5      netlist hash 72f444996354abb0
+   final floorplan, placement    22.2        1.5      on 3 threads
+   final legalisation, tree      10.1        1.5      76 leaf buffers moved, 1,853 hold buffers:
+                                                      as in run "final, dense"
+   final global route, repair    28.1        2.6      39.72% usage, no overflow, 795,537 um, 488
+                                                      hold buffers: as recorded
+   ============================  ==========  =======  ===========================================
+
+Every stage that can be set against a recorded figure gave that figure, the
+detailed route's violation count included. The run started at 14:05 and was
+stopped at 18:33 (4 h 28 min), when the base's flow database and GDS were
+written.
+
+Sign-off's extraction and slack checks, the first step of the base's ECO
+stage, were then run alone on the base's flow database (``signoff run
+signoff/cacique_sync.toml -D layout=base --only parasitics,slack``, 21
+minutes on 2 cores). They read the figures recorded for run "base,
+sign-off" (ECO of the base revision, section 3):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1265 s
+   PASS  slack        42 of 42 items passed, 1265 s
+   figures: period_ns=1.25 setup_slack_ns=0.021137 hold_slack_ns=0.002187
+
+Setup is +21.1 ps at SS and hold +2.2 ps at FF, +10.4 ps at TT and +13.2 ps
+at SS, as recorded; the setup and FF hold paths end at SRAM pins, so these
+figures are estimates.
+
+3. Why it stopped, and what is left
+===================================
+
+The detailed route took 1.85 times as long here as on the machine of the
+recorded runs (217.8 against 118 minutes on 8 threads). The stages left are
+the base's ECO stage (80 minutes there, 74 of them its full reroute), the
+final's route (125), its two ECO rounds (about 140 and 105), each ECO
+stage's extraction and reports, and the two sign-off runs with their
+simulations. At the same ratio that is about 15 hours, with detailed routes
+one at a time, so a whole ``make signoff`` takes about 20 hours on this
+machine: longer than a working session. Its stages are kept by the content hash of their inputs, so the same
+command in the same clone goes on from the last finished stage; it needs a
+build folder that lives on between sessions.
+
+An earlier start of the same command, at 2f049bc on the earlier machine,
+reached the base's detailed route; its stages up to global routing gave the
+same figures, and that machine was restarted before the route ended.
+
+4. Thread count of the detailed route
+=====================================
+
+The base's global-route database of this run was routed once more on 14
+threads in a folder of its own, after the release run had stopped. Its
+first iteration ended with the same 34,127 violations, with the same counts
+at each tenth of the die on the way (7,779, 15,046, 21,789), in 33 minutes
+against 59 on 8 threads (pin access included).

@@ -75,10 +75,13 @@ Closed: both revisions' sign-off, the scan shift and four-state
 simulations of both netlists, the pin comparison (688 rows, 0
 differences), the hand-off views of both revisions from their signed-off
 databases, and both revisions' function checks. Open: one `make signoff`
-from a clean checkout was not run (every figure comes from stages built in
-this working tree, kept by the content hash of their committed inputs),
-and the final revision's utilization misses the planned 47% (48.4%, four
-attempts, `signoff/pending`).
+from a clean checkout has not ended (every figure comes from stages built
+in an earlier working tree, kept by the content hash of their committed
+inputs). Its run at 235b40d repeated every recorded figure of the stages it
+reached, the base through its flow's GDS and the final through global
+routing, and was stopped there (`runs/release.rst`). The final revision's
+utilization misses the planned 47% (48.4%, four attempts,
+`signoff/pending`).
 
 The base's synthesized netlist is unchanged by the final revision's RTL:
 the flow hashes the synthesized netlist without Yosys's source attributes,
@@ -135,13 +138,19 @@ run.
 
 ### Open
 
-- `make signoff` from a clean checkout was not run. It takes longer than
-  a working session here: the base's flow route alone took 118 minutes and
-  its ECO route 74, and the final revision's routes took 125, 110.5 and
-  96.4 minutes. Every figure above comes from stages built in this working
-  tree and kept by the content hash of their committed inputs. Since the
-  ECO script changed after the base's ECO database was built, `make
-  signoff-base` will route the base again.
+- `make signoff` from a clean checkout has not ended. Its run at 235b40d
+  (`runs/release.rst`) rebuilt the base through its routed GDS and the
+  final through global routing in 4 h 28 min, and every figure that can be
+  set against a recorded run came out the same (netlist hashes, tree and
+  hold buffers, global-route usage and wire length, the detailed route's
+  violations at each of its 9 iterations). It was stopped before the
+  base's ECO stage. On that machine a detailed route took 1.85 times as
+  long as on the machine of the recorded runs (218 minutes for the base's),
+  so the whole command takes about 20 hours, longer than a working
+  session; it goes on from its last finished stage only where the build
+  folder lives on. No verdict comes from it yet, so every sign-off figure
+  above comes from stages built in an earlier working tree and kept by the
+  content hash of their committed inputs.
 - Detailed routing: every ECO round routes every signal net again,
   because a route of the changed nets alone stopped on pins without an
   access point (DRT-1231) on untouched flip-flops; the cause of those
@@ -211,7 +220,8 @@ take a `NETLIST=` argument and run on any stitched gate netlist.
 `.ci/run` checks that these tools are present (all come with the machine
 image, and the project installs no further package), starts from an empty
 `build/` and runs `make -j4 ci`. On a clean clone with an empty HOME it took
-25.8 minutes at 80207af (at the lowest priority, beside a 12-thread
+26.3 minutes at 235b40d (at the lowest priority, beside the release run's
+syntheses and placements), 20.5 minutes at 2f049bc, 25.8 minutes at 80207af (at the lowest priority, beside a 12-thread
 detailed route), 16.4 minutes at 1c0125c (beside a sign-off run), 17.8 minutes at 82ec7e6, 17.1 minutes at a1ef07f and 17.9 minutes at 98f71b0 (28 minutes at 30aa45b on a machine that was running
 a sign-off run and an ECO stage beside it); the runs before the function
 checks and the flow ran side by side took 35 to 36 minutes.
