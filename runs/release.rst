@@ -4,8 +4,8 @@ Release run from a clean checkout
 
 Release 1.0 needs one ``make signoff`` from a clean checkout that takes both
 revisions to SIGNOFF PASS. This record covers run "release, clean clone":
-``make signoff`` of commit 235b40d in a fresh clone with an empty ``build/``, on a machine of 15 cores (Xeon at
-2.0 GHz) and 47 GB. It did not end: it was stopped after the base's flow
+``make signoff`` of commit 235b40d in a fresh clone with an empty
+``build/``, on a machine of 15 cores (Xeon at 2.0 GHz) and 47 GB. It did not end: it was stopped after the base's flow
 stages, before the base's ECO stage, since that stage could not end within
 the working session. No sign-off verdict comes from it yet.
 
@@ -108,6 +108,9 @@ same figures, and that machine was restarted before the route ended.
 
 The base's global-route database of this run was routed once more on 14
 threads in a folder of its own, after the release run had stopped. Its
-first iteration ended with the same 34,127 violations, with the same counts
-at each tenth of the die on the way (7,779, 15,046, 21,789), in 33 minutes
-against 59 on 8 threads (pin access included).
+first two iterations ended with the same counts as on 8 threads (34,127 and
+8,660), and passed through the same counts at each tenth of the die on the
+way (7,779, 15,046, 21,789 in the first; 26,818, 20,331, 13,584, 8,340 in
+the second). They took 71 minutes against 119 on 8 threads, pin access
+included. The run was stopped there, so the rest of the route and its
+database were not compared; the flow keeps its recorded counts.
