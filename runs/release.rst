@@ -5,9 +5,15 @@ Release run from a clean checkout
 Release 1.0 needs one ``make signoff`` from a clean checkout that takes both
 revisions to SIGNOFF PASS. This record covers run "release, clean clone":
 ``make signoff`` of commit 235b40d in a fresh clone with an empty
-``build/``, on a machine of 15 cores (Xeon at 2.0 GHz) and 47 GB. It did not end: it was stopped after the base's flow
-stages, before the base's ECO stage, since that stage could not end within
-the working session. No sign-off verdict comes from it yet.
+``build/``, on a machine of 15 cores (Xeon at 2.0 GHz) and 47 GB. The
+commits after 235b40d change only this record, the run table and the
+README, none of them an input of the build.
+
+The run spans working sessions. Its first start was stopped after the
+base's flow stages (section 2). Its second start, the same command in the
+same clone, kept those stages by their content hash, took the base through
+its ECO stage and sign-off to SIGNOFF PASS, and started the final's
+detailed route (section 5). The final revision has no verdict from it yet.
 
 1. Plan of the run
 ==================
@@ -114,3 +120,58 @@ way (7,779, 15,046, 21,789 in the first; 26,818, 20,331, 13,584, 8,340 in
 the second). They took 71 minutes against 119 on 8 threads, pin access
 included. The run was stopped there, so the rest of the route and its
 database were not compared; the flow keeps its recorded counts.
+
+5. Second start: the base to SIGNOFF PASS
+=========================================
+
+The same ``make signoff`` was started again in the same clone on the next
+working session, at 20:09, with its build folder kept. Every stage of the
+first start was kept by its hash (the base through its flow's GDS, the
+final through global routing), and the command went on:
+
+.. table:: Stages of the second start
+
+   ============================  ==========  ==========================================================
+   Stage                         Minutes     Result, against the recorded run
+   ============================  ==========  ==========================================================
+   base ECO: extraction and      5           setup +21.1 ps, hold +2.2 ps (8 cores this time)
+   slack
+   base ECO: repair              --          2 cells swapped to SLVT, ``net9170``'s 64 loads split
+                                             into 4 groups, 6 new or resized cells, 8 nets changed,
+                                             55,932 nets to route again: as in run "base, ECO split"
+   base ECO: detailed route      about 155   8 iterations (34,062, 8,922, 7,505, 377, 6, 1, 1, 0):
+                                             as recorded, where it took 73.6 minutes on 12 threads
+   base ECO: reports, GDS        8           written; the whole ECO stage took 178 minutes
+   base sign-off                 66          scan shift (16 chains) and four-state (19 outputs known)
+                                             simulations pass, both self-tests fail their broken
+                                             copies; ``signoff run`` on 3 cores: SIGNOFF PASS
+   final detailed route          running     iterations 44,163 and 11,914 so far: as in run "final,
+                                             dense"; on 12 threads beside the base's sign-off
+   ============================  ==========  ==========================================================
+
+The base's sign-off run (``make signoff-base``, ``--record``) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS cacique_sync-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=52360 die_area_um2=23373 core_area_um2=22027 cell_area_um2=7736
+   wire_length_um=5.8254e+05 power_mw=51.362 period_ns=1.25 setup_slack_ns=0.022396
+   hold_slack_ns=0.002906 timed_endpoints=32594 exceptions=19 excepted_endpoints=11508
+
+The lock check was not applicable there, because the clone's parent folder
+holds no copy of the specification's locked limits. With a copy of them
+beside the clone, ``signoff run signoff/cacique_sync.toml --release`` on
+the same database (3 cores, 59 minutes, beside the final's route) ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cacique_sync-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These are the figures of run "base, ECO split": setup +22.4 ps at SS,
+hold +2.9 ps at FF, 7,736 um2 of standard cells, 582,544 um of wire, 51.4
+mW at TT. Setup through the SRAMs, power and IR drop rest on the SRAMs'
+typical-only views and are estimates. So the base revision is signed off
+from a clean checkout; the final's route, its two ECO rounds and its
+sign-off are left (about 11 hours at this machine's pace).

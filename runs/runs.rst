@@ -46,8 +46,8 @@ the one whose flow inputs built the layout.
                                        open)
    final, ECO 2            ece586d     ECO, sign-off     +12.9        0            +1.5    0         0      8,611        ECO of the final revision, sec. 5
                                        (PASS)
-   release, clean clone    235b40d     base: GDS and     +21.1        0            +2.2    0         --     --           Release run from a clean checkout
-                                       slack; final:
-                                       global route
-                                       (stopped)
+   release, clean clone    235b40d     base: ECO,        +22.4        0            +2.9    0         0      7,736        Release run from a clean checkout,
+                                       sign-off (PASS);                                                                  sec. 5
+                                       final: detailed
+                                       route (running)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

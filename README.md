@@ -75,11 +75,15 @@ Closed: both revisions' sign-off, the scan shift and four-state
 simulations of both netlists, the pin comparison (688 rows, 0
 differences), the hand-off views of both revisions from their signed-off
 databases, and both revisions' function checks. Open: one `make signoff`
-from a clean checkout has not ended (every figure comes from stages built
-in an earlier working tree, kept by the content hash of their committed
-inputs). Its run at 235b40d repeated every recorded figure of the stages it
-reached, the base through its flow's GDS and the final through global
-routing, and was stopped there (`runs/release.rst`). The final revision's
+from a clean checkout has not ended. Its run at 235b40d
+(`runs/release.rst`), started again in the same clone on a second working
+session, rebuilt the base through its ECO stage to SIGNOFF PASS (27 passed
+in `make signoff-base`; `--release` on that database: SIGNOFF PASS, 29
+passed, the lock compared), with every figure of run `base, ECO split`.
+The final revision is rebuilt in it through global routing, and its
+detailed route was running at this landing, so the final's sign-off
+figures still come from stages built in an earlier working tree, kept by
+the content hash of their committed inputs. The final revision's
 utilization misses the planned 47% (48.4%, four attempts,
 `signoff/pending`).
 
@@ -139,18 +143,17 @@ run.
 ### Open
 
 - `make signoff` from a clean checkout has not ended. Its run at 235b40d
-  (`runs/release.rst`) rebuilt the base through its routed GDS and the
-  final through global routing in 4 h 28 min, and every figure that can be
-  set against a recorded run came out the same (netlist hashes, tree and
-  hold buffers, global-route usage and wire length, the detailed route's
-  violations at each of its 9 iterations). It was stopped before the
-  base's ECO stage. On that machine a detailed route took 1.85 times as
-  long as on the machine of the recorded runs (218 minutes for the base's),
-  so the whole command takes about 20 hours, longer than a working
-  session; it goes on from its last finished stage only where the build
-  folder lives on. No verdict comes from it yet, so every sign-off figure
-  above comes from stages built in an earlier working tree and kept by the
-  content hash of their committed inputs.
+  (`runs/release.rst`) spans working sessions: its stages are kept by the
+  content hash of their inputs, so the same command in the same clone goes
+  on from the last finished stage where the build folder lives on. The
+  base revision reached SIGNOFF PASS in it (27 passed; `--release`: 29
+  passed), with the figures of run `base, ECO split` at every stage
+  (netlist hash, tree and hold buffers, global-route usage, the detailed
+  routes' violations at each iteration, the ECO's changes, sign-off
+  slack). The final revision is rebuilt in it through global routing with its
+  recorded figures; its detailed route, two ECO rounds and sign-off are
+  left, about 11 hours on this machine, where a detailed route takes about
+  twice as long as on the machine of the recorded runs.
 - Detailed routing: every ECO round routes every signal net again,
   because a route of the changed nets alone stopped on pins without an
   access point (DRT-1231) on untouched flip-flops; the cause of those
