@@ -12,8 +12,8 @@ README, none of them an input of the build.
 The run spans working sessions. Its first start was stopped after the
 base's flow stages (section 2). Its second start, the same command in the
 same clone, kept those stages by their content hash, took the base through
-its ECO stage and sign-off to SIGNOFF PASS, and started the final's
-detailed route (section 5). The final revision has no verdict from it yet.
+its ECO stage and sign-off to SIGNOFF PASS, and took the final through
+its detailed route and GDS (section 5). The final revision has no verdict from it yet.
 
 1. Plan of the run
 ==================
@@ -145,8 +145,11 @@ final through global routing), and the command went on:
    base sign-off                 66          scan shift (16 chains) and four-state (19 outputs known)
                                              simulations pass, both self-tests fail their broken
                                              copies; ``signoff run`` on 3 cores: SIGNOFF PASS
-   final detailed route          running     iterations 44,163 and 11,914 so far: as in run "final,
-                                             dense"; on 12 threads beside the base's sign-off
+   final detailed route          233         9 iterations (44,163, 11,914, 11,741, 793, 173, 76, 20,
+                                             20, 0), 670,091 um, 26.8 GB: as in run "final, dense",
+                                             where it took 125 minutes; on 12 threads beside the
+                                             base's sign-off
+   final fill, reports, GDS      6           written; the final's first ECO round then started
    ============================  ==========  ==========================================================
 
 The base's sign-off run (``make signoff-base``, ``--record``) ended:
@@ -173,5 +176,7 @@ These are the figures of run "base, ECO split": setup +22.4 ps at SS,
 hold +2.9 ps at FF, 7,736 um2 of standard cells, 582,544 um of wire, 51.4
 mW at TT. Setup through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only views and are estimates. So the base revision is signed off
-from a clean checkout; the final's route, its two ECO rounds and its
-sign-off are left (about 11 hours at this machine's pace).
+from a clean checkout. The final's detailed route ended at 03:11 with the
+recorded counts; its two ECO rounds and its sign-off are left, about 9 to
+10 hours at this machine's pace, and the second start was stopped at the
+end of the working session, in the first ECO round's extraction.

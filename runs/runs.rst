@@ -49,5 +49,5 @@ the one whose flow inputs built the layout.
    release, clean clone    235b40d     base: ECO,        +22.4        0            +2.9    0         0      7,736        Release run from a clean checkout,
                                        sign-off (PASS);                                                                  sec. 5
                                        final: detailed
-                                       route (running)
+                                       route, GDS
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================
