@@ -13,7 +13,9 @@ The run spans working sessions. Its first start was stopped after the
 base's flow stages (section 2). Its second start, the same command in the
 same clone, kept those stages by their content hash, took the base through
 its ECO stage and sign-off to SIGNOFF PASS, and took the final through
-its detailed route and GDS (section 5). The final revision has no verdict from it yet.
+its detailed route and GDS (section 5). Its third start took the base's
+sign-off again and the final through its first ECO round into its second
+(section 6). The final revision has no verdict from it yet.
 
 1. Plan of the run
 ==================
@@ -180,3 +182,59 @@ from a clean checkout. The final's detailed route ended at 03:11 with the
 recorded counts; its two ECO rounds and its sign-off are left, about 9 to
 10 hours at this machine's pace, and the second start was stopped at the
 end of the working session, in the first ECO round's extraction.
+
+6. Third start: the final's first ECO round
+===========================================
+
+The same ``make signoff`` was started a third time in the same clone at
+03:36 on the next working session, with its build folder kept. Phase 1 and
+the final's detailed route were kept by their hashes. Phase 2 ran the
+base's sign-off again (``make signoff-base`` is not kept by a hash) beside
+the final's first ECO round:
+
+.. table:: Stages of the third start
+
+   ============================  ==========  ==========================================================
+   Stage                         Minutes     Result, against the recorded run
+   ============================  ==========  ==========================================================
+   base sign-off                 58          scan shift and four-state simulations and their
+                                             self-tests pass; ``signoff run`` on 3 cores: SIGNOFF
+                                             PASS, 28 passed (the lock compared this time)
+   final ECO: extraction and     5           setup -86.4 ps at SS, hold -0.3 ps at FF: as in run
+   slack                                     "final, dense"
+   final ECO: repair             about 12    531 cells swapped to SLVT, monitor 1's configuration
+                                             leaf (13 sinks) split into 4 groups, 542 new or resized
+                                             cells, 1,584 nets changed, 62,101 signal nets to route
+                                             again; the stage reads setup +11.4 ps, hold +3.5 ps:
+                                             as in run "final, ECO"
+   final ECO: detailed route     203         10 iterations (43,732, 12,159, 11,474, 886, 111, 66,
+                                             25, 21, 21, 0), 29.9 GB at peak, 670,677 um: as
+                                             recorded, where it took 110.5 minutes on 12 threads
+   final ECO: reports, GDS       7           written at 07:23
+   second round: extraction      5           setup -27.6 ps at SS (6 of 17,101 endpoints), hold
+   and slack                                 +4.2 ps at FF: as in run "final, ECO"
+   ============================  ==========  ==========================================================
+
+The base's second sign-off run ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3243 s
+   SIGNOFF PASS cacique_sync-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first round's database fails sign-off's slack check as recorded, which
+is what the second round repairs:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 310 s
+         fail setup/func/SS: -0.027614 ns (at least 0), g_port[7].u_port.lane_value[8]$_DFF_P_/QN to
+         u_notify.u_monitor_array.g_monitor[0].u_monitor.u_target_gate.u_icg/ENA; 6 of 17101 endpoints miss
+   figures: period_ns=1.25 setup_slack_ns=-0.027614 hold_slack_ns=0.00419
+   eco2: sign-off's slack check fails on the first round's database
+
+The second round (``make eco2``, 14 threads) started at 07:29. It took 105
+minutes on the machine of the recorded runs, so about 3.5 hours here; the
+final's sign-off (phase 3) follows it. Both are left for the next start of
+the same command.

@@ -80,9 +80,12 @@ from a clean checkout has not ended. Its run at 235b40d
 session, rebuilt the base through its ECO stage to SIGNOFF PASS (27 passed
 in `make signoff-base`; `--release` on that database: SIGNOFF PASS, 29
 passed, the lock compared), with every figure of run `base, ECO split`.
-The final revision is rebuilt in it through its detailed route (the
-recorded violation counts at all 9 iterations, 670,091 um of wire); its
-two ECO rounds and sign-off are left, so the final's sign-off figures
+A third start ran the base's sign-off again (SIGNOFF PASS, 28 passed, the
+lock compared). The final revision is rebuilt in it through its detailed
+route (the recorded violation counts at all 9 iterations, 670,091 um of
+wire) and its first ECO round (the recorded changes, the recorded counts
+at all 10 iterations, and the recorded -27.6 ps that the second round
+repairs); its second ECO round and sign-off are left, so the final's sign-off figures
 still come from stages built in an earlier working tree, kept by the
 content hash of their committed inputs. The final revision's
 utilization misses the planned 47% (48.4%, four attempts,
@@ -151,10 +154,12 @@ run.
   passed), with the figures of run `base, ECO split` at every stage
   (netlist hash, tree and hold buffers, global-route usage, the detailed
   routes' violations at each iteration, the ECO's changes, sign-off
-  slack). The final revision is rebuilt in it through its detailed route
-  with its recorded figures; its two ECO rounds and sign-off are left,
-  about 9 to 10 hours on this machine, where a detailed route takes about
-  twice as long as on the machine of the recorded runs.
+  slack); a third start signed it off again (28 passed, the lock
+  compared). The final revision is rebuilt in it through its detailed
+  route and its first ECO round with their recorded figures; its second
+  ECO round and sign-off are left, about 4.5 hours on this machine, where
+  a detailed route takes about 1.85 times as long as on the machine of the
+  recorded runs.
 - Detailed routing: every ECO round routes every signal net again,
   because a route of the changed nets alone stopped on pins without an
   access point (DRT-1231) on untouched flip-flops; the cause of those
