@@ -14,8 +14,9 @@ base's flow stages (section 2). Its second start, the same command in the
 same clone, kept those stages by their content hash, took the base through
 its ECO stage and sign-off to SIGNOFF PASS, and took the final through
 its detailed route and GDS (section 5). Its third start took the base's
-sign-off again and the final through its first ECO round into its second
-(section 6). The final revision has no verdict from it yet.
+sign-off again and the final through both ECO rounds (section 6). Its fourth
+start ran the base's sign-off once more and the final's sign-off, and
+ended with SIGNOFF PASS for both revisions (section 7).
 
 1. Plan of the run
 ==================
@@ -234,7 +235,117 @@ is what the second round repairs:
    figures: period_ns=1.25 setup_slack_ns=-0.027614 hold_slack_ns=0.00419
    eco2: sign-off's slack check fails on the first round's database
 
-The second round (``make eco2``, 14 threads) started at 07:29. It took 105
-minutes on the machine of the recorded runs, so about 3.5 hours here; the
-final's sign-off (phase 3) follows it. Both are left for the next start of
-the same command.
+The second round (``make eco2``, 14 threads) ran from 07:29 to 11:17 and
+repeated run "final, ECO 2" at every figure that it prints:
+
+.. table:: The final's second ECO round in the third start
+
+   ============================  ==========  ==========================================================
+   Stage                         Minutes     Result, against the recorded run
+   ============================  ==========  ==========================================================
+   repair                        about 10    3 cells on the slow net and 140 on setup paths swapped
+                                             to SLVT, net12838 (20 loads) split into 2 groups, 145
+                                             new or resized cells, 498 nets changed, 62,103 signal
+                                             nets to route again; the stage reads setup +12.1 ps,
+                                             hold +4.2 ps
+   detailed route                209         9 iterations (43,474, 12,465, 11,267, 756, 158, 37, 8,
+                                             8, 0), 30.4 GB at peak, 671,017 um: as recorded, where
+                                             it took 96.4 minutes on 14 threads
+   reports, GDS                  7           written at 11:16
+   ============================  ==========  ==========================================================
+
+The run was stopped at 11:17 at that stage boundary, with the stage's hash
+written, because the working session was ending. The final's sign-off
+(phase 3) was left for the next start of the same command.
+
+7. Fourth start: the final to SIGNOFF PASS
+==========================================
+
+The same ``make signoff`` was started a fourth time in the same clone at
+12:54 on the next working session, with its build folder kept. Phase 1 and
+every stage of the final's layout, the second ECO round included, were kept
+by their hashes, and the command ended at 14:43 with exit status 0:
+
+.. table:: Stages of the fourth start
+
+   ============================  ==========  ==========================================================
+   Stage                         Minutes     Result, against the recorded run
+   ============================  ==========  ==========================================================
+   base sign-off                 66          scan shift (16 chains) and four-state (19 outputs known)
+                                             simulations pass, both self-tests fail their broken
+                                             copies; ``signoff run`` on 3 cores: SIGNOFF PASS, 28
+                                             passed, setup +22.4 ps, hold +2.9 ps
+   final: scan shift, four-      8           16 chains pass on the second round's netlist, the
+   state, self-tests                         self-test's broken copy fails chains 0, 1 and 15; 19
+                                             control outputs known, the broken copy leaves
+                                             ``eng_rsp_valid[0]`` unknown
+   pin comparison                1           688 rows, 0 differences against the base's ECO
+                                             database
+   final sign-off                35          ``signoff run`` on 8 cores: SIGNOFF PASS, 29 passed
+   ============================  ==========  ==========================================================
+
+The final's sign-off run (``make signoff-final``, ``--record``) ended:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 450 s
+   PASS  slack        42 of 42 items passed, 534 s
+   PASS  mutants      2 of 2 items passed, 2081 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS cacique_sync-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=58543 die_area_um2=23373 core_area_um2=22027 cell_area_um2=8611
+   wire_length_um=6.7102e+05 power_mw=52.085 period_ns=1.25 setup_slack_ns=0.012905
+   hold_slack_ns=0.001486 timed_endpoints=34870 exceptions=19 excepted_endpoints=14430
+
+These are the figures of run "final, ECO 2": setup +12.9 ps at SS, hold
++1.5 ps at FF, 8,611 um2 of standard cells, 671,017 um of wire, 52.1 mW at
+TT. Setup and hold through the SRAMs, power and IR drop rest on the SRAMs'
+typical-only views and are estimates. The last lines of the pin comparison
+(``build/pins/compare.txt``) read:
+
+.. code-block:: text
+
+   pin scan_out[9] 0            west M4 0.000 19.488 0.480 19.512                    west M4 0.000 19.488 0.480 19.512                    yes
+   688 rows, 0 differences
+
+With the lock beside the clone, ``signoff run
+signoff/cacique_sync_final.toml --release`` on the same database (6 cores,
+38 minutes, beside the views) ended:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cacique_sync-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base's ``--release`` run of the second start (section 5) judged the same
+database, which every later start kept by its hash.
+
+``make views`` and ``make views-check`` then ran in the clone for each
+revision, from the databases of this run (the base's ECO stage and the
+final's second ECO round; each view netlist is byte for byte the
+database's). Both wrote every view, the read-back found 0 mismatches in
+either revision (``read_views: all checks passed``), and the 14 Liberty
+port arcs of each revision gave every figure of the tables in the record
+of the hand-off views, to 0.1 ps.
+
+So one ``make signoff`` of 235b40d from a clean checkout gave SIGNOFF PASS
+for both revisions in one outline and one pin placement, with the scan
+shift and four-state simulations passing on both netlists.
+
+.. table:: Time of the release run
+
+   =======  ==================  ===========  ================================================
+   Start    From, to            Hours        Stages
+   =======  ==================  ===========  ================================================
+   1        14:05 to 18:33      4.5          base flow to GDS; final to global route
+   2        20:09 to 03:11      7.0          base ECO stage and sign-off; final detailed route
+   3        03:36 to 11:17      7.7          base sign-off again; final's two ECO rounds
+   4        12:54 to 14:43      1.8          base sign-off again; final's sign-off
+   total                        21.0
+   =======  ==================  ===========  ================================================
+
+The base's sign-off ran in the second, third and fourth starts, since
+``make signoff-base`` is not kept by a hash; one run of it (about 1 hour)
+is all that a single start needs, so ``make signoff`` takes about 20 hours
+of run time on this machine.

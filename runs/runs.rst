@@ -47,7 +47,8 @@ the one whose flow inputs built the layout.
    final, ECO 2            ece586d     ECO, sign-off     +12.9        0            +1.5    0         0      8,611        ECO of the final revision, sec. 5
                                        (PASS)
    release, clean clone    235b40d     base: ECO,        +22.4        0            +2.9    0         0      7,736        Release run from a clean checkout,
-                                       sign-off (PASS);                                                                  sec. 5, 6
-                                       final: first ECO
-                                       round
+                                       sign-off (PASS)                                                                   sec. 5
+   release, clean clone    235b40d     final: second     +12.9        0            +1.5    0         0      8,611        Release run from a clean checkout,
+                                       ECO round,                                                                        sec. 6, 7
+                                       sign-off (PASS)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

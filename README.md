@@ -37,8 +37,9 @@ The ECO script has gained two steps since (SLVT swaps on setup paths under
 10 ps, and the split of leaf clock nets over 55 ps at TT). A run of the new
 script up to its route on the base's flow database found nothing for
 either step (0 swaps at +21.1 ps, 0 clock pins over 55 ps), so the base was
-not routed again; `make signoff-base` will route it again, since the
-script's content changed.
+not routed again then. The release run's `make signoff` routed it again
+with the current script and gave the same changes and figures
+(`runs/release.rst`).
 
 **Final revision: SIGNOFF PASS** (run `final, ECO 2`, commit ece586d). The
 final revision (monitor re-arm, with the re-read path restructured for
@@ -62,34 +63,39 @@ and stands in `signoff/pending`.
 
 ### Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Both revisions give SIGNOFF PASS
-in one outline and one pin placement, and the pin comparison of their
-databases finds no difference. The verdicts are listed below.
+Release 1.0 is the commit tagged `v1.0`. Its build inputs are those of
+commit 235b40d, from which one `make signoff` in a clean clone rebuilt
+both revisions to GDS, ECO stages included, and signed both off in one
+outline and one pin placement (run `release, clean clone`,
+`runs/release.rst`). The commits after 235b40d change only `runs/` and
+this file. The verdicts of that run are listed below.
 
-| Revision | Database | Verdict | `--release` |
+| Revision | Database | `make signoff` | `--release` |
 |---|---|---|---|
-| base | ECO stage, run `base, ECO split` (c3c5499) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| final | second ECO round, run `final, ECO 2` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| base | ECO stage, the figures of run `base, ECO split` | SIGNOFF PASS, 28 passed (27 in the second start, before the locked limits were beside the clone) | SIGNOFF PASS, 29 passed |
+| final | second ECO round, the figures of run `final, ECO 2` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
-Closed: both revisions' sign-off, the scan shift and four-state
-simulations of both netlists, the pin comparison (688 rows, 0
-differences), the hand-off views of both revisions from their signed-off
-databases, and both revisions' function checks. Open: one `make signoff`
-from a clean checkout has not ended. Its run at 235b40d
-(`runs/release.rst`), started again in the same clone on a second working
-session, rebuilt the base through its ECO stage to SIGNOFF PASS (27 passed
-in `make signoff-base`; `--release` on that database: SIGNOFF PASS, 29
-passed, the lock compared), with every figure of run `base, ECO split`.
-A third start ran the base's sign-off again (SIGNOFF PASS, 28 passed, the
-lock compared). The final revision is rebuilt in it through its detailed
-route (the recorded violation counts at all 9 iterations, 670,091 um of
-wire) and its first ECO round (the recorded changes, the recorded counts
-at all 10 iterations, and the recorded -27.6 ps that the second round
-repairs); its second ECO round and sign-off are left, so the final's sign-off figures
-still come from stages built in an earlier working tree, kept by the
-content hash of their committed inputs. The final revision's
-utilization misses the planned 47% (48.4%, four attempts,
-`signoff/pending`).
+In the same run the scan shift simulation passed on all 16 chains and the
+four-state simulation found all 19 control outputs known, on both
+revisions' netlists, and each self-test failed its broken copy. The pin
+comparison of the two databases read 688 rows and 0 differences. Each
+stage gave the figures that the records of the signed-off runs hold for
+it, from the netlist hashes to the detailed routes' violation counts and
+sign-off's slacks (base setup +22.4 ps, hold +2.9 ps; final setup +12.9 ps, hold +1.5
+ps; estimates through the SRAMs). `make views` and `make views-check`
+built and read back both revisions' views from those databases, with 0
+mismatches and the recorded Liberty arc figures.
+
+The run took 21 hours over four starts of the same command in the same
+clone, since a working session is shorter. Its stages are kept by the
+content hash of their inputs, so each start went on from the last finished
+stage. The base's sign-off, which has no hash, ran in three of the starts,
+so a single start would take about 20 hours on this machine (15 cores at
+2.0 GHz, 47 GB), where a detailed route takes about 1.85 times as long as
+on the machine of the recorded runs.
+
+Open: the final revision's utilization misses the planned 47% (48.4%,
+four attempts, `signoff/pending`), and the points under Open below.
 
 The base's synthesized netlist is unchanged by the final revision's RTL:
 the flow hashes the synthesized netlist without Yosys's source attributes,
@@ -146,20 +152,10 @@ run.
 
 ### Open
 
-- `make signoff` from a clean checkout has not ended. Its run at 235b40d
-  (`runs/release.rst`) spans working sessions: its stages are kept by the
-  content hash of their inputs, so the same command in the same clone goes
-  on from the last finished stage where the build folder lives on. The
-  base revision reached SIGNOFF PASS in it (27 passed; `--release`: 29
-  passed), with the figures of run `base, ECO split` at every stage
-  (netlist hash, tree and hold buffers, global-route usage, the detailed
-  routes' violations at each iteration, the ECO's changes, sign-off
-  slack); a third start signed it off again (28 passed, the lock
-  compared). The final revision is rebuilt in it through its detailed
-  route and its first ECO round with their recorded figures; its second
-  ECO round and sign-off are left, about 4.5 hours on this machine, where
-  a detailed route takes about 1.85 times as long as on the machine of the
-  recorded runs.
+- `make signoff` takes about 20 hours on this machine, longer than a
+  working session, so the release run was made in four starts
+  (`runs/release.rst`). Each start ran the base's sign-off again, since
+  that step has no stage hash.
 - Detailed routing: every ECO round routes every signal net again,
   because a route of the changed nets alone stopped on pins without an
   access point (DRT-1231) on untouched flip-flops; the cause of those
