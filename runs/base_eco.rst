@@ -137,6 +137,9 @@ the whole ``signoff run`` (``--record``, 8 cores, 21 minutes) ended:
 The record check was not applicable because the run wrote its figures to
 ``runs/signoff.csv`` itself. Antenna rules do not exist in the kit, and the
 base has no frozen view, hardened level or planted fault to judge.
+``signoff run --release`` on the same database then passed the record
+check against the figures that this run wrote and ended with ``SIGNOFF
+PASS cacique_sync-base: 29 passed``.
 
 5. Not done
 ===========

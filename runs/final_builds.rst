@@ -8,6 +8,10 @@ specification, section 2.3). Both builds below use the base's flow
 scripts, floorplan, pins and grid unchanged, with ``FLOW_VARIANT=final``,
 on 3 threads beside the base's runs. The outline was frozen so that the
 final's scan-inserted cells would fill 47% of the core outside the macros.
+The final-only logic sits behind ``CACIQUE_FINAL`` on the frozen base RTL
+(commit bfec4d1). The flow hashes the synthesized netlist without Yosys's
+source attributes, so every base synthesis shows whether the final's RTL
+changed the base's netlist.
 
 1. Ninth update lane (run "final, ninth lane", eab72f2)
 =======================================================

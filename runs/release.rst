@@ -39,7 +39,9 @@ side by side (one takes 22 to 31 GB):
 
 The thread counts are those of the runs that built the signed-off layouts
 (run "base, sign-off" for the base, run "final, dense" for the final), since
-results repeat exactly only at a fixed count.
+results repeat exactly only at a fixed count. The flow's route stage and
+every ECO round hold one lock (``build/.route.lock``), so two detailed
+routes never run side by side even when the phases overlap.
 
 2. Stages reached
 =================
@@ -331,7 +333,10 @@ of the hand-off views, to 0.1 ps.
 
 So one ``make signoff`` of 235b40d from a clean checkout gave SIGNOFF PASS
 for both revisions in one outline and one pin placement, with the scan
-shift and four-state simulations passing on both netlists.
+shift and four-state simulations passing on both netlists. Every stage
+gave the figures that the records of the signed-off runs hold for it, from
+the netlist hashes to the detailed routes' violation counts and sign-off's
+slacks.
 
 .. table:: Time of the release run
 

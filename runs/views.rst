@@ -5,7 +5,8 @@ Hand-off views
 ``make views FLOW_VARIANT=base`` wrote the base revision's views from its
 signed-off ECO database (run "base, ECO split", commit c3c5499) into
 ``build/views/base``: GDS, abstract LEF, Liberty models at SS, TT and FF
-(each written in an OpenROAD session with that corner alone loaded),
+(each written in an OpenROAD session with that corner alone loaded, from
+the functional constraints without their input driving cells),
 the gate netlist, SPEF for each corner and the SDC of ``func`` and
 ``shift``. None of them is committed. The three SPEF files are the same,
 since one set of extraction rules serves every corner in this kit.
