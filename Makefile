@@ -19,6 +19,7 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/views.mk
 include flow/gates.mk
+include flow/trials.mk
 
 # -----------------------------------------------------------------------------
 # Tests (the CI entry point)
@@ -116,14 +117,39 @@ layout-base:
 layout-final:
 	$(MAKE) eco2 FLOW_VARIANT=final
 
+# Each sign-off step is kept by the content hash of its inputs: the
+# layouts' own stage hashes and every committed file that a gate
+# simulation or the sign-off run reads. A restarted make signoff then
+# skips a finished step. The record file is left out, since each run
+# writes it.
+SIGNOFF_INPUTS = $(filter-out runs/signoff.csv,$(shell git ls-files rtl tb sim scripts signoff flow/sdc flow/gates.mk design.json design_final.json Makefile 2>/dev/null))
+
+# step name, layout hash files, recipe
+define signoff_step
+	@[ -n "$(SIGNOFF_INPUTS)" ] || { echo "$(1): no committed inputs found"; exit 1; }
+	@hash=$$(cat $(2) $(SIGNOFF_INPUTS) | sha256sum | cut -c1-16); \
+	if [ -f build/signoff/$(1).hash ] && [ "$$(cat build/signoff/$(1).hash)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged ($$hash), kept"; \
+	else \
+	  rm -f build/signoff/$(1).hash; set -e; \
+	  $(3); \
+	  mkdir -p build/signoff; echo $$hash > build/signoff/$(1).hash; \
+	fi
+endef
+
+BASE_LAYOUT_HASH  = build/flow/base_eco/eco.hash
+FINAL_LAYOUT_HASH = build/flow/final_eco2/eco.hash
+
 signoff-base: layout-base
-	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
-	signoff run signoff/cacique_sync.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+	$(call signoff_step,signoff_base,$(BASE_LAYOUT_HASH),\
+	  $(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest; \
+	  signoff run signoff/cacique_sync.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full)
 
 signoff-final: layout-base layout-final
-	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest NETLIST=$(FINAL_NETLIST)
-	$(MAKE) compare-pins
-	signoff run signoff/cacique_sync_final.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full_final
+	$(call signoff_step,signoff_final,$(BASE_LAYOUT_HASH) $(FINAL_LAYOUT_HASH),\
+	  $(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest NETLIST=$(FINAL_NETLIST); \
+	  $(MAKE) compare-pins; \
+	  signoff run signoff/cacique_sync_final.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full_final)
 
 # pins, die and core of the two routed revisions, and the script's self-test
 compare-pins:
