@@ -239,12 +239,28 @@ closes it.
          ring node survives                            of the node against the mutant
    V4    With the tool's second mutant draw, a bank    clear-overrun answered: bench ``monitors``
          read enable stuck on in ``scan_mode`` and a   drives every monitor to overrun and clears
-         clear-overrun fault in one monitor survive;   each by its own write; the re-arm rule and
-         in the final revision a re-arm rule fault     the re-read index by ``rearm`` (final) on
-         in one monitor and a re-read index bit        every monitor and bank; the read enable
-                                                       still survives, since such reads reach no
-                                                       output, and a bench may not reach inside
-                                                       the design to see the macro pin
+         clear-overrun fault in one monitor survive;   each by its own write. The re-arm rule and
+         in the final revision a re-arm rule fault     the re-read index are answered by
+         in one monitor and a re-read index bit        ``rearm`` (final) on every monitor and
+                                                       bank. Read enable answered: both SRAM
+                                                       models assert that every enable is low at
+                                                       each ``clk_core`` edge while ``scan_mode``
+                                                       is high, and run ``core_reset`` now
+                                                       presents a read on every port and a
+                                                       payload write of each entry's own value
+                                                       while the core runs in scan mode. A copy
+                                                       of the RTL with the bank read enable held
+                                                       on in ``scan_mode`` passes the previous
+                                                       bench and fails run ``core_reset`` at that
+                                                       assertion, as do copies without
+                                                       ``scan_mode`` in the bank read enable or
+                                                       the payload chip enable. The tool's
+                                                       default draws do not contain this mutant.
+                                                       Each revision's draw catches 30 of 30 and
+                                                       18 of 20 in control logic, and the two
+                                                       survivors are those of V2 and V3. The gate
+                                                       simulations have not been run with the new
+                                                       assertion
    V5    The branch of the ring node that holds a      closed: excluded from coverage with that
          frame while the previous acknowledge is       reason; coverage is in ``make test``
          still high is never reached                   (100% lines, 100% branches counted)
@@ -260,9 +276,21 @@ closes it.
          reasoning that may reach it: a ``MON_CTRL``   ``MON_CFG`` write 2 edges before to 9
          write that keeps the monitor armed and        after the list read. It is refused up to
          clears re-arm while a re-read is pending, a   the read, then the unit takes the monitor
-         plain fire, and a ``MON_CFG`` write with      with mask 0 and the run ends at once; no
-         mask 0 once the list is read                  fire, the next monitor is served. The
-                                                       read wait bound (interface section 8.2)
-                                                       is not exercised at that take, since the
-                                                       ring carries one frame at a time
+         plain fire, and a ``MON_CFG`` write with      with mask 0 and the run ends at once.
+         mask 0 once the list is read                  There is no fire, and the next monitor is
+                                                       served. The read wait at that take is
+                                                       exercised by a further pass. Port reads
+                                                       that win the banks of the re-read objects
+                                                       stretch the 22 queue runs over the
+                                                       ``MON_CTRL`` and ``MON_CFG`` frames, and a
+                                                       read of the ``MON_CFG`` word of monitor 23
+                                                       is sent so that its access edge is the
+                                                       zero-mask take. It must return its own
+                                                       word, within 8 + ``MONITORS`` edges of a
+                                                       ``MON_STATUS`` read (interface
+                                                       specification, section 8.2). A copy of the
+                                                       RTL that drops the hold at a zero-mask
+                                                       take returns the taken monitor's word and
+                                                       fails this pass, and passes the previous
+                                                       bench
    ====  ============================================  ==========================================

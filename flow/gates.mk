@@ -48,6 +48,7 @@ scan-shift: gates-models
 	@set -o pipefail; start=$$(date +%s); \
 	vvp -n $(GATES_WORK)/scan_shift.vvp +chains=$(GATES_WORK)/chains.txt | grep -v "finish called" | tee $(GATES_WORK)/scan_shift.log; status=$$?; \
 	echo "scan-shift: simulation took $$(( $$(date +%s) - start )) s"; \
+	if grep -q "while scan_mode is high" $(GATES_WORK)/scan_shift.log; then echo "scan-shift: FAIL, an SRAM enable was high in shift"; exit 1; fi; \
 	[ $$status -eq 0 ] && grep -q "^scan-shift: [0-9]* chains passed, 0 failed" $(GATES_WORK)/scan_shift.log
 
 # The broken copy must fail the trace, and its simulation against the good

@@ -23,4 +23,14 @@ module fakeram_256x64 (
     end
   end
 
+  // The macro has no scan pin, so the check reads the block's scan_mode and
+  // clk_core by upward name. RTL, netlists and mutants all keep the top
+  // module name cacique_sync.
+  always @(posedge cacique_sync.clk_core) begin
+    if (cacique_sync.scan_mode) begin
+      a_off_in_scan : assert (!ce_in && !we_in)
+        else $error("%m: enable high while scan_mode is high (ce_in %b, we_in %b)", ce_in, we_in);
+    end
+  end
+
 endmodule

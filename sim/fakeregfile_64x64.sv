@@ -32,4 +32,14 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The macro has no scan pin, so the check reads the block's scan_mode and
+  // clk_core by upward name. RTL, netlists and mutants all keep the top
+  // module name cacique_sync.
+  always @(posedge cacique_sync.clk_core) begin
+    if (cacique_sync.scan_mode) begin
+      a_off_in_scan : assert (!ren_in && !wen_in)
+        else $error("%m: enable high while scan_mode is high (ren_in %b, wen_in %b)", ren_in, wen_in);
+    end
+  end
+
 endmodule

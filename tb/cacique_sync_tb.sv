@@ -201,6 +201,7 @@ module cacique_sync_tb;
     int        prior;
     int        index;
     longint    granted;
+    bit        unjudged;
   } answer_t;
 
   typedef struct {
@@ -268,6 +269,8 @@ module cacique_sync_tb;
   int        rr_applied_mon  = -1;
   bit [7:0]  rr_applied_bits = 8'h00;
   longint    rr_applied_cyc  = -1;
+  int        rr_zero_mon     = -1;
+  longint    rr_zero_at      = -1;
 
   // observation history
   bit [7:0]  prev_ready    = 8'h00;
@@ -872,7 +875,9 @@ module cacique_sync_tb;
         if (debug)
           $display("DEBUG %0d re-read unit takes monitor %0d group %0d mask %02h", cyc, m, mon_group[m], mon_mask[m]);
         if (mon_mask[m] == 8'h00) begin
-          rr_free_at = cyc + 1;
+          rr_free_at  = cyc + 1;
+          rr_zero_mon = m;
+          rr_zero_at  = cyc;
           return;
         end
         rr_mon        = m;
@@ -962,10 +967,14 @@ module cacique_sync_tb;
         prior = obj[q.index];
         value = exec_op(prior, q.op, q.operand);
         obj[q.index] = value[15:0];
-        a.tag     = q.tag;
-        a.prior   = prior;
-        a.index   = q.index;
-        a.granted = cyc;
+        a.tag      = q.tag;
+        a.prior    = prior;
+        a.index    = q.index;
+        a.granted  = cyc;
+
+        // A bank read in scan_mode finds the SRAM enables off, so its value
+        // is not specified and only the tag is judged.
+        a.unjudged = scan_mode;
         answers[winner].push_back(a);
         u.at    = cyc + 4;
         u.index = q.index;
@@ -1053,7 +1062,7 @@ module cacique_sync_tb;
           if (cyc < a.granted + 4 && !timing_loose)
             fail($sformatf("port %0d response at edge %0d, before its execution allows (granted %0d)",
                            p, cyc, a.granted));
-          if (rword[21:16] != a.tag[5:0] || rword[15:0] != a.prior[15:0])
+          if (rword[21:16] != a.tag[5:0] || (!a.unjudged && rword[15:0] != a.prior[15:0]))
             fail($sformatf("port %0d response tag %0d prior %0d, expected tag %0d prior %0d (object %0d)",
                            p, rword[21:16], rword[15:0], a.tag, a.prior, a.index));
           if (rready[p]) begin

@@ -1372,10 +1372,16 @@ class Sequencer;
   // ==========================================================================
   // core_reset: core reset alone in mid-traffic
   // ==========================================================================
+  function bit requests_granted();
+    for (int p = 0; p < PORTS; p++)
+      if (stim[p].size() != 0 || inbuf[p].size() != 0 || pin_req_valid[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Entered and left with rst_core_n low and the ring reset released, where
   // the synchronizers and the pins agree, so scan_mode switches without a
-  // glitch. scan_en stays low, so the clock gates work as in operation. No
-  // request is presented, because the SRAMs are off in scan mode.
+  // glitch. scan_en stays low, so the clock gates work as in operation.
   task scan_mode_resets();
     int        st;
     bit [63:0] d;
@@ -1435,6 +1441,25 @@ class Sequencer;
     if (st != ST_OK || d != {BLOCK_MAGIC, 23'd0, FINAL, 8'(monitors)})
       fail($sformatf("BLOCK_ID read in scan mode with rst_core_n high: status %s data %016h (specification 9.3)",
                      st_name(st), d));
+
+    // Bank reads and payload writes meet SRAM enables held off, which the
+    // macro models assert. Each write carries the entry's own value, so the
+    // entry is the same whether or not the macro takes it, and the read
+    // responses stay held until the reset below drops them.
+    for (int e = 0; e < 2; e++)
+      if (pay_known[e][5])
+        ring_write_expect(a_pay(e, 5), pay_mem[e][5], ST_OK);
+    rsp_mode = 2;
+    for (int p = 0; p < PORTS; p++)
+      push_req(p, 16*(150 + p) + p, OP_READ, 0);
+    n = 0;
+    while (n < 40 && !requests_granted()) begin
+      tick();
+      n++;
+    end
+    if (n >= 40)
+      fail("bank reads in scan mode not taken within 40 clk_core edges (specification 9.3)");
+    tick(8);
 
     // the handshake outputs fall with the pin
     random_phase();
@@ -3091,6 +3116,228 @@ class Sequencer;
 
     foreach (shifts[i])
       zero_mask_pass(shifts[i], offset, 40 + i, 100 + 10*i, 201 + 4*i);
+    check_lists();
+    disarm_all();
+    zero_mask_read_wait(offset);
+  endtask
+
+  // ==========================================================================
+  // rearm: a ring read held at the zero-mask take
+  // ==========================================================================
+  bit     block_on;
+  int     block_depth;
+  longint block_due;
+
+  // Edge at which the re-read unit takes monitor m if no port competes from
+  // now on. Port heads only delay a take, so this is a lower bound.
+  function automatic longint take_edge(int m);
+    longint at;
+    int     n;
+    if (!rr_pending[m])
+      return -1;
+    if (rr_mon >= 0 && rr_left != 8'h00)
+      at = cyc + $countones(rr_left) + 4;
+    else
+      at = (rr_free_at > cyc + 1) ? rr_free_at : cyc + 1;
+    for (int i = 1; i <= monitors; i++) begin
+      n = (rr_last + i) % monitors;
+      if (n == m)
+        return at;
+      if (rr_pending[n])
+        at += (mon_mask[n] == 8'h00) ? 1 : $countones(mon_mask[n]) + 4;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit ports_free();
+    for (int p = 0; p < PORTS; p++)
+      if (stim[p].size() != 0 || inbuf[p].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A read sent now meets the re-read two edges later. The object then
+  // competing is the present one if a head already beats it at the next
+  // edge, else the next one. The read goes to the port after the bank's
+  // last winner, so it wins and holds the object back one edge. Each object
+  // after the first of a run is held block_depth times. With block_due set,
+  // one read at a time is sent until the take of monitor `top` comes no
+  // earlier than that edge.
+  task block_runs(int top);
+    int       bank;
+    int       held_by;
+    int       object;
+    int       last;
+    int       port;
+    int       seen;
+    int       count;
+    bit [7:0] rest;
+    seen  = -1;
+    count = 0;
+    while (block_on) begin
+      if (rr_mon >= 0 && rr_mon < top && rr_group == 336 && rr_left != 8'h00) begin
+        bank    = bank_of(rr_index);
+        held_by = -1;
+        for (int i = 1; i <= REQUESTERS; i++) begin
+          port = (arb_last[bank] + i) % REQUESTERS;
+          if (port == PORTS)
+            break;
+          if (inbuf[port].size() != 0 && bank_of(inbuf[port][0].index) == bank) begin
+            held_by = port;
+            break;
+          end
+        end
+        if (held_by >= 0) begin
+          object = rr_index;
+          last   = held_by;
+        end
+        else begin
+          rest   = rr_left & ~(8'h01 << (rr_index & 7));
+          object = (rest != 8'h00) ? 8*rr_group + first_object(rest) : -1;
+          last   = (object >= 0) ? arb_last[bank_of(object)] : PORTS;
+        end
+        if (object != seen) begin
+          seen  = object;
+          count = 0;
+        end
+        port = (last == PORTS) ? 0 : last + 1;
+        if (object >= 0 && port < PORTS && stim[port].size() == 0 && inbuf[port].size() == 0
+            && (block_due >= 0 ? (ports_free() && take_edge(top) < block_due) : count < block_depth)) begin
+          push_req(port, 16*(210 + $urandom_range(29)) + bank_of(object), OP_READ, 0);
+          count++;
+        end
+      end
+      tick();
+    end
+  endtask
+
+  // The zero-mask sequence again, with its three frames: the MON_CTRL write
+  // that clears re-arm, the MON_CFG write that clears the mask, and a read
+  // of another monitor's MON_CFG word whose access edge is the zero-mask
+  // take. The queue of 22 runs is stretched by port reads to outlast the
+  // first two frames, then runs alone, so the take edge is known when the
+  // read is sent. Single port reads then move the take onto the read's
+  // access edge. The read must wait and return its own word, not the taken
+  // monitor's.
+  task zero_mask_read_wait(int offset);
+    int        top;
+    int        second;
+    int        fires [MON_MAX];
+    int        lists [MON_MAX];
+    int        n;
+    int        read_wait;
+    int        status_wait;
+    longint    w1;
+    longint    due;
+    longint    lower;
+    bit [63:0] second_cfg;
+    bit [63:0] d;
+    top        = monitors - 2;
+    second     = monitors - 1;
+    second_cfg = cfg_word(333, 8'h01, CND_GE, 200, 0, 13, 0, 1);
+
+    // queue monitors one object short, the zero-mask monitor below its target
+    for (int m = 0; m < top; m++) begin
+      mon_config(m, 336, 8'hFF, CND_GE, 60, 0, m % 16, 0, 1);
+      mon_arm(m, 1'b1);
+    end
+    mon_config(top, 331, 8'h01, CND_GE, 90, 1, 12, 0, 1);
+    mon_config(second, 333, 8'h01, CND_GE, 200, 0, 13, 0, 1);
+    core_op(7, 8*331, OP_SET, 89);
+    mon_arm(top, 1'b1);
+    for (int k = 0; k < 7; k++)
+      push_req(k, 8*336 + k, OP_SET, 60);
+    wait_ports_idle();
+    if (rr_last != second)
+      fail($sformatf("bench: re-read round robin last served monitor %0d, the read case needs %0d", rr_last, second));
+    for (int m = 0; m < monitors; m++) begin
+      fires[m] = mon_fires[m];
+      lists[m] = mon_lists[m];
+    end
+
+    // queue and re-arming fires, MON_CTRL write, plain fire, MON_CFG write
+    block_on    = 1'b1;
+    block_depth = 3;
+    block_due   = -1;
+    fork
+      block_runs(top);
+      begin
+        @(posedge clk_ring);
+        #0.01;
+        w1 = cyc + offset;
+        push_req(6, 8*336 + 7, OP_SET, 60, w1 - 9);
+        push_req(7, 8*331, OP_SET, 90, w1 - 7);
+        ring_write_expect(a_ctrl(top), 64'h1, ST_OK);
+        if (mon_fires[top] != fires[top] + 1 || mon_fire_cyc[top] >= w1)
+          fail($sformatf("bench: re-arming fire of monitor %0d not ahead of the MON_CTRL write at edge %0d", top, w1));
+
+        push_req(7, 8*331, OP_SET, 91);
+        n = 0;
+        while ((mon_fires[top] < fires[top] + 2 || mon_busy(top)) && n < 400) begin
+          tick();
+          n++;
+        end
+        if (n >= 400)
+          fail($sformatf("bench: plain fire of monitor %0d or its list read missing", top));
+        if (!rr_pending[top])
+          fail($sformatf("bench: re-read of monitor %0d no longer pending at the MON_CFG write", top));
+        ring_write_expect(a_cfg(top), cfg_word(331, 8'h00, CND_GE, 91, 1, 12, 0, 1), ST_OK);
+        if (!rr_pending[top])
+          fail($sformatf("bench: re-read of monitor %0d taken before the MON_CFG write was answered", top));
+        block_on = 1'b0;
+      end
+    join
+
+    // runs alone; the read is sent at the first ring edge whose access edge
+    // is not before the take
+    n = 0;
+    while (!requests_granted() && n < 40) begin
+      tick();
+      n++;
+    end
+    do begin
+      @(posedge clk_ring);
+      #0.01;
+      lower = take_edge(top);
+      due   = cyc + offset;
+    end while (lower > due);
+    if (lower < 0 || due - lower > 24) begin
+      fail($sformatf("bench: queue runs ended too early, take of monitor %0d due at edge %0d, read at %0d",
+                     top, lower, due));
+      return;
+    end
+
+    block_on  = 1'b1;
+    block_due = due;
+    fork
+      block_runs(top);
+      begin
+        ring_read_expect(a_cfg(second), second_cfg);
+        read_wait = int'(win_closed_cyc - win_opened);
+        block_on  = 1'b0;
+      end
+    join
+    block_due = -1;
+    if (rr_zero_mon != top || rr_zero_at < due || rr_zero_at > due + 1)
+      fail($sformatf("bench: zero-mask take of monitor %0d at edge %0d, the read's access edge %0d", rr_zero_mon,
+                     rr_zero_at, due));
+    $display("NOTE zero-mask take at edge %0d, read of MON_CFG %0d due at edge %0d (moved %0d edges by port reads)",
+             rr_zero_at, second, due, due - lower);
+
+    // outcome of the sequence, and the read's wait against a MON_STATUS read
+    wait_rereads();
+    wait_all_idle();
+    expect_fires(top, fires[top] + 2, "re-arming and plain fire of the zero-mask monitor");
+    expect_lists(top, lists[top] + 2, "re-arming and plain fire of the zero-mask monitor");
+    for (int m = 0; m < top; m++)
+      expect_fires(m, fires[m] + 1, "queue monitor on group 336");
+    ring_read_expect(a_cfg(top), cfg_word(331, 8'h00, CND_GE, 91, 1, 12, 0, 1));
+    ring_read_expect(a_status(top), 64'h0001);
+    ring_read(a_status(second), d);
+    status_wait = int'(win_closed_cyc - win_opened);
+    if (read_wait > status_wait + 8 + monitors)
+      fail($sformatf("ring read of MON_CFG %0d at the zero-mask take answered %0d edges after its last byte, a MON_STATUS read %0d, bound %0d more (specification 8.2)",
+                     second, read_wait, status_wait, 8 + monitors));
     check_lists();
     disarm_all();
   endtask
