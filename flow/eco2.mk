@@ -11,7 +11,7 @@ ECO2_VARIANT = $(FLOW_VARIANT)_eco2
 ECO2_WORK    = $(CURDIR)/build/flow/$(ECO2_VARIANT)
 ECO2_RESULTS = $(ECO2_WORK)/results/asap7/cacique_sync/$(ECO2_VARIANT)
 ECO2_EXTRACT = build/signoff/extract_$(ECO_VARIANT)
-ECO2_FILES   = flow/eco2.mk flow/eco2/eco2.tcl $(wildcard flow/eco/*.tcl) flow/cts/clock_gate_sizing.tcl flow/cts/cacique_sync_tree.sdc
+ECO2_FILES   = flow/eco2.mk flow/eco2/eco2.tcl $(wildcard flow/eco/*.tcl flow/eco/*.py) flow/cts/clock_gate_sizing.tcl flow/cts/cacique_sync_tree.sdc
 ECO2_THREADS = 14
 ECO2_LOG     = $(FLOW_WORK)/logs/asap7/cacique_sync/$(FLOW_VARIANT)/7_eco2.log
 
@@ -36,7 +36,7 @@ eco2: eco
 	if [ -f $(ECO2_WORK)/eco.hash ] && [ "$$(cat $(ECO2_WORK)/eco.hash)" = "$$hash" ]; then \
 	  echo "eco2: inputs unchanged ($$hash), kept"; exit 0; \
 	fi; \
-	set -e; rm -f $(ECO2_WORK)/eco.hash $(ECO2_RESULTS)/6_1_fill.odb; mkdir -p $(ECO2_RESULTS); \
+	set -e; rm -f $(ECO2_WORK)/eco.hash $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/eco_nets.txt; mkdir -p $(ECO2_RESULTS); \
 	signoff run $(ECO_CONFIG) -D layout=$(ECO_VARIANT) --only parasitics,slack -j 8 --out $(ECO2_EXTRACT) \
 	  || echo "eco2: sign-off's slack check fails on the first round's database"; \
 	for corner in SS FF TT; do \
@@ -48,11 +48,12 @@ eco2: eco
 	  CORNERS="slow fast typ" 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF_SLOW=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/FF.spef ECO_SPEF_TYP=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/TT.spef \
-	  ECO_RESULTS=$(ECO2_RESULTS) ECO_REPORT=$(ECO2_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met \
+	  ECO_RESULTS=$(ECO2_RESULTS) ECO_REPORT=$(ECO2_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER); \
 	grep -q "^eco: written" $(ECO2_LOG); \
 	[ -f $(ECO2_RESULTS)/6_1_fill.odb ]; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/; \
 	$(ORFS_ECO2) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_final.sdc do-6_report do-gds; \
+	$(call eco_compare_wires,$(ECO_FINAL),$(ECO2_RESULTS)/6_final.odb,$(ECO2_RESULTS)/eco_nets.txt,$(ECO2_WORK)); \
 	echo $$hash > $(ECO2_WORK)/eco.hash

@@ -354,12 +354,18 @@ if {!$::env(ECO_SLACK_MET)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 }
 
+# A threshold-voltage twin has the same footprint and pins, so a cell
+# swapped to one keeps its place and its wires.
+proc eco_same_footprint {master_before master_now} {
+  expr {[regsub {_(L|SL|R)$} $master_before {}] eq [regsub {_(L|SL|R)$} $master_now {}]}
+}
+
 # Only new and resized cells move in legalisation
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name] || ![eco_same_footprint [lindex [dict get $cells_before $name] 0] $master]} {
     lappend changed_cells $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -382,8 +388,11 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master_before x_before y_before
+    if {[eco_same_footprint $master_before [[$inst getMaster] getName]]
+        && [list $x_before $y_before] eq [$inst getLocation]} continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -403,34 +412,123 @@ dict for {name cells} $cells_before {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 
-# Every signal net is routed again from the kept global routes. A route of
-# the changed nets alone, over the wires read back from the database, stopped
-# on pins without an access point (DRT-1231) on flip-flops 65 to 90 um from
-# any changed cell, so the router starts from the same state as the flow's
-# own detailed route.
+# The nets that the round changed, for the wire comparison after it
+set eco_nets [open $::env(ECO_RESULTS)/eco_nets.txt w]
+puts $eco_nets [join [lsort [dict keys $touched]] "\n"]
+close $eco_nets
+
+# Untouched cells stay where they were
+set untouched_moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  set was [dict get $cells_before $name]
+  if {[eco_same_footprint [lindex $was 0] [[$inst getMaster] getName]] && [lrange $was 1 2] ne [$inst getLocation]} {
+    incr untouched_moved
+  }
+}
+
+# Only the changed nets lose their wires
 set signal_nets 0
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr signal_nets
+  if {$::env(ECO_ROUTE) ne "all" && ![dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
 }
-say "[llength $changed_cells] new or resized cells, $removed removed, $own_nets nets changed, $signal_nets signal nets to route again"
+say "[llength $changed_cells] new or resized cells, $removed removed, $untouched_moved untouched cells moved, $own_nets nets changed"
+say "$destroyed of $signal_nets signal nets to route again ($::env(ECO_ROUTE))"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
-set violations [detailed_route_num_drvs]
-say "detailed route: $violations violations"
-if {$violations > 0} { error "eco: $violations routing violations left" }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+write_db $::env(ECO_RESULTS)/eco_placed.odb
 
-eco_figures after
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
+if {$::env(ECO_ROUTE) eq "all"} {
+  detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+  set violations [detailed_route_num_drvs]
+  say "detailed route: $violations violations"
+  if {$violations > 0} { error "eco: $violations routing violations left" }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  eco_figures after
+  write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  say "written $::env(ECO_RESULTS)/6_1_fill.odb"
+  close $eco_report
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets in a scratch session
+# ----------------------------------------------------------------------------
+
+# A kept net that the router names in a violation it cannot mend is
+# released, so that its wires are routed again, and the scratch route is
+# run once more.
+set scratch $::env(ECO_RESULTS)/scratch
+file mkdir $scratch
+set released_file $scratch/released.txt
+close [open $released_file w]
+set route_script [file join [file dirname [info script]] route_changed.py]
+set released {}
+set route_start [clock seconds]
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  exec openroad -python -exit $route_script hold $::env(ECO_RESULTS)/eco_placed.odb --release $released_file \
+    --out-def $scratch/scratch.def --out-guides $scratch/scratch.guide --out-nets $scratch/routed_nets.txt \
+    > $scratch/hold_$attempt.log 2>@1
+  set ::env(SCRATCH_DEF)        $scratch/scratch.def
+  set ::env(SCRATCH_GUIDES)     $scratch/scratch.guide
+  set ::env(SCRATCH_REPORT)     $scratch/route_drc_$attempt.rpt
+  set ::env(SCRATCH_ITERATIONS) 10
+  set ::env(SCRATCH_ODB)        $scratch/scratch.odb
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] route_scratch.tcl] > $scratch/route_$attempt.log 2>@1
+  set log [read [set handle [open $scratch/route_$attempt.log]]]
+  close $handle
+  if {![regexp {route-scratch: ([0-9]+) violations} $log -> violations]} {
+    error "eco: the scratch route wrote no violation count"
+  }
+  say "scratch route $attempt: $violations violations, [llength [split [string trim [read [set handle [open $scratch/routed_nets.txt]]]] \n]] nets routed"
+  close $handle
+  if {$violations == 0} break
+
+  set routed_names [split [string trim [read [set handle [open $scratch/routed_nets.txt]]]] \n]
+  close $handle
+  set report [read [set handle [open $::env(SCRATCH_REPORT)]]]
+  close $handle
+  set named {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
+    if {$name ni $routed_names && $name ni $released} { lappend named $name }
+  }
+  if {[llength $named] == 0} { error "eco: $violations violations left among the changed nets alone" }
+  set released [concat $released [lsort -unique $named]]
+  set handle [open $released_file w]
+  puts $handle [join $released \n]
+  close $handle
+  say "released [llength [lsort -unique $named]] kept nets: [lsort -unique $named]"
+}
+if {$violations > 0} { error "eco: $violations routing violations left after the scratch routes" }
+exec openroad -python -exit $route_script splice $::env(ECO_RESULTS)/eco_placed.odb $scratch/scratch.odb \
+  --nets $scratch/routed_nets.txt --out $::env(ECO_RESULTS)/eco_routed.odb > $scratch/splice.log 2>@1
+say "scratch route and splice: [expr {[clock seconds] - $route_start}] s, [llength $released] kept nets released"
+
+# The released nets were rerouted as well
+set handle [open $::env(ECO_RESULTS)/eco_nets.txt a]
+foreach name $released { puts $handle $name }
+close $handle
+
+# Fill and supplies on the spliced database
+set ::env(ECO_ROUTED) $::env(ECO_RESULTS)/eco_routed.odb
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] eco_finish.tcl] > $scratch/finish.log 2>@1
+if {![file exists $::env(ECO_RESULTS)/6_1_fill.odb]} { error "eco: the finish step wrote no database" }
 say "written $::env(ECO_RESULTS)/6_1_fill.odb"
 close $eco_report

@@ -1,0 +1,187 @@
+# ============================================================================
+# route_changed.py : hold kept wires, and splice the ECO's new wires
+# ============================================================================
+
+# A new router session on a routed block sweeps every worker of the die in
+# its first iteration, and it stops there on DRT-1231 wherever a kept wire
+# ends on an M2 pin shape away from the pin's access points (the scan
+# flip-flops' D, SI and SE pins). The ECO therefore routes its nets in a
+# scratch session: every kept wire becomes special wiring of its own net,
+# which the router takes as fixed, and only the changed nets are routed.
+# The router crashes on such a database read from .odb (in
+# updateDbAccessPoints), so the scratch session reads it from DEF. The new
+# wires are then copied into the ECO's own database, where every kept wire
+# is still as it was.
+
+import argparse
+import functools
+import sys
+
+import odb
+
+print = functools.partial(print, flush=True)
+
+
+def read(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database, database.getChip().getBlock()
+
+
+def lines(path):
+    if not path:
+        return set()
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+def hold(args):
+    database, block = read(args.odb)
+    release = lines(args.release)
+    held = boxes = 0
+    routed = []
+    guides = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is not None and net.getName() in release:
+            odb.dbWire_destroy(wire)
+            wire = None
+        if wire is None:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+                routed.append(net.getName())
+                guides.append((net.getName(), [(guide.getBox(), guide.getLayer().getName()) for guide in net.getGuides()]))
+            continue
+        swire = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                box = shape.shape
+                if box.isVia():
+                    x, y = box.getViaXY()
+                    odb.dbSBox_create(swire, box.getTechVia() or box.getVia(), x, y, "NONE")
+                else:
+                    odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                boxes += 1
+        odb.dbWire_destroy(wire)
+        net.clearGuides()
+        net.setSpecial()
+        held += 1
+    missing = [name for name, rects in guides if not rects]
+    if missing:
+        sys.exit(f"route-changed: FAIL, no global route for {len(missing)} nets: {' '.join(missing[:5])}")
+    odb.write_def(block, args.out_def)
+    with open(args.out_guides, "w") as handle:
+        for name, rects in guides:
+            handle.write(name + "\n(\n")
+            for rect, layer in rects:
+                handle.write(f"{rect.xMin()} {rect.yMin()} {rect.xMax()} {rect.yMax()} {layer}\n")
+            handle.write(")\n")
+    with open(args.out_nets, "w") as handle:
+        handle.writelines(name + "\n" for name in routed)
+    print(f"route-changed: {held} nets held as {boxes} fixed shapes, {len(routed)} nets to route")
+
+
+def copy_wire(source, target_net, target_block):
+    tech = target_block.getTech()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    wire = odb.dbWire_create(target_net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+
+    # The decoder cannot hand over a patch rectangle's offsets in Python, so
+    # they are read from the wire's own codes (a RECT code and three operands)
+    codes = [(source.getOpcode(index) & 0x0F, source.getData(index)) for index in range(source.length())]
+    rects = [tuple(data for _, data in codes[index:index + 4])
+             for index, (code, _) in enumerate(codes) if code == 14]
+    rects.reverse()
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = tech.findLayer(decoder.getLayer().getName())
+            if opcode == odb.dbWireDecoder.PATH:
+                encoder.newPath(layer, decoder.getWireType())
+            elif opcode == odb.dbWireDecoder.JUNCTION:
+                encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+            else:
+                encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
+        elif opcode == odb.dbWireDecoder.VIA:
+            junctions[decoder.getJunctionId()] = encoder.addVia(target_block.findVia(decoder.getVia().getName()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = rects.pop()
+            junctions[decoder.getJunctionId()] = encoder.addRect(x1, y1, x2, y2)
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(target_block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(target_block.findBTerm(decoder.getBTerm().getName()))
+        elif opcode == odb.dbWireDecoder.RULE:
+            pass
+        else:
+            sys.exit(f"route-changed: FAIL, wire opcode {opcode} of {target_net.getName()} not copied")
+    encoder.end()
+    if rects:
+        sys.exit(f"route-changed: FAIL, {len(rects)} patch rectangles of {target_net.getName()} not copied")
+    return wire
+
+
+def splice(args):
+    database, block = read(args.odb)
+    scratch_database, scratch = read(args.scratch)
+    names = lines(args.nets)
+    copied = 0
+    for name in sorted(names):
+        source = scratch.findNet(name)
+        target = block.findNet(name)
+        if source is None or target is None or source.getWire() is None:
+            sys.exit(f"route-changed: FAIL, net {name} has no routed wire to copy")
+        if target.getWire() is not None:
+            odb.dbWire_destroy(target.getWire())
+        wire = copy_wire(source.getWire(), target, block)
+        # Codes and operands must match, but for the ids of pins and vias,
+        # which differ between the two databases
+        original = source.getWire()
+        same = wire.length() == original.length() and wire.getLength() == original.getLength() and all(
+            (wire.getOpcode(index), wire.getData(index)) == (original.getOpcode(index), original.getData(index))
+            or wire.getOpcode(index) & 0x0F in (7, 9, 10) and wire.getOpcode(index) == original.getOpcode(index)
+            for index in range(wire.length()))
+        if not same:
+            sys.exit(f"route-changed: FAIL, the copy of {name} differs from its route")
+        copied += 1
+    odb.write_db(database, args.out)
+    print(f"route-changed: {copied} routed nets copied into {args.out}")
+
+
+parser = argparse.ArgumentParser()
+steps = parser.add_subparsers(dest="step", required=True)
+step = steps.add_parser("hold")
+step.add_argument("odb")
+step.add_argument("--release", help="nets whose wires are routed again")
+step.add_argument("--out-def", required=True)
+step.add_argument("--out-guides", required=True)
+step.add_argument("--out-nets", required=True)
+step.set_defaults(run=hold)
+step = steps.add_parser("splice")
+step.add_argument("odb")
+step.add_argument("scratch")
+step.add_argument("--nets", required=True)
+step.add_argument("--out", required=True)
+step.set_defaults(run=splice)
+args = parser.parse_args()
+args.run(args)
