@@ -9,9 +9,12 @@ FLOW_WORK      ?= $(CURDIR)/build/flow/$(FLOW_VARIANT)
 # keeps the counts of the run that its signed-off layout came from: 8 for
 # the base (run "base, sign-off"), and for the final 3 through global
 # routing and 12 for the detailed route (run "final, dense";
-# flow/config_final.mk).
+# flow/config_final.mk). The base's detailed route gave the same counts at
+# every iteration on 8 and 11 threads and is pinned at 11 (placement
+# spreading record).
 FLOW_THREADS   ?= $(if $(filter final,$(FLOW_VARIANT)),$(FINAL_FLOW_THREADS),8)
-ROUTE_THREADS  ?= $(if $(filter final,$(FLOW_VARIANT)),$(FINAL_ROUTE_THREADS),$(FLOW_THREADS))
+BASE_ROUTE_THREADS = 11
+ROUTE_THREADS  ?= $(if $(filter final,$(FLOW_VARIANT)),$(FINAL_ROUTE_THREADS),$(BASE_ROUTE_THREADS))
 PYTHON         ?= /usr/bin/python3
 
 # RTL from the revision's design description: design.json for the base,

@@ -36,9 +36,11 @@ if {$pad > 0} {
 # Legalize with the padding, then route globally again
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+if {$pad > 0} {
+  detailed_placement
+  if {$::env(TRIAL_MIRROR)} { optimize_mirroring }
+  check_placement -verbose
+}
 set moved 0
 set distance 0
 foreach inst [$block getInsts] {
@@ -63,4 +65,4 @@ write_db $::env(TRIAL_OUT)/5_1_grt.odb
 
 detailed_route -output_drc $::env(TRIAL_OUT)/route_drc.rpt -droute_end_iter $::env(TRIAL_ITERS) \
   -drc_report_iter_step 1 -verbose 1
-puts "trial: [detailed_route_num_drvs] violations after $::env(TRIAL_ITERS) iterations"
+puts "trial: [detailed_route_num_drvs] violations after iteration $::env(TRIAL_ITERS)"

@@ -89,10 +89,12 @@ The make targets are listed below.
 | `make ci` | `make test` and `make ci-place`, side by side |
 | `make ci-place` | the flow through global placement, with the placement checks, `signoff run --early` and the floorplan check with its self-test |
 | `make final` | the flow to GDS, with clock trees, repair, routing, fill and the final netlist |
-| `make eco` | `make final`, sign-off's extraction of the routed database and the ECO stage, which repairs sign-off's misses and routes every signal net again (records "ECO of the base revision" and "ECO of the final revision") |
+| `make eco` | `make final`, sign-off's extraction of the routed database and the ECO stage, which repairs sign-off's misses and routes only the nets it changed, around the kept wires, then counts the nets whose wires changed (records "ECO of the base revision", "ECO of the final revision" and "ECO route of the changed nets") |
 | `make eco2` | the final revision's second ECO round, on sign-off's extraction of the first round's database |
 | `make signoff` | both revisions' layouts and sign-offs in three phases, one detailed route at a time (record "Release run from a clean checkout", section 1) |
 | `make signoff-base`, `make signoff-final` | one revision's scan shift and four-state simulations with their self-tests and the whole `signoff run`, and for the final the pin comparison with the base's ECO database |
+| `make eco-compare-wires` | the count of nets whose wires the last ECO round changed, against the nets that the round changed itself |
+| `make route-trial` | a placement trial on a copy of the global-route database, routed to the end of the first iteration |
 | `make compare-pins` | the pin comparison of the two ECO databases, with a self-test that moves one pin and must find it |
 | `make views` | the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) from the revision's last ECO database, or from the flow's with `VIEWS_LAYOUT=$(FLOW_VARIANT)` |
 | `make views-check` | the views read back by OpenSTA, Yosys and KLayout, and the Liberty port arcs set against the revision's sign-off run |
@@ -105,7 +107,7 @@ The make targets are listed below.
 its sign-off configuration `signoff/cacique_sync_final.toml`, whose
 `[frozen]` table keeps the base's pins, pin order and outline. Results
 repeat exactly only at a fixed thread count, so the signed-off runs' counts
-are pinned. The base runs on 8 threads (`FLOW_THREADS`), the final on 3
+are pinned. The base runs on 8 threads (`FLOW_THREADS`) with its detailed route on 11 (`ROUTE_THREADS`), the final on 3
 through global routing and 12 for the detailed route (`ROUTE_THREADS`),
 the ECO stage on 12 (`ECO_THREADS`) and the final's second round on 14
 (`ECO2_THREADS`). Each flow stage is redone only when the content of its
