@@ -258,9 +258,11 @@ closes it.
                                                        default draws do not contain this mutant.
                                                        Each revision's draw catches 30 of 30 and
                                                        18 of 20 in control logic, and the two
-                                                       survivors are those of V2 and V3. The gate
-                                                       simulations have not been run with the new
-                                                       assertion
+                                                       survivors are those of V2 and V3. The scan
+                                                       shift simulation of the routed base netlist
+                                                       passes on all 16 chains with the assertion,
+                                                       and fails on it in a copy of the netlist
+                                                       with one bank read enable tied high
    V5    The branch of the ring node that holds a      closed: excluded from coverage with that
          frame while the previous acknowledge is       reason; coverage is in ``make test``
          still high is never reached                   (100% lines, 100% branches counted)
