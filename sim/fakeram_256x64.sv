@@ -2,6 +2,8 @@
 // fakeram_256x64.sv : single-port payload SRAM model
 // ============================================================================
 
+`include "sim/sram_scan.svh"
+
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -23,11 +25,11 @@ module fakeram_256x64 (
     end
   end
 
-  // The macro has no scan pin, so the check reads the block's scan_mode and
-  // clk_core by upward name. RTL, netlists and mutants all keep the top
-  // module name cacique_sync.
-  always @(posedge cacique_sync.clk_core) begin
-    if (cacique_sync.scan_mode) begin
+  // The macro has no scan pin, so the testbench copies the block's
+  // scan_mode into a package that both models share. A model compiled on
+  // its own finds the flag low.
+  always @(posedge clk) begin
+    if (cs_sram_scan::scan_mode) begin
       a_off_in_scan : assert (!ce_in && !we_in)
         else $error("%m: enable high while scan_mode is high (ce_in %b, we_in %b)", ce_in, we_in);
     end

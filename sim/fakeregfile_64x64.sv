@@ -2,6 +2,8 @@
 // fakeregfile_64x64.sv : two-port masked register file model
 // ============================================================================
 
+`include "sim/sram_scan.svh"
+
 // A read of the word written at the same edge returns the old word. This is
 // an assumption on the macro, whose kit model has other pins.
 module fakeregfile_64x64 (
@@ -32,13 +34,20 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The macro has no scan pin, so the check reads the block's scan_mode and
-  // clk_core by upward name. RTL, netlists and mutants all keep the top
-  // module name cacique_sync.
-  always @(posedge cacique_sync.clk_core) begin
-    if (cacique_sync.scan_mode) begin
-      a_off_in_scan : assert (!ren_in && !wen_in)
-        else $error("%m: enable high while scan_mode is high (ren_in %b, wen_in %b)", ren_in, wen_in);
+  // The macro has no scan pin, so the testbench copies the block's
+  // scan_mode into a package that both models share. A model compiled on
+  // its own finds the flag low.
+  always @(posedge rclk) begin
+    if (cs_sram_scan::scan_mode) begin
+      a_read_off_in_scan : assert (!ren_in)
+        else $error("%m: enable high while scan_mode is high (ren_in %b)", ren_in);
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (cs_sram_scan::scan_mode) begin
+      a_write_off_in_scan : assert (!wen_in)
+        else $error("%m: enable high while scan_mode is high (wen_in %b)", wen_in);
     end
   end
 

@@ -3,6 +3,8 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+`include "sim/sram_scan.svh"
+
 module cacique_sync_tb;
 
   // ==========================================================================
@@ -144,6 +146,7 @@ module cacique_sync_tb;
     scan_en   = pin_scan_en;
     scan_mode = pin_scan_mode;
     scan_in   = pin_scan_in;
+    cs_sram_scan::scan_mode = pin_scan_mode;
     @(pin_scan_en or pin_scan_mode or pin_scan_in);
   end
 

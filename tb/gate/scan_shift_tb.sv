@@ -2,6 +2,8 @@
 // scan_shift_tb.sv : shift a random pattern through every scan chain
 // ============================================================================
 
+`include "sim/sram_scan.svh"
+
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -66,6 +68,12 @@ module scan_shift_tb;
   );
 
   always #(SHIFT_PERIOD / 2) clk = ~clk;
+
+  // the SRAM models check their enables while this is high
+  initial begin : sram_scan_flag
+    import cs_sram_scan::*;
+    scan_mode = 1'b1;
+  end
 
   // ==========================================================================
   // Chain table from the structural trace
