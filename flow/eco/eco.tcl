@@ -470,18 +470,37 @@ if {$::env(ECO_ROUTE) eq "all"} {
 # Route of the changed nets in a scratch session
 # ----------------------------------------------------------------------------
 
-# A kept net that the router names in a violation it cannot mend is
-# released, so that its wires are routed again, and the scratch route is
-# run once more.
+# Kept nets next to the new wires, or named in a violation that the router
+# cannot mend, join the route as ordinary nets with their wires, so that
+# the router judges every rule between them and the new wires and may move
+# them. A kept net whose pin the router finds without access (DRT-1231)
+# loses its wires instead. The halo is taken once, around the wires of the
+# first clean route: the router rewrites the wires of every ordinary net,
+# so a halo around those would take in the die.
 set scratch $::env(ECO_RESULTS)/scratch
 file mkdir $scratch
-set released_file $scratch/released.txt
-close [open $released_file w]
 set route_script [file join [file dirname [info script]] route_changed.py]
+set regular {}
 set released {}
+proc eco_write_list {path names} {
+  set handle [open $path w]
+  if {[llength $names]} { puts $handle [join $names \n] }
+  close $handle
+}
+proc eco_read_list {path} {
+  set handle [open $path]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  return [lsearch -all -inline -not -exact $names {}]
+}
 set route_start [clock seconds]
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  exec openroad -python -exit $route_script hold $::env(ECO_RESULTS)/eco_placed.odb --release $released_file \
+set violations -1
+set halo_done 0
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  eco_write_list $scratch/regular.txt $regular
+  eco_write_list $scratch/released.txt $released
+  exec openroad -python -exit $route_script hold $::env(ECO_RESULTS)/eco_placed.odb \
+    --regular $scratch/regular.txt --release $scratch/released.txt \
     --out-def $scratch/scratch.def --out-guides $scratch/scratch.guide --out-nets $scratch/routed_nets.txt \
     > $scratch/hold_$attempt.log 2>@1
   set ::env(SCRATCH_DEF)        $scratch/scratch.def
@@ -489,41 +508,56 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set ::env(SCRATCH_REPORT)     $scratch/route_drc_$attempt.rpt
   set ::env(SCRATCH_ITERATIONS) 10
   set ::env(SCRATCH_ODB)        $scratch/scratch.odb
-  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    [file join [file dirname [info script]] route_scratch.tcl] > $scratch/route_$attempt.log 2>@1
-  set log [read [set handle [open $scratch/route_$attempt.log]]]
+  catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] route_scratch.tcl] > $scratch/route_$attempt.log 2>@1}
+  set handle [open $scratch/route_$attempt.log]
+  set log [read $handle]
   close $handle
+  set routed_names [eco_read_list $scratch/routed_nets.txt]
+
+  if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> pin_inst pin_term]} {
+    set iterm [[$block findInst $pin_inst] findITerm $pin_term]
+    set name [[$iterm getNet] getName]
+    lappend released $name
+    set regular [lsearch -all -inline -not -exact $regular $name]
+    say "scratch route $attempt: DRT-1231 on $pin_inst/$pin_term, $name released"
+    set violations -1
+    continue
+  }
   if {![regexp {route-scratch: ([0-9]+) violations} $log -> violations]} {
     error "eco: the scratch route wrote no violation count"
   }
-  say "scratch route $attempt: $violations violations, [llength [split [string trim [read [set handle [open $scratch/routed_nets.txt]]]] \n]] nets routed"
-  close $handle
-  if {$violations == 0} break
+  say "scratch route $attempt: $violations violations, [llength $routed_names] nets routed"
 
-  set routed_names [split [string trim [read [set handle [open $scratch/routed_nets.txt]]]] \n]
-  close $handle
-  set report [read [set handle [open $::env(SCRATCH_REPORT)]]]
-  close $handle
-  set named {}
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
-    if {$name ni $routed_names && $name ni $released} { lappend named $name }
+  if {$violations > 0} {
+    set handle [open $::env(SCRATCH_REPORT)]
+    set report [read $handle]
+    close $handle
+    set named {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
+      if {$name ni $routed_names} { lappend named $name }
+    }
+  } elseif {$halo_done} {
+    break
+  } else {
+    set halo_done 1
+    exec openroad -python -exit $route_script near $scratch/scratch.odb $::env(ECO_RESULTS)/eco_placed.odb --nets $scratch/routed_nets.txt \
+      --out $scratch/near_$attempt.txt > $scratch/near_$attempt.log 2>@1
+    set named {}
+    foreach name [eco_read_list $scratch/near_$attempt.txt] {
+      if {$name ni $routed_names && $name ni $released} { lappend named $name }
+    }
   }
-  if {[llength $named] == 0} { error "eco: $violations violations left among the changed nets alone" }
-  set released [concat $released [lsort -unique $named]]
-  set handle [open $released_file w]
-  puts $handle [join $released \n]
-  close $handle
-  say "released [llength [lsort -unique $named]] kept nets: [lsort -unique $named]"
+  set named [lsort -unique $named]
+  if {[llength $named] == 0} break
+  set regular [concat $regular $named]
+  say "[llength $named] kept nets join the route: [lrange $named 0 9][expr {[llength $named] > 10 ? { ...} : {}}]"
 }
-if {$violations > 0} { error "eco: $violations routing violations left after the scratch routes" }
+if {$violations != 0} { error "eco: the scratch routes did not end clean ($violations violations)" }
 exec openroad -python -exit $route_script splice $::env(ECO_RESULTS)/eco_placed.odb $scratch/scratch.odb \
   --nets $scratch/routed_nets.txt --out $::env(ECO_RESULTS)/eco_routed.odb > $scratch/splice.log 2>@1
-say "scratch route and splice: [expr {[clock seconds] - $route_start}] s, [llength $released] kept nets released"
+say "scratch routes and splice: [expr {[clock seconds] - $route_start}] s, [llength $regular] kept nets joined, [llength $released] released"
 
-# The released nets were rerouted as well
-set handle [open $::env(ECO_RESULTS)/eco_nets.txt a]
-foreach name $released { puts $handle $name }
-close $handle
 
 # Fill and supplies on the spliced database
 set ::env(ECO_ROUTED) $::env(ECO_RESULTS)/eco_routed.odb

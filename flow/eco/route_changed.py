@@ -38,6 +38,7 @@ def lines(path):
 def hold(args):
     database, block = read(args.odb)
     release = lines(args.release)
+    regular = lines(args.regular)
     held = boxes = 0
     routed = []
     guides = []
@@ -48,6 +49,10 @@ def hold(args):
         if wire is not None and net.getName() in release:
             odb.dbWire_destroy(wire)
             wire = None
+        if wire is not None and net.getName() in regular:
+            routed.append(net.getName())
+            guides.append((net.getName(), [(guide.getBox(), guide.getLayer().getName()) for guide in net.getGuides()]))
+            continue
         if wire is None:
             if len(net.getITerms()) + len(net.getBTerms()) > 1:
                 routed.append(net.getName())
@@ -168,11 +173,86 @@ def splice(args):
     print(f"route-changed: {copied} routed nets copied into {args.out}")
 
 
+def wire_pieces(wire):
+    pieces = set()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                layers = [via.getBottomLayer(), via.getTopLayer()]
+            else:
+                layers = [box.getTechLayer()]
+            for layer in layers:
+                if layer is not None:
+                    pieces.add((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return pieces
+
+
+def near(args):
+    """Kept nets whose wiring lies within the halo of a routed net's wires.
+
+    The router does not judge every rule between a new wire and special
+    wiring (sign-off found M3 corner spacing between the two), so the kept
+    nets next to new wires are routed again with them."""
+    database, block = read(args.scratch)
+    routed = lines(args.nets)
+    halo = int(args.halo * block.getDbUnitsPerMicron())
+    bin_size = 1000
+    buckets = {}
+    for net in block.getNets():
+        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    shapes = [(via.getBottomLayer(), rect), (via.getTopLayer(), rect)]
+                else:
+                    shapes = [(box.getTechLayer(), rect)]
+                for layer, rect in shapes:
+                    if layer is None:
+                        continue
+                    for bx in range(rect.xMin() // bin_size, rect.xMax() // bin_size + 1):
+                        for by in range(rect.yMin() // bin_size, rect.yMax() // bin_size + 1):
+                            buckets.setdefault((layer.getName(), bx, by), []).append((rect, net.getName()))
+    # Only wires that the route changed can break a rule with kept wiring
+    before_database, before = read(args.before)
+    found = set()
+    moved = 0
+    for name in routed:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        pieces_now = wire_pieces(net.getWire())
+        kept = before.findNet(name)
+        if kept is not None and kept.getWire() is not None and wire_pieces(kept.getWire()) == pieces_now:
+            continue
+        moved += 1
+        for layer, x_min, y_min, x_max, y_max in pieces_now:
+            rect = odb.Rect(x_min, y_min, x_max, y_max)
+            x1, y1, x2, y2 = rect.xMin() - halo, rect.yMin() - halo, rect.xMax() + halo, rect.yMax() + halo
+            for bx in range(x1 // bin_size, x2 // bin_size + 1):
+                for by in range(y1 // bin_size, y2 // bin_size + 1):
+                    for other, other_name in buckets.get((layer, bx, by), ()):
+                        if other.xMin() <= x2 and other.xMax() >= x1 and other.yMin() <= y2 and other.yMax() >= y1:
+                            found.add(other_name)
+    with open(args.out, "w") as handle:
+        handle.writelines(name + "\n" for name in sorted(found))
+    print(f"route-changed: {moved} nets with new wires, {len(found)} kept nets within {args.halo} um of them")
+
+
 parser = argparse.ArgumentParser()
 steps = parser.add_subparsers(dest="step", required=True)
 step = steps.add_parser("hold")
 step.add_argument("odb")
 step.add_argument("--release", help="nets whose wires are routed again")
+step.add_argument("--regular", help="nets that keep their wires as ordinary routing, which the router may change")
 step.add_argument("--out-def", required=True)
 step.add_argument("--out-guides", required=True)
 step.add_argument("--out-nets", required=True)
@@ -183,5 +263,12 @@ step.add_argument("scratch")
 step.add_argument("--nets", required=True)
 step.add_argument("--out", required=True)
 step.set_defaults(run=splice)
+step = steps.add_parser("near")
+step.add_argument("scratch")
+step.add_argument("before", help="the database before the route")
+step.add_argument("--nets", required=True)
+step.add_argument("--halo", type=float, default=0.1)
+step.add_argument("--out", required=True)
+step.set_defaults(run=near)
 args = parser.parse_args()
 args.run(args)
