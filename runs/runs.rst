@@ -51,4 +51,13 @@ the one whose flow inputs built the layout.
    release, clean clone    235b40d     final: second     +12.9        0            +1.5    0         0      8,611        Release run from a clean checkout,
                                        ECO round,                                                                        sec. 6, 7
                                        sign-off (PASS)
+   base, DRT-1231 probe    235b40d     route again,      --           --           --      --        --     --           Pin access stops in a new router
+                                       stopped on                                                                        session
+                                       DRT-1231
+   base, spread trials     235b40d     first route       --           --           --      0         --     --           Placement spreading and detailed
+                                       iteration                                                                         route time
+                                       (34,127 to
+                                       35,703)
+   base, ECO changed nets  49459a7     ECO, sign-off     +21.1        0            +2.2    0         1      7,736        ECO route of the changed nets
+                                       (routing open)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

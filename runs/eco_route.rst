@@ -1,0 +1,140 @@
+===============================================================================
+ECO route of the changed nets
+===============================================================================
+
+Up to release 1.0 the ECO stage destroyed and rerouted all 56,000 signal
+nets in every round, since a route of the changed nets alone stopped on
+DRT-1231 (record "Pin access stops in a new router session"). The stage
+now keeps every wire that it did not change and routes the changed nets
+alone (run "base, ECO changed nets", base revision, flow inputs of
+235b40d, ECO stage of this commit, 12 threads).
+
+1. Route in a scratch session
+=============================
+
+Kept wires are held as fixed wiring. For every signal net that still has
+its wires, ``flow/eco/route_changed.py`` copies each wire shape into
+special wiring of the same net, removes the net's routed wire and global
+route guides, and marks the net special. The router then sees 5 routable
+nets among 55,932 and builds pin access for 320 unique instances only.
+
+The router crashed at the end of such a route when the database was read
+from ``.odb``, while it wrote its access points back:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+The held database is therefore written as DEF, with the changed nets'
+global route guides beside it, and routed in a scratch session that reads
+the DEF and the guides (``flow/eco/route_scratch.tcl``). The wires of the
+routed nets are then copied into the ECO's own database code by code, and
+each copy is checked against its route, so every kept net keeps its wire
+exactly.
+
+The router does not judge every rule between a new wire and special
+wiring. The first form of the stage, which held every kept wire, routed the
+5 changed nets and one released clock net to 0 violations, yet sign-off's
+routing check then found M3 corner spacing between the new wire of
+net9170 and two held nets:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: net9170 and net9187 at 21.267 7.050 um, net9170 and net9188 at 21.303 7.050 um
+
+Kept nets next to the new wires therefore join the route as ordinary nets
+that keep their wires, so the router judges every rule between them and
+the new wires and moves them where it must. After the first clean route,
+``route_changed.py near`` lists the held nets within 0.1 um of a new wire,
+they join, and the scratch route runs once more. A kept net named in a
+violation that the router cannot mend joins the same way, and a kept net
+whose pin the router finds without access (DRT-1231) loses its wires and
+is routed again. The halo is taken once: the router rewrites the wires of
+every ordinary net it holds, so a halo drawn again around those took in
+1,422 and then 3,473 nets in a trial. In this run:
+
+.. code-block:: text
+
+   eco: scratch route 1: 1 violations, 5 nets routed
+   eco: 1 kept nets join the route: clknet_leaf_369_clk_core_regs
+   eco: scratch route 2: 0 violations, 6 nets routed
+   eco: 281 kept nets join the route: _00512_ _00517_ _00525_ ...
+   eco: scratch route 3: 0 violations, 287 nets routed
+   eco: scratch routes and splice: 257 s, 282 kept nets joined, 0 released
+
+The short left by the first route was between the new net
+``eco_split_net_2`` and the clock net ``clknet_leaf_369_clk_core_regs`` on
+M2 at (14.107, 6.696) um.
+
+Cells whose master changed to a threshold-voltage twin keep their place
+and wires, since the twin has the same footprint and pins. Only new cells
+and cells whose footprint changed are legalized; every other cell is
+locked, and the stage counts the untouched cells that moved (0 here).
+
+2. Count of changed wires
+=========================
+
+``scripts/compare_wires.py`` reads the databases before and after a round,
+compares every signal net's encoded wire, and sets the nets whose wires
+changed against the nets that the round changed itself. It fails where
+more than 300 nets outside that list were rerouted, or where a net with
+pins to join has no wire. ``make eco`` and ``make eco2`` run it after each
+round:
+
+.. code-block:: text
+
+   compare-wires: 55932 signal nets after, 55910 with the same wires, 18 rerouted, 4 new, 0 removed, 0 without wires
+   compare-wires: the ECO changed 5 nets; 17 rerouted nets are outside that list (allowed 300)
+   compare-wires: PASS
+
+Of the 282 kept nets that joined the route, the router changed the wires
+of 17; the others kept theirs exactly.
+
+``make signoff-base`` on this database (6 cores) passed the scan shift
+simulation on all 16 chains, the four-state simulation and both
+self-tests. The whole ``signoff run`` passed 27 checks, among them slack
+(setup +21.1 ps at SS, hold +2.2 ps at FF, estimates through the SRAMs),
+DRC, LVS, electrical, clocks, gate simulation and mutants, and failed one:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 750 s
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net10332 and net12317 at 29.115 11.419 um
+   SIGNOFF FAIL cacique_sync-base (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+net12317 is one of the 17 joined nets whose wires the router changed, and
+net10332 was held: the halo, taken once around the first route's new
+wires, leaves the same gap around the wires of the nets that joined. The
+figures of this run were not written to the record file, since the run
+failed. A halo drawn again after each route around every wire whose codes
+changed is the next form of the stage; its trial took in 868 more nets
+after the third route and had not ended when this record was written.
+
+3. Before and after
+===================
+
+The table below sets this round against the same round with every net
+rerouted, as the stage did up to release 1.0. A full reroute of the same
+round was started beside it to see the wire count fail on it; it had not
+ended when this record was written, so the count has not yet been seen to
+fail on a real round.
+This is an open item of the check.
+
+.. table:: ECO round of the base
+
+   ==================================  =========================  =========================
+   Figure                              every net rerouted         changed nets only
+   ==================================  =========================  =========================
+   nets whose wires changed            all 55,932 wires           22 (18 rerouted, 4 new)
+                                       destroyed and routed
+                                       again
+   sign-off                            PASS (release 1.0, run     FAIL, one M3 corner
+                                       "base, ECO split")         spacing, 27 passed
+   route                               73.6 min on 12 threads     257 s (three scratch routes
+                                       (run "base, ECO split")    with hold and splice)
+   whole ECO stage (extraction to      178 min (release run,      15.5 min, beside a full
+   GDS and the wire count)             second start)              reroute on 8 threads and CI
+   untouched cells moved               0                          0
+   ==================================  =========================  =========================

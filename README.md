@@ -134,19 +134,44 @@ and four-state simulations passed on both netlists, the pin comparison
 found 0 differences in 688 rows, and both revisions' views read back with
 0 mismatches. The items of section 4 stay open.
 
+### 3.2 Release 1.1 (in progress)
+
+Release 1.1 makes the ECO stage route only what it changes and aims at one
+`make signoff` from a clean checkout within a working session. What has
+landed is listed below; neither revision has yet been signed off from the
+new stage.
+
+- The cause of the DRT-1231 stops is found: a new router session on a
+  routed block stops wherever a kept wire ends on a pin's M2 shape away
+  from its access points, and the flow's own database routed again with
+  nothing changed stops on the same pin (run `base, DRT-1231 probe`,
+  `runs/drt1231.rst`).
+- The ECO stage routes the changed nets in a scratch session around the
+  kept wires and copies the new wires back. On the base, 5 changed nets
+  gave 22 changed wires among 55,932 nets in 257 s of routing, counted by
+  `scripts/compare_wires.py` (run `base, ECO changed nets`,
+  `runs/eco_route.rst`). Sign-off of that database failed on one M3
+  corner spacing marker between a rerouted and a kept net (27 passed), so
+  the new stage does not yet sign off; the base's signed-off database is
+  still release 1.0's.
+- The base's detailed route took 70.5 minutes on 11 threads with the
+  recorded counts and is pinned there. Cell padding at detailed placement
+  did not lower the first iteration's violations
+  (`runs/placement_spread.rst`).
+- Every sign-off step is kept by the content hash of its inputs, so a
+  restarted `make signoff` repeats no finished step.
+- Review points V4 and V7 are answered in the testbench (design review,
+  section 3).
+
 ## 4. Open
 
-- `make signoff` takes about 20 hours on this machine, so the release run
-  was made in four starts (`runs/release.rst`).
-- Every ECO round routes every signal net again, since a route of the
-  changed nets alone stopped on pins without access (DRT-1231, cause not
-  found, `runs/base_eco.rst`). The 90 minutes aimed at for a route is missed.
+- Release 1.1: the final revision's flow and both ECO rounds with the new
+  stage, both revisions' sign-off from the new layouts, and one
+  `make signoff` from a clean checkout in one start, timed. Release 1.0's
+  run took about 20 hours in four starts (`runs/release.rst`).
 - The final revision's utilization is 48.4% at placement against 47%,
   missed after four attempts (`runs/final_builds.rst`, `signoff/pending`).
 - Two mutants survive and are proved unobservable at the ports (design
-  review, V2 and V3). A bank read enable held on in `scan_mode` also
-  survives, since such reads reach no output (V4).
-- The ring read wait bound is not exercised at the re-read take with a zero
-  mask (design review, V7).
+  review, V2 and V3).
 - The hand-off views were read back but not instantiated in a real top or
   timed flat there (`runs/views.rst`).
