@@ -117,9 +117,10 @@ after the third route and had not ended when this record was written.
 
 The table below sets this round against the same round with every net
 rerouted, as the stage did up to release 1.0. A full reroute of the same
-round was started beside it to see the wire count fail on it; it had not
-ended when this record was written, so the count has not yet been seen to
-fail on a real round.
+round was started beside it to see the wire count fail on it. It was
+stopped by mistake in its fourth iteration (after 34,062, 8,922 and 7,505
+violations, as in the release run), together with a trial of the stage,
+so the count has not yet been seen to fail on a real round.
 This is an open item of the check.
 
 .. table:: ECO round of the base
