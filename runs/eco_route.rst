@@ -120,8 +120,15 @@ rerouted, as the stage did up to release 1.0. A full reroute of the same
 round was started beside it to see the wire count fail on it. It was
 stopped by mistake in its fourth iteration (after 34,062, 8,922 and 7,505
 violations, as in the release run), together with a trial of the stage,
-so the count has not yet been seen to fail on a real round.
-This is an open item of the check.
+so the count has not yet been seen to fail on a real round. On a bad input, the flow's routed database set against
+its own global-route database, where every wire is missing, it failed:
+
+.. code-block:: text
+
+   compare-wires: 55928 signal nets after, 0 with the same wires, 55928 rerouted, 0 new, 0 removed, 55928 without wires
+   compare-wires: the ECO changed 6 nets; 55926 rerouted nets are outside that list (allowed 300)
+
+The fail on a round that rerouted everything is an open item of the check.
 
 .. table:: ECO round of the base
 
