@@ -108,9 +108,15 @@ net12317 is one of the 17 joined nets whose wires the router changed, and
 net10332 was held: the halo, taken once around the first route's new
 wires, leaves the same gap around the wires of the nets that joined. The
 figures of this run were not written to the record file, since the run
-failed. A halo drawn again after each route around every wire whose codes
-changed is the next form of the stage; its trial took in 868 more nets
-after the third route and had not ended when this record was written.
+failed. A second form was tried, which copies the new wires back after every
+clean route and lets the kept nets within 0.1 um of every wire whose codes
+changed join the next route. It did not converge: the joined nets went
+from 1 and 281 to 868, 1 and then 11,530 after the fifth route, since the
+router rewrites many of the ordinary nets that it holds. It was stopped
+and is not part of the stage. The same trial found that the copy dropped
+the non-default rule of a clock net's wire (the copy check stopped it on
+``clknet_0_clk_ring``); the copy now carries the rule, and a copy of the
+fifth route's 1,156 nets, clock nets among them, passed the check.
 
 3. Before and after
 ===================

@@ -112,12 +112,22 @@ def copy_wire(source, target_net, target_block):
             break
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
             layer = tech.findLayer(decoder.getLayer().getName())
+            wire_type = decoder.getWireType()
+            junction = decoder.getJunctionValue() if opcode != odb.dbWireDecoder.PATH else None
+
+            # a non-default rule follows its path
+            rule = None
+            if decoder.peek() == odb.dbWireDecoder.RULE:
+                decoder.next()
+                source_rule = decoder.getRule()
+                rule = target_block.findNonDefaultRule(source_rule.getNonDefaultRule().getName()).getLayerRule(layer)
+            arguments = [wire_type] if rule is None else [wire_type, rule]
             if opcode == odb.dbWireDecoder.PATH:
-                encoder.newPath(layer, decoder.getWireType())
+                encoder.newPath(layer, *arguments)
             elif opcode == odb.dbWireDecoder.JUNCTION:
-                encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+                encoder.newPath(junctions[junction], *arguments)
             else:
-                encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
+                encoder.newPathShort(junctions[junction], layer, *arguments)
         elif opcode == odb.dbWireDecoder.POINT:
             x, y = decoder.getPoint()
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
@@ -136,8 +146,6 @@ def copy_wire(source, target_net, target_block):
             encoder.addITerm(target_block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
         elif opcode == odb.dbWireDecoder.BTERM:
             encoder.addBTerm(target_block.findBTerm(decoder.getBTerm().getName()))
-        elif opcode == odb.dbWireDecoder.RULE:
-            pass
         else:
             sys.exit(f"route-changed: FAIL, wire opcode {opcode} of {target_net.getName()} not copied")
     encoder.end()
