@@ -32,7 +32,8 @@ ECO_THREADS  = 12
 
 # Wires of the changed nets alone are routed again (all: every signal net)
 ECO_ROUTE    = changed
-ECO_LOG      = $(FLOW_WORK)/logs/asap7/cacique_sync/$(FLOW_VARIANT)/7_eco.log
+ECO_LOG_STEM ?= 7_eco
+ECO_LOG      = $(FLOW_WORK)/logs/asap7/cacique_sync/$(FLOW_VARIANT)/$(ECO_LOG_STEM).log
 
 ORFS_ECO = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -78,7 +79,7 @@ eco: final
 	  [ -s $(ECO_EXTRACT)/parasitics/$$corner.spef ] || { echo "eco: no $$corner parasitics"; exit 1; }; \
 	done; \
 	slack_met=$$($(PYTHON) -c 'import json, sys; sys.stdout.write(str(int(json.load(open("$(ECO_EXTRACT)/report.json"))["checks"]["slack"]["status"] == "pass")))'); \
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=$(ECO_LOG_STEM) \
 	  CORNERS="slow fast typ" 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_SPEF_TYP=$(CURDIR)/$(ECO_EXTRACT)/parasitics/TT.spef \

@@ -477,6 +477,16 @@ if {$::env(ECO_ROUTE) eq "all"} {
 # loses its wires instead. The halo is taken once, around the wires of the
 # first clean route: the router rewrites the wires of every ordinary net,
 # so a halo around those would take in the die.
+#
+# The router still does not judge every rule between a wire that it moves
+# and held wiring: in the base revision a joined net got an M3 patch in
+# corner spacing to a held net. After each clean route, the new wires are
+# spliced, the database is filled, and the router's checker runs around
+# every wire that changed (eco_check.tcl). A held net named in a confirmed
+# marker joins the next route. The router may mend such a marker by moving
+# the newly joined net next to another held net, so the check can find a
+# new marker in each round; the base revision needed four checks (three
+# markers, one after the other). The stage fails after eight.
 set scratch $::env(ECO_RESULTS)/scratch
 file mkdir $scratch
 set route_script [file join [file dirname [info script]] route_changed.py]
@@ -494,75 +504,119 @@ proc eco_read_list {path} {
   return [lsearch -all -inline -not -exact $names {}]
 }
 set route_start [clock seconds]
-set violations -1
 set halo_done 0
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  eco_write_list $scratch/regular.txt $regular
-  eco_write_list $scratch/released.txt $released
-  exec openroad -python -exit $route_script hold $::env(ECO_RESULTS)/eco_placed.odb \
-    --regular $scratch/regular.txt --release $scratch/released.txt \
-    --out-def $scratch/scratch.def --out-guides $scratch/scratch.guide --out-nets $scratch/routed_nets.txt \
-    > $scratch/hold_$attempt.log 2>@1
-  set ::env(SCRATCH_DEF)        $scratch/scratch.def
-  set ::env(SCRATCH_GUIDES)     $scratch/scratch.guide
-  set ::env(SCRATCH_REPORT)     $scratch/route_drc_$attempt.rpt
-  set ::env(SCRATCH_ITERATIONS) 10
-  set ::env(SCRATCH_ODB)        $scratch/scratch.odb
-  catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    [file join [file dirname [info script]] route_scratch.tcl] > $scratch/route_$attempt.log 2>@1}
-  set handle [open $scratch/route_$attempt.log]
-  set log [read $handle]
-  close $handle
-  set routed_names [eco_read_list $scratch/routed_nets.txt]
-
-  if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> pin_inst pin_term]} {
-    set iterm [[$block findInst $pin_inst] findITerm $pin_term]
-    set name [[$iterm getNet] getName]
-    lappend released $name
-    set regular [lsearch -all -inline -not -exact $regular $name]
-    say "scratch route $attempt: DRT-1231 on $pin_inst/$pin_term, $name released"
-    set violations -1
-    continue
-  }
-  if {![regexp {route-scratch: ([0-9]+) violations} $log -> violations]} {
-    error "eco: the scratch route wrote no violation count"
-  }
-  say "scratch route $attempt: $violations violations, [llength $routed_names] nets routed"
-
-  if {$violations > 0} {
-    set handle [open $::env(SCRATCH_REPORT)]
-    set report [read $handle]
+set checks 0
+for {set check_round 1} {$check_round <= 8} {incr check_round} {
+  set violations -1
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    set tag ${check_round}_$attempt
+    eco_write_list $scratch/regular.txt $regular
+    eco_write_list $scratch/released.txt $released
+    exec openroad -python -exit $route_script hold $::env(ECO_RESULTS)/eco_placed.odb \
+      --regular $scratch/regular.txt --release $scratch/released.txt \
+      --out-def $scratch/scratch.def --out-guides $scratch/scratch.guide --out-nets $scratch/routed_nets.txt \
+      > $scratch/hold_$tag.log 2>@1
+    set ::env(SCRATCH_DEF)        $scratch/scratch.def
+    set ::env(SCRATCH_GUIDES)     $scratch/scratch.guide
+    set ::env(SCRATCH_REPORT)     $scratch/route_drc_$tag.rpt
+    set ::env(SCRATCH_ITERATIONS) 10
+    set ::env(SCRATCH_ODB)        $scratch/scratch.odb
+    catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      [file join [file dirname [info script]] route_scratch.tcl] > $scratch/route_$tag.log 2>@1}
+    set handle [open $scratch/route_$tag.log]
+    set log [read $handle]
     close $handle
-    set named {}
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
-      if {$name ni $routed_names} { lappend named $name }
+    set routed_names [eco_read_list $scratch/routed_nets.txt]
+
+    if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> pin_inst pin_term]} {
+      set iterm [[$block findInst $pin_inst] findITerm $pin_term]
+      set name [[$iterm getNet] getName]
+      lappend released $name
+      set regular [lsearch -all -inline -not -exact $regular $name]
+      say "scratch route $tag: DRT-1231 on $pin_inst/$pin_term, $name released"
+      set violations -1
+      continue
     }
-  } elseif {$halo_done} {
-    break
-  } else {
-    set halo_done 1
-    exec openroad -python -exit $route_script near $scratch/scratch.odb $::env(ECO_RESULTS)/eco_placed.odb --nets $scratch/routed_nets.txt \
-      --out $scratch/near_$attempt.txt > $scratch/near_$attempt.log 2>@1
-    set named {}
-    foreach name [eco_read_list $scratch/near_$attempt.txt] {
-      if {$name ni $routed_names && $name ni $released} { lappend named $name }
+    if {![regexp {route-scratch: ([0-9]+) violations} $log -> violations]} {
+      error "eco: the scratch route wrote no violation count"
     }
+    say "scratch route $tag: $violations violations, [llength $routed_names] nets routed"
+
+    if {$violations > 0} {
+      set handle [open $::env(SCRATCH_REPORT)]
+      set report [read $handle]
+      close $handle
+      set named {}
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
+        if {$name ni $routed_names} { lappend named $name }
+      }
+    } elseif {$halo_done} {
+      break
+    } else {
+      set halo_done 1
+      exec openroad -python -exit $route_script near $scratch/scratch.odb $::env(ECO_RESULTS)/eco_placed.odb --nets $scratch/routed_nets.txt \
+        --out $scratch/near_$tag.txt > $scratch/near_$tag.log 2>@1
+      set named {}
+      foreach name [eco_read_list $scratch/near_$tag.txt] {
+        if {$name ni $routed_names && $name ni $released} { lappend named $name }
+      }
+    }
+    set named [lsort -unique $named]
+    if {[llength $named] == 0} break
+    set regular [concat $regular $named]
+    say "[llength $named] kept nets join the route: [lrange $named 0 9][expr {[llength $named] > 10 ? { ...} : {}}]"
+  }
+  if {$violations != 0} { error "eco: the scratch routes did not end clean ($violations violations)" }
+  exec openroad -python -exit $route_script splice $::env(ECO_RESULTS)/eco_placed.odb $scratch/scratch.odb \
+    --nets $scratch/routed_nets.txt --out $::env(ECO_RESULTS)/eco_routed.odb > $scratch/splice_$check_round.log 2>@1
+
+  # Fill and supplies on the spliced database
+  set ::env(ECO_ROUTED) $::env(ECO_RESULTS)/eco_routed.odb
+  file delete $::env(ECO_RESULTS)/6_1_fill.odb
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_finish.tcl] > $scratch/finish_$check_round.log 2>@1
+  if {![file exists $::env(ECO_RESULTS)/6_1_fill.odb]} { error "eco: the finish step wrote no database" }
+
+  # The router's checker around the changed wires (eco_check.tcl). A kept
+  # net named in a marker beside a changed net joins the next route.
+  exec openroad -python -exit $route_script boxes $::env(ECO_RESULTS)/eco_routed.odb $::env(ECO_RESULTS)/eco_placed.odb \
+    --nets $scratch/routed_nets.txt --out-nets $scratch/changed_$check_round.txt --out-boxes $scratch/boxes_$check_round.txt \
+    > $scratch/boxes_$check_round.log 2>@1
+  set ::env(ECO_CHECK_ODB)   $::env(ECO_RESULTS)/6_1_fill.odb
+  set ::env(ECO_CHECK_BOXES) $scratch/boxes_$check_round.txt
+  set ::env(ECO_CHECK_NETS)  $scratch/changed_$check_round.txt
+  set ::env(ECO_CHECK_DIR)   $scratch/check_$check_round
+  set ::env(ECO_CHECK_OUT)   $scratch/markers_$check_round.txt
+  file delete -force $::env(ECO_CHECK_DIR) $::env(ECO_CHECK_OUT)
+  file mkdir $::env(ECO_CHECK_DIR)
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_check.tcl] > $scratch/check_$check_round.log 2>@1
+  if {![file exists $::env(ECO_CHECK_OUT)]} { error "eco: the check step wrote no marker list" }
+  set handle [open $scratch/boxes_$check_round.log]
+  set box_log [read $handle]
+  close $handle
+  if {![regexp {route-changed: ([0-9]+ of [^\n]*)} $box_log -> box_summary]} { error "eco: the box step wrote no summary" }
+  set markers [eco_read_list $::env(ECO_CHECK_OUT)]
+  say "check $check_round: $box_summary; [llength $markers] markers confirmed"
+  incr checks
+  if {[llength $markers] == 0} break
+
+  set named {}
+  foreach marker $markers {
+    say "check $check_round: marker $marker"
+    set held {}
+    foreach source [lindex [split $marker |] 3] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni $routed_names} { lappend held $name }
+    }
+    if {[llength $held] == 0} { error "eco: a marker names no held net, so no route can mend it: $marker" }
+    set named [concat $named $held]
   }
   set named [lsort -unique $named]
-  if {[llength $named] == 0} break
   set regular [concat $regular $named]
-  say "[llength $named] kept nets join the route: [lrange $named 0 9][expr {[llength $named] > 10 ? { ...} : {}}]"
+  say "[llength $named] kept nets named in markers join the route: $named"
 }
-if {$violations != 0} { error "eco: the scratch routes did not end clean ($violations violations)" }
-exec openroad -python -exit $route_script splice $::env(ECO_RESULTS)/eco_placed.odb $scratch/scratch.odb \
-  --nets $scratch/routed_nets.txt --out $::env(ECO_RESULTS)/eco_routed.odb > $scratch/splice.log 2>@1
-say "scratch routes and splice: [expr {[clock seconds] - $route_start}] s, [llength $regular] kept nets joined, [llength $released] released"
+if {[llength $markers] != 0} { error "eco: [llength $markers] markers left after $checks checks" }
+say "scratch routes, splice and checks: [expr {[clock seconds] - $route_start}] s, [llength $regular] kept nets joined, [llength $released] released"
 
-
-# Fill and supplies on the spliced database
-set ::env(ECO_ROUTED) $::env(ECO_RESULTS)/eco_routed.odb
-exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-  [file join [file dirname [info script]] eco_finish.tcl] > $scratch/finish.log 2>@1
-if {![file exists $::env(ECO_RESULTS)/6_1_fill.odb]} { error "eco: the finish step wrote no database" }
 say "written $::env(ECO_RESULTS)/6_1_fill.odb"
 close $eco_report

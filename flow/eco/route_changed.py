@@ -198,7 +198,72 @@ def wire_pieces(wire):
             for layer in layers:
                 if layer is not None:
                     pieces.add((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    # The path iterator leaves out the router's patch rectangles (a RECT
+    # code with offsets from the last point), and a patch alone can break a
+    # rule: sign-off's M3 corner spacing marker lay on a patch that the ECO
+    # route had added to a net whose paths it kept.
+    codes = [(wire.getOpcode(index) & 0x0F, wire.getData(index)) for index in range(wire.length())]
+    offsets = [tuple(data for _, data in codes[index:index + 4])
+               for index, (code, _) in enumerate(codes) if code == 14]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = offsets.pop(0)
+            pieces.add(("patch " + decoder.getLayer().getName(),
+                        point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    if offsets:
+        sys.exit("route-changed: FAIL, patch rectangles left unread")
     return pieces
+
+
+def special_pieces(net):
+    pieces = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                layers = [via.getBottomLayer(), via.getTopLayer()]
+            else:
+                layers = [box.getTechLayer()]
+            pieces.extend((layer.getName(), rect) for layer in layers if layer is not None)
+    return pieces
+
+
+BIN_SIZE = 1000
+
+
+def held_buckets(block):
+    """Every held wire of the scratch database, by layer and bin."""
+    buckets = {}
+    for net in block.getNets():
+        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for layer, rect in special_pieces(net):
+            for bx in range(rect.xMin() // BIN_SIZE, rect.xMax() // BIN_SIZE + 1):
+                for by in range(rect.yMin() // BIN_SIZE, rect.yMax() // BIN_SIZE + 1):
+                    buckets.setdefault((layer, bx, by), []).append((rect, net.getName()))
+    return buckets
+
+
+def held_near(buckets, layer, rect, halo):
+    found = set()
+    x1, y1, x2, y2 = rect.xMin() - halo, rect.yMin() - halo, rect.xMax() + halo, rect.yMax() + halo
+    for bx in range(x1 // BIN_SIZE, x2 // BIN_SIZE + 1):
+        for by in range(y1 // BIN_SIZE, y2 // BIN_SIZE + 1):
+            for other, other_name in buckets.get((layer, bx, by), ()):
+                if other.xMin() <= x2 and other.xMax() >= x1 and other.yMin() <= y2 and other.yMax() >= y1:
+                    found.add(other_name)
+    return found
 
 
 def near(args):
@@ -210,25 +275,7 @@ def near(args):
     database, block = read(args.scratch)
     routed = lines(args.nets)
     halo = int(args.halo * block.getDbUnitsPerMicron())
-    bin_size = 1000
-    buckets = {}
-    for net in block.getNets():
-        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                if box.isVia():
-                    via = box.getTechVia() or box.getBlockVia()
-                    shapes = [(via.getBottomLayer(), rect), (via.getTopLayer(), rect)]
-                else:
-                    shapes = [(box.getTechLayer(), rect)]
-                for layer, rect in shapes:
-                    if layer is None:
-                        continue
-                    for bx in range(rect.xMin() // bin_size, rect.xMax() // bin_size + 1):
-                        for by in range(rect.yMin() // bin_size, rect.yMax() // bin_size + 1):
-                            buckets.setdefault((layer.getName(), bx, by), []).append((rect, net.getName()))
+    buckets = held_buckets(block)
     # Only wires that the route changed can break a rule with kept wiring
     before_database, before = read(args.before)
     found = set()
@@ -243,16 +290,76 @@ def near(args):
             continue
         moved += 1
         for layer, x_min, y_min, x_max, y_max in pieces_now:
-            rect = odb.Rect(x_min, y_min, x_max, y_max)
-            x1, y1, x2, y2 = rect.xMin() - halo, rect.yMin() - halo, rect.xMax() + halo, rect.yMax() + halo
-            for bx in range(x1 // bin_size, x2 // bin_size + 1):
-                for by in range(y1 // bin_size, y2 // bin_size + 1):
-                    for other, other_name in buckets.get((layer, bx, by), ()):
-                        if other.xMin() <= x2 and other.xMax() >= x1 and other.yMin() <= y2 and other.yMax() >= y1:
-                            found.add(other_name)
+            found |= held_near(buckets, layer.split()[-1], odb.Rect(x_min, y_min, x_max, y_max), halo)
     with open(args.out, "w") as handle:
         handle.writelines(name + "\n" for name in sorted(found))
     print(f"route-changed: {moved} nets with new wires, {len(found)} kept nets within {args.halo} um of them")
+
+
+def boxes(args):
+    """Nets whose wires the route changed, and boxes around those wires.
+
+    The router in the scratch session takes the held wiring as fixed and
+    does not judge every rule against it (sign-off found an M3 corner
+    spacing between a moved wire and a held one). The router's checker is
+    therefore run again on the spliced database, around the changed wires
+    alone: each wire piece widened by the margin, gathered on a grid of bins
+    and merged into rectangles, row by row."""
+    database, block = read(args.after)
+    before_database, before = read(args.before)
+    units = block.getDbUnitsPerMicron()
+    margin = int(args.margin * units)
+    bin_size = int(args.bin * units)
+    die = block.getDieArea()
+    moved = []
+    bins = set()
+    for name in sorted(lines(args.nets)):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            sys.exit(f"route-changed: FAIL, routed net {name} has no wire in {args.after}")
+        pieces_now = wire_pieces(net.getWire())
+        kept = before.findNet(name)
+        if kept is not None and kept.getWire() is not None and wire_pieces(kept.getWire()) == pieces_now:
+            continue
+        moved.append(name)
+        for _, x_min, y_min, x_max, y_max in pieces_now:
+            x1, y1 = max(x_min - margin, die.xMin()), max(y_min - margin, die.yMin())
+            x2, y2 = min(x_max + margin, die.xMax()), min(y_max + margin, die.yMax())
+            for bx in range((x1 - die.xMin()) // bin_size, (x2 - die.xMin()) // bin_size + 1):
+                for by in range((y1 - die.yMin()) // bin_size, (y2 - die.yMin()) // bin_size + 1):
+                    bins.add((bx, by))
+    # runs of bins along each row, then equal runs of neighbouring rows
+    runs = {}
+    for bx, by in sorted(bins, key=lambda b: (b[1], b[0])):
+        row = runs.setdefault(by, [])
+        if row and row[-1][1] == bx - 1:
+            row[-1][1] = bx
+        else:
+            row.append([bx, bx])
+    rects = []
+    open_rects = {}
+    for by in sorted(runs):
+        now = {}
+        for x1, x2 in runs[by]:
+            key = (x1, x2)
+            rect = open_rects.get(key)
+            if rect is not None and rect[3] == by - 1:
+                rect[3] = by
+            else:
+                rect = [x1, by, x2, by]
+                rects.append(rect)
+            now[key] = rect
+        open_rects = now
+    with open(args.out_nets, "w") as handle:
+        handle.writelines(name + "\n" for name in moved)
+    with open(args.out_boxes, "w") as handle:
+        for x1, y1, x2, y2 in rects:
+            handle.write("%d %d %d %d\n" % (
+                die.xMin() + x1 * bin_size, die.yMin() + y1 * bin_size,
+                min(die.xMin() + (x2 + 1) * bin_size, die.xMax()), min(die.yMin() + (y2 + 1) * bin_size, die.yMax())))
+    area = sum((x2 - x1 + 1) * (y2 - y1 + 1) for x1, y1, x2, y2 in rects) * (bin_size / units) ** 2
+    print(f"route-changed: {len(moved)} of {len(lines(args.nets))} routed nets have new wires, "
+          f"{len(rects)} check boxes, {area:.0f} um2")
 
 
 parser = argparse.ArgumentParser()
@@ -278,5 +385,14 @@ step.add_argument("--nets", required=True)
 step.add_argument("--halo", type=float, default=0.1)
 step.add_argument("--out", required=True)
 step.set_defaults(run=near)
+step = steps.add_parser("boxes")
+step.add_argument("after", help="the spliced database")
+step.add_argument("before", help="the database before the route")
+step.add_argument("--nets", required=True, help="nets that the scratch route wrote")
+step.add_argument("--margin", type=float, default=1.0)
+step.add_argument("--bin", type=float, default=4.0)
+step.add_argument("--out-nets", required=True)
+step.add_argument("--out-boxes", required=True)
+step.set_defaults(run=boxes)
 args = parser.parse_args()
 args.run(args)
