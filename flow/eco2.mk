@@ -2,11 +2,13 @@
 # eco2.mk : second ECO round of the final revision
 # ============================================================================
 
-# The first round routes every signal net again, and in the final revision
-# that route left one 20-load net of the update broadcast over the slew
-# limit and six match paths under 0 ps of setup. The second round extracts
-# the first round's database and runs the same ECO script on it, with the
-# timing repair of flow/eco2/eco2.tcl.
+# Up to release 1.0 the first round routed every signal net again, and in
+# the final revision that route left one 20-load net of the update
+# broadcast over the slew limit and six match paths under 0 ps of setup.
+# The second round extracts the first round's database and runs the same
+# ECO script on it, with the timing repair of flow/eco2/eco2.tcl; where
+# sign-off's slack check passes and nothing misses, it writes the first
+# round's database again unchanged.
 ECO2_VARIANT = $(FLOW_VARIANT)_eco2
 ECO2_WORK    = $(CURDIR)/build/flow/$(ECO2_VARIANT)
 ECO2_RESULTS = $(ECO2_WORK)/results/asap7/cacique_sync/$(ECO2_VARIANT)

@@ -46,11 +46,14 @@ FLOW_FINAL           = $(FLOW_RESULTS)/6_final.odb
 
 include $(CURDIR)/flow/config_final.mk
 
-# Stages that route in detail set ROUTE_LOCK for their own recipe only
-# ('private', so that the stages they depend on run unlocked): two detailed
-# routes side by side would need more memory than the machine has.
+# Stages that route the whole die in detail set ROUTE_LOCK for their own
+# recipe only ('private', so that the stages they depend on run unlocked):
+# two such routes side by side would need more memory than the machine has
+# (27.5 GB for the final's). An ECO round that routes its changed nets
+# alone peaks near 9 GB and takes the lock only with ECO_ROUTE = all.
 ROUTE_LOCK_FILE = $(CURDIR)/build/.route.lock
-route eco eco2: private ROUTE_LOCK = flock $(ROUTE_LOCK_FILE)
+route: private ROUTE_LOCK = flock $(ROUTE_LOCK_FILE)
+eco eco2: private ROUTE_LOCK = $(if $(filter all,$(ECO_ROUTE)),flock $(ROUTE_LOCK_FILE))
 STAGE_THREADS = $(FLOW_THREADS)
 route: private STAGE_THREADS = $(ROUTE_THREADS)
 

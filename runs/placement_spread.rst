@@ -104,6 +104,29 @@ iteration: 34,127, 8,660, 7,629, 360, 8, 6, 5, 5, 0.
 
 The counts are the same at 8, 11 and 14 threads (section 4 of the record of the
 release run, for 14, over its first two iterations). The route of the base is pinned at 11 threads, where
-it meets the 90-minute aim on this machine. The time of a route varies
+it meets the 90-minute aim on this machine.
+
+The final revision's flow route (run "final, ECO checked", the final's
+flow inputs unchanged since 235b40d, 12 threads, alone on the machine but
+for a 4-thread checker probe in its first minutes) took 87.9 minutes
+including pin access, with a peak of 27.5 GB. Its counts repeat the
+release run's at every iteration: 44,163, 11,914, 11,741, 793, 173, 76,
+20, 20, 0, and 670,087 um of wire.
+
+.. table:: Detailed route of the final revision in the flow
+
+   ==================================  ========  ==============  ====================
+   Run                                 Threads   Time (min)      First iteration
+   ==================================  ========  ==============  ====================
+   final, dense (earlier machine)      8         125             44,163
+   release, clean clone (beside the    12        233             44,163
+   base's sign-off)
+   final, ECO checked                  12        87.9            44,163
+   ==================================  ========  ==============  ====================
+
+Both flow routes are thus under 90 minutes at their pinned thread counts,
+the final's by 2 minutes. The gain comes from the thread count and the
+machine, not from the placement: none of the spreading trials lowered the
+first iteration's count. The time of a route varies
 with the machine of the session by a factor of up to 3 for the same
 counts, so the figure holds for the machine that measured it.
