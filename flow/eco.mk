@@ -32,6 +32,10 @@ ECO_THREADS  = 12
 
 # Wires of the changed nets alone are routed again (all: every signal net)
 ECO_ROUTE    = changed
+
+# Kept nets within this many um of the first clean route's new wires join
+# the route once (0: none; the check of eco_check.tcl names the rest)
+ECO_HALO     = 0.1
 ECO_LOG_STEM ?= 7_eco
 ECO_LOG      = $(FLOW_WORK)/logs/asap7/cacique_sync/$(FLOW_VARIANT)/$(ECO_LOG_STEM).log
 
@@ -83,7 +87,7 @@ eco: final
 	  CORNERS="slow fast typ" 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  ECO_ODB=$(FLOW_FINAL) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef ECO_SPEF_TYP=$(CURDIR)/$(ECO_EXTRACT)/parasitics/TT.spef \
-	  ECO_RESULTS=$(ECO_RESULTS) ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met ECO_ROUTE=$(ECO_ROUTE) \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_REPORT=$(ECO_WORK)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLACK_MET=$$slack_met ECO_ROUTE=$(ECO_ROUTE) ECO_HALO=$(ECO_HALO) \
 	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER); \
 	grep -q "^eco: written" $(ECO_LOG); \

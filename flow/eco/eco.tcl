@@ -504,7 +504,9 @@ proc eco_read_list {path} {
   return [lsearch -all -inline -not -exact $names {}]
 }
 set route_start [clock seconds]
-set halo_done 0
+# ECO_HALO (um) is the width of the one-shot halo; 0 takes none, and only
+# the nets that the router or the check names join the route
+set halo_done [expr {$::env(ECO_HALO) == 0}]
 set checks 0
 for {set check_round 1} {$check_round <= 8} {incr check_round} {
   set violations -1
@@ -554,7 +556,7 @@ for {set check_round 1} {$check_round <= 8} {incr check_round} {
       break
     } else {
       set halo_done 1
-      exec openroad -python -exit $route_script near $scratch/scratch.odb $::env(ECO_RESULTS)/eco_placed.odb --nets $scratch/routed_nets.txt \
+      exec openroad -python -exit $route_script near $scratch/scratch.odb $::env(ECO_RESULTS)/eco_placed.odb --nets $scratch/routed_nets.txt --halo $::env(ECO_HALO) \
         --out $scratch/near_$tag.txt > $scratch/near_$tag.log 2>@1
       set named {}
       foreach name [eco_read_list $scratch/near_$tag.txt] {

@@ -39,7 +39,7 @@ def hold(args):
     database, block = read(args.odb)
     release = lines(args.release)
     regular = lines(args.regular)
-    held = boxes = 0
+    held = boxes = patches = 0
     routed = []
     guides = []
     for net in block.getNets():
@@ -72,6 +72,13 @@ def hold(args):
                 else:
                     odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
                 boxes += 1
+        # The router's patches too: without them the scratch route saw no
+        # obstacle where a held net has a patch, and the check found the
+        # new wires in spacing to such patches.
+        for layer, x1, y1, x2, y2 in wire_patches(wire):
+            odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+            boxes += 1
+            patches += 1
         odb.dbWire_destroy(wire)
         net.clearGuides()
         net.setSpecial()
@@ -88,7 +95,7 @@ def hold(args):
             handle.write(")\n")
     with open(args.out_nets, "w") as handle:
         handle.writelines(name + "\n" for name in routed)
-    print(f"route-changed: {held} nets held as {boxes} fixed shapes, {len(routed)} nets to route")
+    print(f"route-changed: {held} nets held as {boxes} fixed shapes ({patches} patches), {len(routed)} nets to route")
 
 
 def copy_wire(source, target_net, target_block):
@@ -181,6 +188,35 @@ def splice(args):
     print(f"route-changed: {copied} routed nets copied into {args.out}")
 
 
+def wire_patches(wire):
+    """The router's patch rectangles of a wire, as (layer, x1, y1, x2, y2).
+
+    The path iterator leaves them out. A patch is a RECT code whose offsets
+    count from the last point; the decoder cannot hand the offsets over in
+    Python, so they are read from the wire's own codes."""
+    codes = [(wire.getOpcode(index) & 0x0F, wire.getData(index)) for index in range(wire.length())]
+    offsets = [tuple(data for _, data in codes[index:index + 4])
+               for index, (code, _) in enumerate(codes) if code == 14]
+    patches = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = offsets.pop(0)
+            patches.append((decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    if offsets:
+        sys.exit("route-changed: FAIL, patch rectangles left unread")
+    return patches
+
+
 def wire_pieces(wire):
     pieces = set()
     paths = odb.dbWirePathItr()
@@ -198,30 +234,11 @@ def wire_pieces(wire):
             for layer in layers:
                 if layer is not None:
                     pieces.add((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    # The path iterator leaves out the router's patch rectangles (a RECT
-    # code with offsets from the last point), and a patch alone can break a
-    # rule: sign-off's M3 corner spacing marker lay on a patch that the ECO
-    # route had added to a net whose paths it kept.
-    codes = [(wire.getOpcode(index) & 0x0F, wire.getData(index)) for index in range(wire.length())]
-    offsets = [tuple(data for _, data in codes[index:index + 4])
-               for index, (code, _) in enumerate(codes) if code == 14]
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    point = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode == odb.dbWireDecoder.POINT:
-            point = decoder.getPoint()
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            point = decoder.getPoint_ext()[:2]
-        elif opcode == odb.dbWireDecoder.RECT:
-            x1, y1, x2, y2 = offsets.pop(0)
-            pieces.add(("patch " + decoder.getLayer().getName(),
-                        point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
-    if offsets:
-        sys.exit("route-changed: FAIL, patch rectangles left unread")
+    # A patch alone can break a rule: sign-off's M3 corner spacing marker
+    # lay on a patch that the ECO route had added to a net whose paths it
+    # kept.
+    for layer, x1, y1, x2, y2 in wire_patches(wire):
+        pieces.add(("patch " + layer.getName(), x1, y1, x2, y2))
     return pieces
 
 
