@@ -138,17 +138,127 @@ The fail on a round that rerouted everything is an open item of the check.
 
 .. table:: ECO round of the base
 
-   ==================================  =========================  =========================
-   Figure                              every net rerouted         changed nets only
-   ==================================  =========================  =========================
-   nets whose wires changed            all 55,932 wires           22 (18 rerouted, 4 new)
+   ==================================  =========================  =========================  =========================
+   Figure                              every net rerouted         changed nets, one halo     changed nets, with the
+                                                                  (run "base, ECO changed    checks of section 4 (run
+                                                                  nets")                     "base, ECO checked")
+   ==================================  =========================  =========================  =========================
+   nets whose wires changed            all 55,932 wires           22 (18 rerouted, 4 new)    23 (19 rerouted, 4 new)
                                        destroyed and routed
                                        again
-   sign-off                            PASS (release 1.0, run     FAIL, one M3 corner
+   sign-off                            PASS (release 1.0, run     FAIL, one M3 corner        see section 4
                                        "base, ECO split")         spacing, 27 passed
-   route                               73.6 min on 12 threads     257 s (three scratch routes
-                                       (run "base, ECO split")    with hold and splice)
-   whole ECO stage (extraction to      178 min (release run,      15.5 min, beside a full
-   GDS and the wire count)             second start)              reroute on 8 threads and CI
-   untouched cells moved               0                          0
-   ==================================  =========================  =========================
+   route                               73.6 min on 12 threads     257 s (three scratch       1,396 s (six scratch
+                                       (run "base, ECO split")    routes with hold and       routes, four splices and
+                                                                  splice)                    checks), beside the
+                                                                                             final's ECO round
+   whole ECO stage (extraction to      178 min (release run,      15.5 min, beside a full    33 min, beside the
+   GDS and the wire count)             second start)              reroute on 8 threads and   final's ECO round (12
+                                                                  CI                         threads each)
+   untouched cells moved               0                          0                          0
+   ==================================  =========================  =========================  =========================
+
+4. Rule check around the changed wires
+======================================
+
+The marker of run "base, ECO changed nets" lay on a patch rectangle. The
+scratch route had added an M3 patch to ``net12317``, one of the joined
+nets, at (29.124, 11.399) to (29.142, 11.419) um, and the marker's corner
+is that patch's corner at (29.124, 11.419). The paths of ``net12317`` and
+of the held ``net10332`` were the same as in the flow's database. The
+wire comparison of ``route_changed.py`` read the paths alone, since the
+path iterator leaves out patch rectangles, so the halo step had not seen
+the patch at all; it now reads them (``wire_pieces``).
+
+The stage now runs the router's own checker, ``drt::check_drc``, on the
+spliced and filled database after every clean scratch route, in boxes
+around the wires that the route changed (``route_changed.py boxes``: each
+wire piece widened by 1 um, gathered on 4-um bins and merged into
+rectangles), and lets every held net that a confirmed marker names join
+the next route (``flow/eco/eco_check.tcl``). The check decides which nets
+are routed again; sign-off's routing check still judges the result.
+
+- A check of the whole die in one call was stopped by the machine's
+  memory limit at 32 GB; a 20 x 20 um box took 10 s and 2.7 GB, a
+  50 x 118 um strip 73 s and 18.7 GB. The boxes of a round cover 2,300 to
+  2,800 um2 and take about 80 s.
+- The bare checker also reports markers at its own tile edges. In a probe
+  box of 20 x 20 um around the marker, on the database of run "base, ECO
+  changed nets", it reported 27 markers. A marker that names a changed net
+  is checked again in a box of 1.5 um around it under two other cell grids
+  (3/4 and 5/4 of the flow's step), and is kept only where both find it.
+  With six nets listed as changed in that probe, 18 markers named them;
+  17 were not found again, and the corner spacing marker was kept. With
+  the round's own 22 changed nets, the check reported 161 markers in 16
+  boxes, one of them named a changed net, and it was kept.
+
+The router may mend a marker by moving the net that has just joined, next
+to further held wiring. In the base revision the check found one marker
+in each of three rounds, each between the net that joined in the round
+before and another held net, and the fourth check was clean:
+
+.. code-block:: text
+
+   eco: scratch route 1_3: 0 violations, 287 nets routed
+   eco: check 1: 22 of 287 routed nets have new wires, 16 check boxes, 2304 um2; 1 markers confirmed
+   eco: check 1: marker Corner Spacing|M3|29.1060 11.4190 29.1240 11.4190|net:net10332 net:net12317
+   eco: scratch route 2_1: 0 violations, 288 nets routed
+   eco: check 2: 22 of 288 routed nets have new wires, 14 check boxes, 2368 um2; 1 markers confirmed
+   eco: check 2: marker Corner Spacing|M3|34.0380 10.9670 34.0560 10.9700|net:net10332 net:net11173
+   eco: scratch route 3_1: 0 violations, 289 nets routed
+   eco: check 3: 22 of 289 routed nets have new wires, 17 check boxes, 2544 um2; 1 markers confirmed
+   eco: check 3: marker Corner Spacing|M3|29.2500 22.9190 29.2680 22.9220|net:net10266 net:net11173
+   eco: scratch route 4_1: 0 violations, 290 nets routed
+   eco: check 4: 23 of 290 routed nets have new wires, 21 check boxes, 2752 um2; 0 markers confirmed
+   eco: scratch routes, splice and checks: 1396 s, 285 kept nets joined, 0 released
+
+The first run of this form stopped after four checks, where the fourth
+was clean by a narrow margin; the stage now allows eight. A trial that let
+the held nets within 0.1 um of a named net join with it was not run in
+the stage: a single held net had 128 such neighbours. The same round,
+run twice at 12 threads, gave the same four checks and the same 23 nets.
+
+``signoff run --only routing`` on the database of the four-check run
+(``build/signoff/routing_base_s21``) passed the routing check, which
+had failed on the database of run "base, ECO changed nets". The second,
+identical run of the round (run "base, ECO checked", stage of commit
+2b2c08a, flow inputs of 235b40d) was then signed off by
+``make signoff-base SIGNOFF_JOBS=4``: the scan shift simulation passed on
+all 16 chains (6,712 scan flip-flops), the four-state simulation and both
+self-tests passed, and ``signoff run`` ended:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 846 s
+   PASS  drc          3 of 3 items passed, 1093 s
+   SIGNOFF PASS cacique_sync-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +21.1 ps at SS and hold +2.2 ps at FF (estimates through the
+SRAMs), 582,547 um of signal wire, 51.4 mW (estimate) and 1.40% of IR
+drop (estimate), against +22.4 ps, +2.9 ps and 582,544 um for the release
+1.0 database with every net rerouted.
+
+Routing layers of the scratch session
+-------------------------------------
+
+In the final revision's first round, the scratch route of 643 nets (the
+changed nets, one net named in a violation and 623 kept nets of the halo)
+ended with four violations that no iteration mended:
+
+.. code-block:: text
+
+   violation type: Minimum Cut
+           srcs: net:_028665_
+           bbox = (81.7460, 41.5060) - (81.8460, 41.6060) on Layer Pad
+
+``_028665_`` is a kept M6/M7 net of the halo, which the flow's route had
+left clean. A DEF carries no routing layers, so the scratch session judged
+the rules of every layer up to Pad. It now sets the flow's layers
+(``set_routing_layers -signal M2-M7``, as the floorplan stage does), and
+the same scratch database routed to 0 violations in 12 minutes on 12
+threads (eight iterations: 874, 834, 834, 38, 25, 16, 16, 0).
+
+With each round routing a few hundred nets, an ECO round peaks near
+9 GB, so ``make eco`` and ``make eco2`` no longer take the lock of the
+whole-die routes unless ``ECO_ROUTE = all``, and an ECO round can run
+beside the other revision's flow route.
