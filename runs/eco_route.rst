@@ -262,3 +262,50 @@ With each round routing a few hundred nets, an ECO round peaks near
 9 GB, so ``make eco`` and ``make eco2`` no longer take the lock of the
 whole-die routes unless ``ECO_ROUTE = all``, and an ECO round can run
 beside the other revision's flow route.
+
+5. First round of the final revision
+====================================
+
+The final revision's first ECO round (run "final, ECO checked", the
+final's flow inputs unchanged since 235b40d, 12 threads) swaps 531 cells
+on setup paths to SLVT, splits one clock leaf net into 4 groups, and
+changes 19 nets with 11 new or resized cells; 0 untouched cells move.
+With the 0.1-um halo, the scratch route holds 626 to 631 kept nets as
+ordinary nets beside the changed ones, and it does not converge:
+
+.. code-block:: text
+
+   eco: scratch route 1_3: 0 violations, 651 nets routed
+   eco: check 1: 366 of 651 routed nets have new wires, 42 check boxes, 11744 um2; 151 markers confirmed
+
+The router rewrote the wires of 366 of the 651 nets it held (the base's
+round rewrote 23 of 287), and 151 markers between those wires and held
+wiring were confirmed: corner spacing above all, end-of-line keep-out on
+M3 to M5, one metal spacing. The hold step had written each held wire
+from the path iterator, which leaves out the router's patch rectangles,
+so the scratch router saw no obstacle where a held net had a patch. It
+now keeps them (138,136 patches in the final revision). With them, the
+same round ended:
+
+.. code-block:: text
+
+   eco: scratch route 1_3: 25 violations, 646 nets routed
+   eco: 10 kept nets join the route: _006132_ _031180_ _031577_ _041243_ _045875_ _047974_ net10328 net10885 net9612 net9885
+   eco: scratch route 1_4: 0 violations, 656 nets routed
+   eco: check 1: 335 of 656 routed nets have new wires, 42 check boxes, 11840 um2; 154 markers confirmed
+
+The router now judged spacing and end-of-line rules against the held
+patches (the 25 violations it could not mend were metal spacing, end-of-
+line keep-out and shorts against them), and every one of the 154
+confirmed markers is corner spacing. Corner spacing between a wire that
+the router moves and held special wiring is the rule that it does not
+judge. Both rounds were stopped after their first check, since each next
+route would hold a further 150 nets. Each first route took 12 to 20
+minutes on 12 threads, and the check of 42 boxes about 15 minutes.
+
+The base round rewrote few of its held nets, so its markers came one at a
+time. What makes the router rewrite half of the final's halo nets is not
+yet known: its first iteration reported 874 to 1,644 violations on wires
+that were clean in the flow's database. A round without the halo
+(``ECO_HALO=0``), in which only the nets that the router or the check
+names join, was started at the end of this session.

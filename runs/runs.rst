@@ -60,4 +60,11 @@ the one whose flow inputs built the layout.
                                        35,703)
    base, ECO changed nets  49459a7     ECO, sign-off     +21.1        0            +2.2    0         1      7,736        ECO route of the changed nets
                                        (routing open)
+   base, ECO checked       235b40d     ECO, sign-off     +21.1        0            +2.2    0         0      7,736        ECO route of the changed nets, sec. 4
+                           (stage      (PASS)
+                           2b2c08a)
+   final, ECO checked      235b40d     first ECO round,  --           --           --      0         151,   --           ECO route of the changed nets, sec. 5
+                           (stages     stopped after                                                 154
+                           2b2c08a,    its first check
+                           98a920b)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

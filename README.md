@@ -26,7 +26,11 @@ of each run that decided something are in `runs/`.
 The base revision is signed off in run `base, ECO split` at commit c3c5499
 (SIGNOFF PASS, 28 passed, `runs/base_eco.rst`). The final revision, routed
 in the base's frozen outline and pins, is signed off in run `final, ECO 2`
-at commit ece586d (SIGNOFF PASS, 29 passed, `runs/final_eco.rst`).
+at commit ece586d (SIGNOFF PASS, 29 passed, `runs/final_eco.rst`). These
+two runs are release 1.0. For release 1.1, the base is also signed off
+from the new ECO stage that routes only the changed nets (run
+`base, ECO checked`, section 3.2); the final revision is not yet signed
+off from that stage.
 
 The targets of the specification are listed below with the figures of
 those two runs' `signoff run` (`build/signoff/full` and
@@ -138,8 +142,7 @@ found 0 differences in 688 rows, and both revisions' views read back with
 
 Release 1.1 makes the ECO stage route only what it changes and aims at one
 `make signoff` from a clean checkout within a working session. What has
-landed is listed below; neither revision has yet been signed off from the
-new stage.
+landed is listed below.
 
 - The cause of the DRT-1231 stops is found: a new router session on a
   routed block stops wherever a kept wire ends on a pin's M2 shape away
@@ -147,28 +150,49 @@ new stage.
   nothing changed stops on the same pin (run `base, DRT-1231 probe`,
   `runs/drt1231.rst`).
 - The ECO stage routes the changed nets in a scratch session around the
-  kept wires and copies the new wires back. On the base, 5 changed nets
-  gave 22 changed wires among 55,932 nets in 257 s of routing, counted by
-  `scripts/compare_wires.py` (run `base, ECO changed nets`,
-  `runs/eco_route.rst`). Sign-off of that database failed on one M3
-  corner spacing marker between a rerouted and a kept net (27 passed), so
-  the new stage does not yet sign off; the base's signed-off database is
-  still release 1.0's.
-- The base's detailed route took 70.5 minutes on 11 threads with the
-  recorded counts and is pinned there. Cell padding at detailed placement
-  did not lower the first iteration's violations
-  (`runs/placement_spread.rst`).
+  kept wires, copies the new wires back, and then runs the router's own
+  checker in boxes around every wire that changed; a held net named in a
+  confirmed marker joins the next route (`runs/eco_route.rst`, sections
+  1 and 4). `scripts/compare_wires.py` counts the nets whose wires a round
+  changed.
+- Base revision, run `base, ECO checked` (ECO stage of commit 2b2c08a,
+  flow inputs of 235b40d): 5 changed nets, 23 nets with new wires among
+  55,932 (18 outside the round's list, allowed 300), 0 untouched cells
+  moved, four checks (three corner spacing markers, one after another,
+  then none), 1,396 s of scratch routes and checks and 33 minutes for the
+  whole stage beside another ECO round. `make signoff-base`: scan shift on
+  16 chains, four-state and both self-tests pass; SIGNOFF PASS, 28 passed,
+  setup +21.1 ps at SS, hold +2.2 ps at FF (estimates through the SRAMs),
+  582,547 um. The ECO stage has changed since (held patches, below), so
+  the stage at the head of the branch would rebuild this database anew.
+- Final revision: its flow route took 87.9 minutes on 12 threads with the
+  recorded counts. Its first ECO round does not yet converge. With the
+  0.1-um halo the scratch route of 651 nets changed the wires of 366, and
+  the check confirmed 151 markers against held wiring; that round was
+  stopped. The hold step had dropped the router's patch rectangles of
+  every held wire (138,136 in the final), and now keeps them; the first
+  round with them is recorded in `runs/eco_route.rst`, section 5.
+- The base's detailed route took 70.5 minutes on 11 threads and the
+  final's 87.9 on 12, both with the recorded counts, and both are pinned
+  there. Cell padding at detailed placement did not lower the first
+  iteration's violations (`runs/placement_spread.rst`).
 - Every sign-off step is kept by the content hash of its inputs, so a
-  restarted `make signoff` repeats no finished step.
+  restarted `make signoff` repeats no finished step. An ECO round routes a
+  few hundred nets and takes the whole-die route lock only with
+  `ECO_ROUTE=all`, so it can run beside the other revision's flow route.
 - Review points V4 and V7 are answered in the testbench (design review,
   section 3).
 
 ## 4. Open
 
-- Release 1.1: the final revision's flow and both ECO rounds with the new
-  stage, both revisions' sign-off from the new layouts, and one
-  `make signoff` from a clean checkout in one start, timed. Release 1.0's
-  run took about 20 hours in four starts (`runs/release.rst`).
+- Release 1.1: an ECO round of the final revision that converges with
+  the new stage, and its sign-off; the base again from the stage at the
+  head; one `make signoff` from a clean checkout in one start, timed
+  (release 1.0's took about 20 hours in four starts, `runs/release.rst`);
+  `signoff run --release` on both, new pictures and the tag.
+- The wire count has been seen to fail on a database with every wire
+  missing, but not yet on a real round that rerouted every net
+  (`ECO_ROUTE=all`).
 - The final revision's utilization is 48.4% at placement against 47%,
   missed after four attempts (`runs/final_builds.rst`, `signoff/pending`).
 - Two mutants survive and are proved unobservable at the ports (design
