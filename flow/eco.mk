@@ -34,8 +34,10 @@ ECO_THREADS  = 12
 ECO_ROUTE    = changed
 
 # Kept nets within this many um of the first clean route's new wires join
-# the route once (0: none; the check of eco_check.tcl names the rest)
-ECO_HALO     = 0.1
+# the route once. None do: the check of eco_check.tcl names the kept nets
+# that must join, and a halo of 0.1 um made the final revision's router
+# rewrite 366 of 651 nets.
+ECO_HALO     = 0
 ECO_LOG_STEM ?= 7_eco
 ECO_LOG      = $(FLOW_WORK)/logs/asap7/cacique_sync/$(FLOW_VARIANT)/$(ECO_LOG_STEM).log
 

@@ -485,8 +485,7 @@ if {$::env(ECO_ROUTE) eq "all"} {
 # every wire that changed (eco_check.tcl). A held net named in a confirmed
 # marker joins the next route. The router may mend such a marker by moving
 # the newly joined net next to another held net, so the check can find a
-# new marker in each round; the base revision needed four checks (three
-# markers, one after the other). The stage fails after eight.
+# new marker in each round. The stage fails after eight checks.
 set scratch $::env(ECO_RESULTS)/scratch
 file mkdir $scratch
 set route_script [file join [file dirname [info script]] route_changed.py]

@@ -66,17 +66,21 @@ def hold(args):
         while paths.getNextPath(path):
             while paths.getNextShape(shape):
                 box = shape.shape
+                # COREWIRE, not NONE: the router extends both ends of a
+                # NONE special wire by half its width, so it saw every held
+                # wire longer than it is and judged false violations there
+                # and no corner spacing at the real ends
                 if box.isVia():
                     x, y = box.getViaXY()
-                    odb.dbSBox_create(swire, box.getTechVia() or box.getVia(), x, y, "NONE")
+                    odb.dbSBox_create(swire, box.getTechVia() or box.getVia(), x, y, "COREWIRE")
                 else:
-                    odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                    odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "COREWIRE")
                 boxes += 1
         # The router's patches too: without them the scratch route saw no
         # obstacle where a held net has a patch, and the check found the
         # new wires in spacing to such patches.
         for layer, x1, y1, x2, y2 in wire_patches(wire):
-            odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+            odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "COREWIRE")
             boxes += 1
             patches += 1
         odb.dbWire_destroy(wire)
