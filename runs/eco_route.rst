@@ -304,8 +304,58 @@ route would hold a further 150 nets. Each first route took 12 to 20
 minutes on 12 threads, and the check of 42 boxes about 15 minutes.
 
 The base round rewrote few of its held nets, so its markers came one at a
-time. What makes the router rewrite half of the final's halo nets is not
-yet known: its first iteration reported 874 to 1,644 violations on wires
-that were clean in the flow's database. A round without the halo
-(``ECO_HALO=0``), in which only the nets that the router or the check
-names join, was started at the end of this session.
+time.
+
+6. Held wires as COREWIRE, and no halo
+======================================
+
+The cause lies in how the router reads special wiring. For a special wire
+whose shape type is NONE, the router's reader extends both ends by half
+the wire's width (``updateNetRouting`` in the router's ``io.cpp``: a NONE
+shape gets the extend end style, any other shape the truncate style). The
+hold step wrote every held wire with shape type NONE, so in the scratch
+session each held wire was 9 nm longer at each end on M2 and M3 than in
+the database. The router then saw false violations at those ends, against
+kept wires that were clean in the flow's database, and rewrote the
+ordinary nets around them, while at the real ends it saw metal where there
+is none, and judged no corner spacing there. The hold step now writes
+held wires as COREWIRE, which the router takes flush.
+
+Two rounds of the final revision show the effect (the same ECO, 12
+threads beside other runs):
+
+.. code-block:: text
+
+   eco: scratch route 1_1: 1 violations, 19 nets routed
+   eco: 1 kept nets join the route: _041457_
+   eco: scratch route 1_2: 0 violations, 20 nets routed
+   eco: check 1: 20 of 20 routed nets have new wires, 12 check boxes, 1008 um2; 3 markers confirmed
+   eco: 3 kept nets named in markers join the route: _005356_ _038722_ _038723_
+   eco: scratch route 2_1: 0 violations, 23 nets routed
+   eco: check 2: 20 of 23 routed nets have new wires, 12 check boxes, 1008 um2; 0 markers confirmed
+   eco: scratch routes, splice and checks: 444 s, 4 kept nets joined, 0 released
+
+That round ran without the halo (``ECO_HALO=0``) and still with NONE
+shapes, and its three markers were corner spacing again. The 651-net
+scratch database of the halo round, held with COREWIRE, ended the
+router's first iteration with 58 violations on 4 threads, against 1,644
+with NONE on 12 (probe, one iteration).
+
+.. table:: First ECO round of the final revision
+
+   ==============================  ===============  ===============  ===============
+   Figure                          halo 0.1 um,     halo 0.1 um,     no halo, NONE
+                                   NONE             NONE, held
+                                                    patches
+   ==============================  ===============  ===============  ===============
+   nets routed in the scratch      651              656              23
+   session
+   first iteration's violations    905              1,644            --
+   nets with new wires             366              335              20
+   markers confirmed by the check  151              154              3, then 0
+   result                          stopped          stopped          converged, 444 s
+   ==============================  ===============  ===============  ===============
+
+The stage now takes no halo by default, holds wires as COREWIRE, and lets
+the check name the kept nets that must join. Both revisions' rounds were
+run again with this form (section 7).

@@ -166,12 +166,14 @@ landed is listed below.
   582,547 um. The ECO stage has changed since (held patches, below), so
   the stage at the head of the branch would rebuild this database anew.
 - Final revision: its flow route took 87.9 minutes on 12 threads with the
-  recorded counts. Its first ECO round does not yet converge. With the
-  0.1-um halo the scratch route of 651 nets changed the wires of 366, and
-  the check confirmed 151 markers against held wiring; that round was
-  stopped. The hold step had dropped the router's patch rectangles of
-  every held wire (138,136 in the final), and now keeps them; the first
-  round with them is recorded in `runs/eco_route.rst`, section 5.
+  recorded counts. Its first ECO round did not converge with the 0.1-um
+  halo (151 markers confirmed after the first route). The cause was the
+  hold step: it wrote held wires as special wiring of shape type NONE,
+  whose ends the router extends by half a width, so the router saw false
+  violations around held wire ends and rewrote hundreds of nets. Held
+  wires are now COREWIRE, the halo is off, and the check names the kept
+  nets that must join. Without the halo the round converged in two checks
+  and 444 s (`runs/eco_route.rst`, sections 5 and 6).
 - The base's detailed route took 70.5 minutes on 11 threads and the
   final's 87.9 on 12, both with the recorded counts, and both are pinned
   there. Cell padding at detailed placement did not lower the first
