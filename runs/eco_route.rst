@@ -359,3 +359,34 @@ with NONE on 12 (probe, one iteration).
 The stage now takes no halo by default, holds wires as COREWIRE, and lets
 the check name the kept nets that must join. Both revisions' rounds were
 run again with this form (section 7).
+
+7. Both revisions with the stage of commit cfd235c
+==================================================
+
+Both revisions' ECO stages were run again with held wires as COREWIRE and
+no halo (run "ECO, COREWIRE", flow inputs of 235b40d, 12 threads each,
+side by side):
+
+.. table:: ECO rounds with the stage of commit cfd235c
+
+   ================================  ====================  ====================
+   Figure                            base                  final, first round
+   ================================  ====================  ====================
+   nets changed by the ECO           5                     19
+   new or resized cells              4                     11
+   untouched cells moved             0                     0
+   kept nets joined                  1 (named in a         1 (named in a
+                                     violation)            violation)
+   checks, markers confirmed         1, 0                  1, 0
+   nets with new wires               6 (2 rerouted,        20 (9 rerouted,
+                                     4 new)                11 new)
+   wire count                        PASS, 1 outside the   PASS, 1 outside the
+                                     list                  list
+   scratch routes, splice and        115 s                 245 s
+   check
+   whole stage, extraction to GDS    10 min                14 min
+   and the wire count
+   ================================  ====================  ====================
+
+Each round's route, splice and check now take 2 to 4 minutes, within the
+15-minute aim, and the rounds change 6 and 20 nets' wires.

@@ -174,6 +174,11 @@ landed is listed below.
   wires are now COREWIRE, the halo is off, and the check names the kept
   nets that must join. Without the halo the round converged in two checks
   and 444 s (`runs/eco_route.rst`, sections 5 and 6).
+- With that stage (commit cfd235c, run `ECO, COREWIRE`), the base's round
+  changed the wires of 6 nets in 10 minutes for the whole stage, and the
+  final's first round those of 20 nets in 14 minutes, each with one check
+  and no marker (`runs/eco_route.rst`, section 7). Their sign-off runs
+  were started at the end of this session and are not yet recorded here.
 - The base's detailed route took 70.5 minutes on 11 threads and the
   final's 87.9 on 12, both with the recorded counts, and both are pinned
   there. Cell padding at detailed placement did not lower the first
