@@ -390,3 +390,10 @@ side by side):
 
 Each round's route, splice and check now take 2 to 4 minutes, within the
 15-minute aim, and the rounds change 6 and 20 nets' wires.
+
+``make signoff-base SIGNOFF_JOBS=6`` on the base's database passed the
+scan shift simulation on all 16 chains, the four-state simulation (19
+control outputs known) and both self-tests, and ``signoff run`` ended
+SIGNOFF PASS, 28 passed, with setup +21.1 ps at SS, hold +2.2 ps at FF
+(estimates through the SRAMs), 582,553 um of signal wire and 51.4 mW at TT
+(estimate).

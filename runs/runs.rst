@@ -67,4 +67,7 @@ the one whose flow inputs built the layout.
                            (stages     stopped after                                                 154
                            2b2c08a,    its first check
                            98a920b)
+   ECO, COREWIRE           235b40d     base: ECO,        +21.1        0            +2.2    0         0      7,736        ECO route of the changed nets, sec. 7
+                           (stage      sign-off (PASS)
+                           cfd235c)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

@@ -11,11 +11,11 @@ cacique_sync-base,exceptions,19
 cacique_sync-base,hold_slack_ns,0.002187
 cacique_sync-base,max_delays_ns,11.25
 cacique_sync-base,period_ns,1.25
-cacique_sync-base,power_mw,51.3638
+cacique_sync-base,power_mw,51.3641
 cacique_sync-base,setup_slack_ns,0.021137
 cacique_sync-base,synth_cells,52360
 cacique_sync-base,timed_endpoints,32594
-cacique_sync-base,wire_length_um,582547
+cacique_sync-base,wire_length_um,582553
 cacique_sync-final,bench_atomics_per_cycle,8
 cacique_sync-final,bench_payload_latency_cycles,8
 cacique_sync-final,bench_payload_writes_per_cycle,2

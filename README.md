@@ -177,8 +177,12 @@ landed is listed below.
 - With that stage (commit cfd235c, run `ECO, COREWIRE`), the base's round
   changed the wires of 6 nets in 10 minutes for the whole stage, and the
   final's first round those of 20 nets in 14 minutes, each with one check
-  and no marker (`runs/eco_route.rst`, section 7). Their sign-off runs
-  were started at the end of this session and are not yet recorded here.
+  and no marker (`runs/eco_route.rst`, section 7). The base's database
+  gives SIGNOFF PASS (28 passed, setup +21.1 ps, hold +2.2 ps, estimates),
+  with the scan shift and four-state simulations and their self-tests
+  passing. The final's second round found sign-off's slack met, swapped 3
+  cells to SLVT for slew and changed no wires; its sign-off run had not
+  ended when this section was written.
 - The base's detailed route took 70.5 minutes on 11 threads and the
   final's 87.9 on 12, both with the recorded counts, and both are pinned
   there. Cell padding at detailed placement did not lower the first
