@@ -29,8 +29,8 @@ in the base's frozen outline and pins, is signed off in run `final, ECO 2`
 at commit ece586d (SIGNOFF PASS, 29 passed, `runs/final_eco.rst`). These
 two runs are release 1.0. For release 1.1, the base is also signed off
 from the new ECO stage that routes only the changed nets (run
-`base, ECO checked`, section 3.2); the final revision is not yet signed
-off from that stage.
+`ECO, COREWIRE`, section 3.2); the final revision's sign-off from that
+stage is listed there.
 
 The targets of the specification are listed below with the figures of
 those two runs' `signoff run` (`build/signoff/full` and
@@ -163,8 +163,8 @@ landed is listed below.
   whole stage beside another ECO round. `make signoff-base`: scan shift on
   16 chains, four-state and both self-tests pass; SIGNOFF PASS, 28 passed,
   setup +21.1 ps at SS, hold +2.2 ps at FF (estimates through the SRAMs),
-  582,547 um. The ECO stage has changed since (held patches, below), so
-  the stage at the head of the branch would rebuild this database anew.
+  582,547 um. The stage has changed since, and run `ECO, COREWIRE` below
+  signs the base off again with the stage of the head.
 - Final revision: its flow route took 87.9 minutes on 12 threads with the
   recorded counts. Its first ECO round did not converge with the 0.1-um
   halo (151 markers confirmed after the first route). The cause was the
