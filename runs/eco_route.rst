@@ -397,3 +397,29 @@ control outputs known) and both self-tests, and ``signoff run`` ended
 SIGNOFF PASS, 28 passed, with setup +21.1 ps at SS, hold +2.2 ps at FF
 (estimates through the SRAMs), 582,553 um of signal wire and 51.4 mW at TT
 (estimate).
+
+The final revision's second round (``make eco2``) read sign-off's slack
+check as met on the first round's database, swapped 3 cells on nets with
+slew misses to SLVT, and changed no wires, so its wire count was not
+compared. ``make signoff-final SIGNOFF_JOBS=8`` then passed the scan shift
+simulation on all 16 chains (7,269 scan flip-flops), the four-state
+simulation, both self-tests and the pin comparison with the base's ECO
+database (688 rows, 0 differences), and ``signoff run`` ended SIGNOFF
+PASS, 29 passed, with setup +11.4 ps at SS, hold +3.5 ps at FF (estimates
+through the SRAMs), 670,093 um of signal wire and 52.1 mW at TT
+(estimate). The floorplan check on the rebuilt placement read 48.4%
+utilization, as before (pending).
+
+.. table:: Sign-off of both revisions, release 1.0 against the stage of cfd235c
+
+   ======================  ====================  ====================  ====================  ====================
+   Figure                  base, release 1.0     base, cfd235c         final, release 1.0    final, cfd235c
+   ======================  ====================  ====================  ====================  ====================
+   verdict                 PASS, 28 passed       PASS, 28 passed       PASS, 29 passed       PASS, 29 passed
+   setup at SS             +22.4 ps              +21.1 ps              +12.9 ps              +11.4 ps
+   hold at FF              +2.9 ps               +2.2 ps               +1.5 ps               +3.5 ps
+   signal wire             582,544 um            582,553 um            671,017 um            670,093 um
+   ECO route               every net, 73.6 min   6 nets' wires,        every net in two      20 nets' wires,
+                                                 115 s                 rounds, 110.5 and     245 s
+                                                                       96.4 min
+   ======================  ====================  ====================  ====================  ====================

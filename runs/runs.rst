@@ -70,4 +70,7 @@ the one whose flow inputs built the layout.
    ECO, COREWIRE           235b40d     base: ECO,        +21.1        0            +2.2    0         0      7,736        ECO route of the changed nets, sec. 7
                            (stage      sign-off (PASS)
                            cfd235c)
+   ECO, COREWIRE           235b40d     final: second     +11.4        0            +3.5    0         0      8,611        ECO route of the changed nets, sec. 7
+                           (stage      ECO round,
+                           cfd235c)    sign-off (PASS)
    ======================  ==========  ================  ===========  ===========  ======  ========  =====  ===========  ======================================

@@ -29,8 +29,9 @@ in the base's frozen outline and pins, is signed off in run `final, ECO 2`
 at commit ece586d (SIGNOFF PASS, 29 passed, `runs/final_eco.rst`). These
 two runs are release 1.0. For release 1.1, the base is also signed off
 from the new ECO stage that routes only the changed nets (run
-`ECO, COREWIRE`, section 3.2); the final revision's sign-off from that
-stage is listed there.
+`ECO, COREWIRE`, section 3.2), and so is the final revision. Both were
+built from the flow databases of this session's cache, not from one
+`make signoff` in a clean checkout.
 
 The targets of the specification are listed below with the figures of
 those two runs' `signoff run` (`build/signoff/full` and
@@ -181,8 +182,11 @@ landed is listed below.
   gives SIGNOFF PASS (28 passed, setup +21.1 ps, hold +2.2 ps, estimates),
   with the scan shift and four-state simulations and their self-tests
   passing. The final's second round found sign-off's slack met, swapped 3
-  cells to SLVT for slew and changed no wires; its sign-off run had not
-  ended when this section was written.
+  cells to SLVT for slew and changed no wires. The final's database gives
+  SIGNOFF PASS (29 passed, setup +11.4 ps, hold +3.5 ps, estimates), with
+  the scan shift and four-state simulations, their self-tests and the pin
+  comparison (688 rows, 0 differences) passing. The floorplan check still
+  reads 48.4% for the final's placement (pending).
 - The base's detailed route took 70.5 minutes on 11 threads and the
   final's 87.9 on 12, both with the recorded counts, and both are pinned
   there. Cell padding at detailed placement did not lower the first
@@ -196,11 +200,10 @@ landed is listed below.
 
 ## 4. Open
 
-- Release 1.1: an ECO round of the final revision that converges with
-  the new stage, and its sign-off; the base again from the stage at the
-  head; one `make signoff` from a clean checkout in one start, timed
-  (release 1.0's took about 20 hours in four starts, `runs/release.rst`);
-  `signoff run --release` on both, new pictures and the tag.
+- Release 1.1: one `make signoff` from a clean checkout in one start,
+  timed (release 1.0's took about 20 hours in four starts,
+  `runs/release.rst`), `signoff run --release` on both revisions, new
+  pictures and the tag.
 - The wire count has been seen to fail on a database with every wire
   missing, but not yet on a real round that rerouted every net
   (`ECO_ROUTE=all`).
