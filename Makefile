@@ -85,9 +85,10 @@ ci: test ci-place
 # -----------------------------------------------------------------------------
 
 # Both revisions, each from its own ECO database. The two layouts are built
-# side by side (make -j2); a detailed route takes up to 31 GB, so the flow's
-# route stage and the ECO rounds (each routes every signal net again) hold
-# one lock, build/.route.lock, and run one at a time. The gate simulations
+# side by side (make -j2); a detailed route of the whole die takes up to
+# 31 GB, so the flow's route stages hold one lock, build/.route.lock, and
+# run one at a time. An ECO round routes only its changed nets and takes
+# the lock only with ECO_ROUTE=all. The gate simulations
 # and their self-tests then run ahead of each sign-off run, since a failing
 # verdict stops make. The final revision's pins and outline are compared
 # with the base's. Each sign-off run writes its figures to runs/signoff.csv,
