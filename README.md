@@ -83,8 +83,8 @@ project's sign-off. `make model` also needs the Debian package `rumur`.
 The test command is `make test`. CI runs it through `.ci/run`, which checks
 that these tools are present (all come with the machine image, and the
 project installs no further package) and runs `make -j4 ci` from an empty
-`build/`. On a fresh clone with an empty HOME at dd7f9e8 it passed in
-1,390 s (23.2 minutes), and CI itself reported 1,306 s.
+`build/`. On a fresh clone with an empty HOME at 3dd6b5a it passed in
+860 s (14.3 minutes), at nice 19 beside an ECO round.
 
 The make targets are listed below.
 
